@@ -1,0 +1,81 @@
+# Layout settings of valance_irt on ihp-sg13g2
+
+export DESIGN_NAME     = valance_irt
+export DESIGN_NICKNAME = valance_irt
+export PLATFORM        = ihp-sg13g2
+
+FLOW_SETTINGS_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+SRAM_VIEWS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS      := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Inputs
+export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
+export SDC_FILE            ?= $(LAYOUT_SDC)
+
+# SRAM views at every corner
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(m).gds)
+export CORNERS              = slow fast
+
+# Outline
+# The core follows the routed cell area. CELL_AREA_UM2 is the one figure to update from a measured
+# layout; utilization counts cells and macros over the core, as the sign-off placement check does.
+export CELL_AREA_UM2      ?= 2450000
+export MACRO_AREA_UM2      = 1149700
+export CORE_UTIL_TARGET    = 0.62
+export CORE_ASPECT_TARGET  = 1.4
+ROW_HEIGHT_UM  = 3.78
+SITE_WIDTH_UM  = 0.48
+
+# Margins of whole sites and rows, so that the core edge is where the macros sit flush
+export DIE_MARGIN_X_UM = 10.08
+export DIE_MARGIN_Y_UM = 11.34
+
+export CORE_HEIGHT_UM := $(shell awk 'BEGIN { a = ($(CELL_AREA_UM2) + $(MACRO_AREA_UM2)) / $(CORE_UTIL_TARGET); \
+  h = sqrt(a / $(CORE_ASPECT_TARGET)); printf "%.2f", int(h / $(ROW_HEIGHT_UM) + 0.5) * $(ROW_HEIGHT_UM) }')
+export CORE_WIDTH_UM  := $(shell awk 'BEGIN { w = $(CORE_HEIGHT_UM) * $(CORE_ASPECT_TARGET); \
+  printf "%.2f", int(w / $(SITE_WIDTH_UM) + 0.5) * $(SITE_WIDTH_UM) }')
+export CORE_AREA := $(DIE_MARGIN_X_UM) $(DIE_MARGIN_Y_UM) \
+  $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_MARGIN_X_UM) + $(CORE_WIDTH_UM), $(DIE_MARGIN_Y_UM) + $(CORE_HEIGHT_UM) }')
+export DIE_AREA  := 0 0 \
+  $(shell awk 'BEGIN { printf "%.2f %.2f", 2 * $(DIE_MARGIN_X_UM) + $(CORE_WIDTH_UM), 2 * $(DIE_MARGIN_Y_UM) + $(CORE_HEIGHT_UM) }')
+
+# Floorplan
+export MAKE_TRACKS         = $(FLOW_SETTINGS_DIR)/tracks.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+export POST_FLOORPLAN_TCL  = $(FLOW_SETTINGS_DIR)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS  = 1
+
+# Macros
+export SRAM_HALO_UM        = 40
+export MACRO_PLACE_HALO    = $(SRAM_HALO_UM) $(SRAM_HALO_UM)
+export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/macro_place.tcl
+export TAPCELL_TCL         = $(FLOW_SETTINGS_DIR)/rows.tcl
+
+# Power grid
+export PDN_TCL             = $(FLOW_SETTINGS_DIR)/pdn.tcl
+export PWR_NETS_VOLTAGES   = VDD 1.08
+export GND_NETS_VOLTAGES   = VSS 0.0
+
+# Pins and scan
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SETTINGS_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing repair
+# The flow reads the functional constraints with scan_en and test_mode free, so that hold repair
+# also covers the shift paths between scan flops.
+export LAYOUT_TEST_CONTROLS_FREE = 1
+# Hold into the SRAMs' inputs is repaired with margin, since their hold times vary widely by corner.
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT   = 100
