@@ -25,10 +25,14 @@ set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
 
 # Test controls
-# Functional mode: the reset synchronizers drive every reset, not the pins.
-set_case_analysis 0 [get_ports test_mode]
-# Functional mode: every clock gate follows its own enable.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow reads this file with the test controls left free, so that its hold repair also
+# covers the shift paths from each scan flop to the next; the sign-off modes hold them.
+if {![info exists ::env(LAYOUT_TEST_CONTROLS_FREE)]} {
+    # Functional mode: the reset synchronizers drive every reset, not the pins.
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional mode: every clock gate follows its own enable.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drive and load at the pins
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -97,6 +101,21 @@ set reset_samplers [get_pins {u_rx0_clear_sync.meta_q*/D u_rx1_clear_sync.meta_q
 set_max_delay 8.0 -ignore_clock_latency -from $raw_resets -to [concat $reset_sync_stages $reset_samplers]
 # Release is resolved by the synchronizer stages, so removal at these first stages is not a timing relation.
 set_false_path -hold -from $raw_resets -to [concat $reset_sync_stages $reset_samplers]
+
+# Scan ports
+# The chains are stitched by the layout flow, each in the domain it chooses, so the scan ports
+# keep the shift budget against every clock here too.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set add {}
+foreach clock {core_clk reg_clk rx_clk0 rx_clk1 tx_clk0 tx_clk1} {
+    set edge [at_mean_arrival $clock]
+    set_input_delay {*}$edge -max 10.0 {*}$add $scan_inputs
+    set_input_delay {*}$edge -min 0.0 {*}$add $scan_inputs
+    set_output_delay {*}$edge -max 10.0 {*}$add $scan_outputs
+    set_output_delay {*}$edge -min 0.0 {*}$add $scan_outputs
+    set add -add_delay
+}
 
 # Crossings between the clock domains
 source [file join [file dirname [info script]] crossings.sdc]
