@@ -12,6 +12,7 @@
   "rtl/context_table.sv",
   "rtl/copy_engine.sv",
   "rtl/cycle_window.sv",
+  "rtl/event_counter.sv",
   "rtl/event_log.sv",
   "rtl/fb_arbiter.sv",
   "rtl/find_first.sv",
@@ -25,8 +26,10 @@
   "rtl/port_tx.sv",
   "rtl/prov_arbiter.sv",
   "rtl/reset_sync.sv",
+  "rtl/select_adder.sv",
   "rtl/send_list.sv",
   "rtl/send_pointer.sv",
+  "rtl/settling_adder.sv",
   "rtl/sram_256x32.sv",
   "rtl/sram_512x64.sv",
   "rtl/time_base.sv",
