@@ -1,8 +1,13 @@
 # Place and route with laypnr through OpenROAD-flow-scripts
 #
 #   make -f tools/layout.mk layout-place       floorplan, scan, grid, global and detailed placement
-#   make -f tools/layout.mk layout-def         placed DEF for openroad and sign-off
-#   make -f tools/layout.mk layout-image layout-check
+#   make -f tools/layout.mk layout-cts         core_clk trunk and H-tree, the builder's clusters, repair
+#   make -f tools/layout.mk layout-grt         global route with repair
+#   make -f tools/layout.mk layout-route       detailed route and antenna repair
+#   make -f tools/layout.mk layout-final       fill, final report and GDS
+#   make -f tools/layout.mk layout-route-def   routed DEF for sign-off
+#   make -f tools/layout.mk layout-clock-report [CLOCK_REPORT_STAGE=4_cts]
+#   make -f tools/layout.mk layout-def layout-image layout-check [LAYOUT_STAGE=3_place]
 
 LAYOUT_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME       ?= /opt/orfs/flow
@@ -15,13 +20,20 @@ PLACE_AND_ROUTE := /usr/local/bin/laypnr
 
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/valance_irt/$(LAYOUT_VARIANT)
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/valance_irt/$(LAYOUT_VARIANT)
-PLACED_DEF     := $(LAYOUT_RESULTS)/3_place.def
-PLACED_IMAGE   := $(LAYOUT_REPORTS)/3_place.png
+LAYOUT_STAGE   ?= 3_place
+PLACED_DEF     := $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).def
+PLACED_IMAGE   := $(LAYOUT_REPORTS)/$(LAYOUT_STAGE).png
 
 # Synthesis is not rerun here: its netlist and the SDC are taken as they are, and -o keeps the
 # flow from rebuilding them. The SDC's sibling files go beside it, since it sources them.
+# The tree builder's skew bound, and no tree delayed as a whole to spare hold buffers (it delayed
+# the port clocks by 1.6 ns); the builder's trees below the taps are evened out after it.
+LAYOUT_CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.4 -no_tree_balance
+CLOCK_TREE_REPAIR := $(LAYOUT_ROOT)/tools/clock_tree_repair.tcl
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  CTS_ARGS="$(LAYOUT_CTS_ARGS)" CLOCK_TREE_REPAIR_TCL=$(CLOCK_TREE_REPAIR) \
   WORK_HOME=$(LAYOUT_DIR) \
   FLOW_VARIANT=$(LAYOUT_VARIANT) \
   OPENROAD_EXE=$(PLACE_AND_ROUTE) \
@@ -30,7 +42,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   LAYOUT_SDC=$(LAYOUT_SDC) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-inputs layout-clean layout-floorplan layout-gp layout-place layout-def layout-image layout-check
+.PHONY: layout-inputs layout-clean layout-floorplan layout-gp layout-place layout-def layout-image layout-check \
+  layout-cts layout-grt layout-route layout-final layout-route-def layout-clock-report
 
 # A new netlist starts the variant afresh, since -o hides it from the flow's own dependencies.
 layout-inputs: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
@@ -53,10 +66,43 @@ layout-gp: layout-floorplan
 layout-place: layout-floorplan
 	$(ORFS) place
 
+layout-cts: layout-place
+	$(ORFS) cts
+
+layout-grt: layout-cts
+	$(ORFS) $(LAYOUT_RESULTS)/5_1_grt.odb
+
+layout-route: layout-grt
+	$(ORFS) route
+
+layout-final: layout-route
+	$(ORFS) finish
+
 # openroad cannot read laypnr's database, so the layout leaves it as DEF.
+ROUTED_DEF := $(LAYOUT_RESULTS)/6_final.def
+
+layout-route-def:
+	echo 'read_db $(LAYOUT_RESULTS)/6_final.odb; write_def $(ROUTED_DEF)' > $(LAYOUT_RESULTS)/write_route_def.tcl
+	$(PLACE_AND_ROUTE) -no_init -exit $(LAYOUT_RESULTS)/write_route_def.tcl
+
+# Insertion and skew per clock and the reset trees' insertion at the slow corner, on the stage
+# named by CLOCK_REPORT_STAGE; it fails over the limits.
+CLOCK_REPORT_STAGE ?= 4_cts
+CLOCK_REPORT_DB    ?= $(LAYOUT_RESULTS)/$(CLOCK_REPORT_STAGE).odb
+CLOCK_REPORT_SPEF  ?= $(LAYOUT_RESULTS)/$(CLOCK_REPORT_STAGE).spef
+layout-clock-report:
+	$(ORFS_RUN) run CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
+	  CLOCK_REPORT_SDC=$(LAYOUT_RESULTS)/1_2_yosys.sdc \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_REPORT_STAGE)
+
 layout-def:
-	echo 'read_db $(LAYOUT_RESULTS)/3_place.odb; write_def $(PLACED_DEF)' > $(LAYOUT_RESULTS)/write_def.tcl
+	echo 'read_db $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb; write_def $(PLACED_DEF)' > $(LAYOUT_RESULTS)/write_def.tcl
 	$(PLACE_AND_ROUTE) -no_init -exit $(LAYOUT_RESULTS)/write_def.tcl
+
+# The clock report reads laypnr's database, so it runs in laypnr with the flow's settings.
+ORFS_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=$(LAYOUT_VARIANT) \
+  OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(LAYOUT_THREADS)
 
 # Pictures and checks run in openroad with the flow's settings in the environment.
 OPEN_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
