@@ -71,6 +71,21 @@ export IO_PLACER_V = Metal2
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SETTINGS_DIR)/post_global_place.tcl
+
+# Clock tree
+# Sink clusters of 8 at most, for the library's fanout limit on clock nets too. The router's own
+# options are added in tools/.
+export CTS_ARGS              ?= -sink_clustering_size 8 -distance_between_buffers 150
+export PRE_CTS_TCL            = $(FLOW_SETTINGS_DIR)/clock_htree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SETTINGS_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC        = $(LAYOUT_SDC)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS_DIR)/global_route_layers.tcl
+# Fill cells alone, since the decap cells break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair
 # The flow reads the functional constraints with scan_en and test_mode free, so that hold repair
@@ -79,3 +94,6 @@ export LAYOUT_TEST_CONTROLS_FREE = 1
 # Hold into the SRAMs' inputs is repaired with margin, since their hold times vary widely by corner.
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT   = 100
+# The routed search paths came out 1.1 ns worse than their global-route estimate, so the repairs
+# before routing aim at 0.5 ns of setup slack.
+export SETUP_SLACK_MARGIN = 0.5
