@@ -103,16 +103,17 @@ set_max_delay 8.0 -ignore_clock_latency -from $raw_resets -to [concat $reset_syn
 set_false_path -hold -from $raw_resets -to [concat $reset_sync_stages $reset_samplers]
 
 # Scan ports
-# The chains are stitched by the layout flow, each in the domain it chooses, so the scan ports
-# keep the shift budget against every clock here too.
+# The chains are stitched by the layout flow, each in the domain it chooses, so the scan ports are
+# timed against every clock. The tester holds them still in func, so they get a quarter of the
+# fastest period here, as shift gives a quarter of its period.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set add {}
 foreach clock {core_clk reg_clk rx_clk0 rx_clk1 tx_clk0 tx_clk1} {
     set edge [at_mean_arrival $clock]
-    set_input_delay {*}$edge -max 10.0 {*}$add $scan_inputs
+    set_input_delay {*}$edge -max 2.0 {*}$add $scan_inputs
     set_input_delay {*}$edge -min 0.0 {*}$add $scan_inputs
-    set_output_delay {*}$edge -max 10.0 {*}$add $scan_outputs
+    set_output_delay {*}$edge -max 2.0 {*}$add $scan_outputs
     set_output_delay {*}$edge -min 0.0 {*}$add $scan_outputs
     set add -add_delay
 }

@@ -28,9 +28,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
-# Scan ports in func: held off by scan_en, they keep the shift budget of a quarter period
+# Scan ports in func: held still by the tester, a quarter of the core_clk period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
