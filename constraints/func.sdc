@@ -103,19 +103,25 @@ set_max_delay 8.0 -ignore_clock_latency -from $raw_resets -to [concat $reset_syn
 set_false_path -hold -from $raw_resets -to [concat $reset_sync_stages $reset_samplers]
 
 # Scan ports
-# The chains are stitched by the layout flow, each in the domain it chooses, so the scan ports are
-# timed against every clock. The tester holds them still in func, so they get a quarter of the
-# fastest period here, as shift gives a quarter of its period.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set add {}
-foreach clock {core_clk reg_clk rx_clk0 rx_clk1 tx_clk0 tx_clk1} {
+# The layout flow stitches chains 0 to 10 on core_clk and chains 11 to 15 on rx_clk0, rx_clk1,
+# tx_clk0, tx_clk1 and reg_clk, so each scan port is timed against the clock of its own chain.
+# The tester holds them still in func, so they get a quarter of the core_clk period.
+set scan_chain_clocks {
+    core_clk {0 1 2 3 4 5 6 7 8 9 10}
+    rx_clk0 {11}
+    rx_clk1 {12}
+    tx_clk0 {13}
+    tx_clk1 {14}
+    reg_clk {15}
+}
+foreach {clock chains} $scan_chain_clocks {
     set edge [at_mean_arrival $clock]
-    set_input_delay {*}$edge -max 2.0 {*}$add $scan_inputs
-    set_input_delay {*}$edge -min 0.0 {*}$add $scan_inputs
-    set_output_delay {*}$edge -max 2.0 {*}$add $scan_outputs
-    set_output_delay {*}$edge -min 0.0 {*}$add $scan_outputs
-    set add -add_delay
+    set chain_inputs [get_ports [lmap chain $chains {string cat "scan_in\[$chain\]"}]]
+    set chain_outputs [get_ports [lmap chain $chains {string cat "scan_out\[$chain\]"}]]
+    set_input_delay {*}$edge -max 2.0 $chain_inputs
+    set_input_delay {*}$edge -min 0.0 $chain_inputs
+    set_output_delay {*}$edge -max 2.0 $chain_outputs
+    set_output_delay {*}$edge -min 0.0 $chain_outputs
 }
 
 # Crossings between the clock domains

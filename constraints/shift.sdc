@@ -58,19 +58,36 @@ foreach {clock names} $port_clocks {
     }
 }
 
-# Resets, test controls and scan chains on every clock
-# The tester drives these against all six shift clocks, and each chain stays in one domain that
-# the stitch chooses, so every port here is timed against each clock.
-set test_inputs [get_ports {core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n test_mode scan_en scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+# Resets and test controls on every clock
+# The tester drives these against all six shift clocks, since each reaches registers of every domain.
+set test_inputs [get_ports {core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n test_mode scan_en}]
 set add {}
 foreach clock {core_clk reg_clk rx_clk0 rx_clk1 tx_clk0 tx_clk1} {
     set edge [at_mean_arrival $clock]
     set_input_delay {*}$edge -max 10.0 {*}$add $test_inputs
     set_input_delay {*}$edge -min 0.0 {*}$add $test_inputs
-    set_output_delay {*}$edge -max 10.0 {*}$add $test_outputs
-    set_output_delay {*}$edge -min 0.0 {*}$add $test_outputs
     set add -add_delay
+}
+
+# Scan chains
+# The layout flow stitches chains 0 to 10 on core_clk and chains 11 to 15 on rx_clk0, rx_clk1,
+# tx_clk0, tx_clk1 and reg_clk, so each scan port is timed against the clock of its own chain.
+set scan_chain_clocks {
+    core_clk {0 1 2 3 4 5 6 7 8 9 10}
+    rx_clk0 {11}
+    rx_clk1 {12}
+    tx_clk0 {13}
+    tx_clk1 {14}
+    reg_clk {15}
+}
+foreach {clock chains} $scan_chain_clocks {
+    set edge [at_mean_arrival $clock]
+    set chain_inputs [get_ports [lmap chain $chains {string cat "scan_in\[$chain\]"}]]
+    set chain_outputs [get_ports [lmap chain $chains {string cat "scan_out\[$chain\]"}]]
+    set_input_delay {*}$edge -max 10.0 $chain_inputs
+    set_input_delay {*}$edge -min 0.0 $chain_inputs
+    set_output_delay {*}$edge -max 10.0 $chain_outputs
+    set_output_delay {*}$edge -min 0.0 $chain_outputs
 }
 
 # Crossings between the clock domains
