@@ -104,13 +104,14 @@
   "top": "valance_irt_tb",
   "files": [
    "tb/irt_model.sv",
+   "tb/irt_bench_if.sv",
    "tb/valance_irt_tb.sv"
   ],
   "inc": [
    "tb"
   ],
   "data": [],
-  "seconds": 40,
+  "seconds": 35,
   "plusargs": [
    "+test=workload",
    "+test=forward",
