@@ -1,9 +1,10 @@
 Valance-IRT integration notes
 =============================
 
-Valance-IRT is one hardened block, ``valance_irt``, of about 2,870 by 2,055 um
-(the estimate of the Valance-IRT specification, section Sizes and margins, until
-the outline is fixed at RTL freeze). Its pins are on the edges that face its
+Valance-IRT is one hardened block, ``valance_irt``, of 2,872 by 2,060 um
+(5.92 mm2). The outline follows from the cell-area figure of the Valance-IRT
+specification, section Sizes and margins, and is fixed at RTL freeze from the
+measured routed cell area. Its pins are on the edges that face its
 neighbours, its supply is on TopMetal1, and TopMetal2 is left to the top. The
 pins and registers are described in the Valance-IRT interface description.
 
@@ -32,7 +33,8 @@ Pin sides
      - no pins, the IO buffer macros sit along this edge
 
 The MII PHYs sit past the south pads, so the south pins should be close to their
-pads. Signal pins are on the routing layers up to Metal5.
+pads. Signal pins are on Metal2 on the south and north edges and on Metal3 on the
+east edge.
 
 
 Clocks
@@ -100,25 +102,30 @@ reg_clk. Each chain stays within its clock domain, so the top can connect the
 chains to its own chains or pins in any order without lockup latches. In test,
 ``test_mode`` is held high, which hands every reset in the block to its pin, and
 ``scan_en`` is high during shift. Every clock pin must be driven at 25 MHz in
-shift. ``scan_en`` has its own buffer tree inside the block.
+shift. ``scan_en`` has its own buffer tree inside the block. Each ``scan_in`` and
+``scan_out`` is timed against the clock of its own chain, with 10 ns of the 40 ns
+period in shift. In func the block gives them only 2 ns, so the top must hold
+them still outside test.
 
 
 Power
 -----
 
-VDD and VSS are vertical TopMetal1 stripes over the whole block, 12.0 um wide,
-with a pitch of 78.72 um per net. They are the block's supply pins. The top
-connects them with TopMetal2 straps, which may cross the block anywhere since the
-block uses no TopMetal2. Signals use Metal1 to Metal5 only.
+VDD and VSS are vertical TopMetal1 stripes over the whole block, 4.0 um wide, with
+a pitch of 100.8 um per net and 46.4 um between a VDD and a VSS stripe. They are
+the block's supply pins. The top connects them with TopMetal2 straps, which may
+cross the block anywhere since the block uses no TopMetal2. Signals use Metal1 to
+Metal5 only.
 
 The static IR drop limit of 3% at 1.08 V (32 mV) is shared between the levels. The
 block takes 16 mV from its TopMetal1 pins down to its cells, and the top must keep
-its own drop from the pads to those pins within the other 16 mV. The block's grid
-is derived for this share at an estimated 120 mW, with feeds at both ends of each
-stripe, and keeps within it even when each stripe is fed from one end. A top that
-crosses the block with TopMetal2 straps every 500 um or less makes the stripes'
-own drop negligible. The block's measured power replaces the estimate once the
-workload run has given its activity.
+its own drop from the pads to those pins within the other 16 mV. The block's power
+is an estimate until sign-off measures it, and its grid is derived for 120 mW in
+the Valance-IRT specification, section Sizes and margins. With every stripe fed at
+both ends, the north and south edges, the block keeps within its share. Fed from
+one end only, it does not, and exceeds its 16 mV share about threefold. The top
+must therefore feed every stripe at both ends. TopMetal2 straps across the block
+every 500 um or less make the stripes' own drop negligible.
 
 
 Hand-off views

@@ -16,8 +16,10 @@ Ports
 Budgets are at the slow corner. MII budgets count from the clock pin, because the
 PHY's clock and data reach the block pins together. East and north budgets count
 from the mean clock arrival at the registers. For the east ports the constraints
-take the neighbour's clock at 2.7 ns where that is worse. In shift mode every
-signal port is held to 0 to 10 ns against the 40 ns shift clock.
+take the neighbour's clock at 2.7 ns where that is worse. Each scan port counts
+from the clock of its own chain in both modes, and in func the tester holds it
+still. In shift mode every signal port is held to 0 to 10 ns against the 40 ns
+shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +197,14 @@ signal port is held to 0 to 10 ns against the 40 ns shift clock.
      - in
      - 16
      - per chain
-     - 10.0 ns in shift
+     - input 2.0 ns in func, 10.0 ns in shift
      - chain inputs. Chains 0 to 10 on core_clk, 11 rx_clk0, 12 rx_clk1,
        13 tx_clk0, 14 tx_clk1, 15 reg_clk
    * - ``scan_out``
      - out
      - 16
      - per chain
-     - 10.0 ns in shift
+     - output 2.0 ns in func, 10.0 ns in shift
      - chain outputs, in the same order
    * - ``VDD``, ``VSS``
      - inout
@@ -238,7 +240,9 @@ A register access takes about 6 reg_clk cycles from the edge that samples
 ``host_req`` to ``host_ack``, and the return to idle about 5 more. An SRAM access
 also waits for a cycle in which no hardware requestor uses the macro, which on a
 frame buffer or IO buffer in mid-copy can take up to about 200 core cycles. An
-ENTRY_COMMIT waits for the entry load. The host must wait for ``host_ack`` and
+ENTRY_COMMIT waits for the entry load, and a write to OFFSET_STEP is acknowledged
+only after the time base has taken the step, about 37 core cycles later. The host
+must wait for ``host_ack`` and
 must not count on a fixed latency. If reg_clk stops in mid-access, the access
 completes after the clock restarts, unless ``reg_rst_n`` is asserted meanwhile.
 
@@ -273,8 +277,8 @@ Identification and control
    * - 0x0001
      - CONFIG
      - RO
-     - 0x00800100
-     - [15:0] version 0x0100, [31:16] CONTEXT_ENTRIES
+     - 0x00300100
+     - [15:0] version 0x0100, [31:16] CONTEXT_ENTRIES (48)
    * - 0x0002
      - CONTROL
      - RW
@@ -426,7 +430,8 @@ Port registers
 
 Each port has sixteen registers at 0x0020 + 0x10 x N. The receive registers are
 cleared by the port's receive reset, the transmit registers by its transmit reset,
-and the commit registers only by ``core_rst_n``. Counters are 32 bits and wrap.
+and the commit registers only by ``core_rst_n``. Counters are 32 bits and wrap,
+and each counts its event one core cycle after the event.
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +789,8 @@ Transmitted frames
 
 The mCRC is the CRC-32 of all data bytes sent so far XOR 0x0000FFFF. A forwarded
 non-RT frame carries bytes 0 to len - 5 as received (a sync frame with its
-corrected delay field), and its last fragment ends with the CRC-32 over them. The fragmentation rules are given in the Valance-IRT specification,
+corrected delay field), and its last fragment ends with the CRC-32 over them. The
+fragmentation rules are given in the Valance-IRT specification,
 section Forwarding and fragmentation. Every frame and fragment is followed by at
 least 12 idle bytes.
 
@@ -871,11 +877,12 @@ starting cycle counter, and then the index to ENTRY_COMMIT.
 
 Entries hold RT_CLASS_3 frame IDs (0x0100 to 0x0FFF) only, because only those
 frames are written into slot 0, from which the copy and the cut-through forward
-read.
+read. A hit on any other frame ID is ignored.
 
 The window compares the cycle time at the entry's S1 cycle, which for a received
-frame is about ten core cycles after the last frame-ID nibble at the pin, and for
-a send about two core cycles after the send offset. Window start must be below
+frame is about three core cycles after the last frame-ID nibble is sampled at the
+pin, and for a send about two core cycles after the send offset. Window start
+must be below
 window end, and window end at most the cycle length.
 
 

@@ -8,13 +8,13 @@ from a schedule, and keeps nanosecond time corrected by PTCP. Consumer and
 provider IO data reach the host through triple buffers, so the host always reads
 a complete frame's data and the ports always send a complete set.
 
-The block is one flat hardened level, ``valance_irt``, on IHP SG13G2. It holds
-about 100,000 placed cells and nine SRAMs. Almost all of the logic runs on
-``core_clk`` at 125 MHz (8 ns). The two receive clocks, two transmit clocks and
-the host clock are asynchronous to it and to each other. The size parameter
-``CONTEXT_ENTRIES`` in package ``irt_pkg`` sets the number of context entries,
-128 as built and 48 to 160 accepted. It sets how many RT_CLASS_3 frames a bus
-cycle can carry.
+The block is one flat hardened level, ``valance_irt``, on IHP SG13G2, with nine
+SRAMs. Almost all of the logic runs on ``core_clk`` at 125 MHz (8 ns). The two
+receive clocks, two transmit clocks and the host clock are asynchronous to it and
+to each other. The size parameter ``CONTEXT_ENTRIES`` in package ``irt_pkg`` sets
+the number of context entries, and with it how many RT_CLASS_3 frames a bus cycle
+can carry. It is 48 as built, where 48 to 160 are accepted, for the reasons given
+under Sizes and margins.
 
 The pins, registers and memory layouts are given in the Valance-IRT interface
 description. This document explains how the block works and derives its sizes and
@@ -33,8 +33,8 @@ Units and data flow
      - Job
    * - ``mii_rx`` (two)
      - rx_clkN
-     - registers RXD, RX_DV and RX_ER and writes each nibble with its flags into
-       the receive FIFO, followed by one end marker
+     - connects RXD, RX_DV and RX_ER to the receive FIFO, which takes one word
+       at every rx_clk edge
    * - ``async_fifo`` (four)
      - both
      - eight-entry FIFO with Gray pointers between a port clock and core_clk
@@ -78,8 +78,11 @@ The wrappers ``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``bit_sync``,
 ``reset_sync`` and ``async_fifo`` hold every macro, clock gate and synchronizer,
 so the rest of the RTL contains none.
 
-A frame enters ``mii_rx`` and crosses into core_clk through the receive FIFO.
-``port_rx`` finds the SFD, writes the frame into its own port's frame buffer word
+A frame enters the receive FIFO at the pins. ``mii_rx`` holds no register, and
+the FIFO's storage flip-flops sample RXD, RX_DV and RX_ER at every rx_clk edge,
+idle words (RX_DV low) included. The Gray write pointer advances at the same edge.
+``port_rx`` reads one word at a time in core_clk, discards idle words outside a
+frame, finds the SFD, writes the frame into its own port's frame buffer word
 by word and, once the EtherType and frame ID are in, asks the context table about
 the frame. The entry that matches says whether the frame is forwarded, consumed or
 both. A forwarded RT_CLASS_3 frame is read out of the same frame buffer by the
@@ -105,7 +108,9 @@ on. A frame with EtherType 0x8892 and a frame ID from 0x0100 to 0x0FFF is an
 RT_CLASS_3 frame and is written into slot 0 of the frame buffer. Every other
 frame is written into slot 1, the non-RT slot.
 
-Every 0x8892 frame is searched with its frame ID and its receiving port.
+Every 0x8892 frame is searched with its frame ID and its receiving port, but
+only an RT_CLASS_3 frame is decided by the response. The table holds RT_CLASS_3
+entries only, so a hit on a frame ID outside 0x0100 to 0x0FFF is ignored.
 ``port_rx`` registers the decision one cycle after the table's response.
 
 .. list-table::
@@ -114,13 +119,13 @@ Every 0x8892 frame is searched with its frame ID and its receiving port.
 
    * - Case
      - Decision
-   * - entry hit
+   * - RT_CLASS_3 range, entry hit
      - the entry's action (forward, consume or both)
-   * - miss, RT_CLASS_3 range
+   * - RT_CLASS_3 range, miss
      - drop, counted in DROPS
-   * - miss, frame ID 0xFF40 to 0xFF43 (PTCP delay, link-local)
+   * - frame ID 0xFF40 to 0xFF43 (PTCP delay, link-local)
      - drop, counted in DROPS
-   * - miss, any other 0x8892 frame (PTCP sync, RT_CLASS_1 and 2, alarms, DCP)
+   * - any other 0x8892 frame (PTCP sync, RT_CLASS_1 and 2, alarms, DCP)
      - forward as non-RT
    * - EtherType other than 0x8892
      - forward as non-RT if CONTROL.forward_nonrt is set, else drop
@@ -134,9 +139,10 @@ frame is never forwarded. Slot 1 holds one frame. A new non-RT frame is dropped
 while slot 1 is still owned by a waiting or sending frame, or while the other
 port's transmit side is in reset or not ready.
 
-A frame ends when RX_DV falls. It ends as errored (aborted) on a CRC error, on
+A frame ends at the first word with RX_DV low, and no end marker is written. It
+ends as errored (aborted) on a CRC error, on
 RX_ER, on a length under 64 or over 1,522 bytes with FCS, on a FIFO fault, or
-when no nibble arrives for 16 core cycles inside the frame. The last rule keeps a
+when no word arrives for 16 core cycles inside the frame. The last rule keeps a
 stopped rx_clk from stalling the other port. A forwarded RT frame whose receive
 ends errored leaves with an inverted FCS, so the next station drops it.
 
@@ -153,11 +159,10 @@ Context table and search
 Each entry holds the frame ID, port, direction (receive or send), action, valid,
 window start and end, reduction ratio and phase, expected cycle counter,
 data-status mask and value, watchdog count and limit, and the IO buffer offset and
-length. Its 2-bit generation counts loads. With 128 entries that is about 18,000
-flip-flops. The static fields of an entry are clocked through one ``clock_gate``
-per entry, which is enabled only for a load of that entry. IHP has no enable
-flip-flop, and a hold multiplexer on each of these flip-flops would cost about
-0.3 mm2.
+length. Its 2-bit generation counts loads. The 109 static-field flip-flops of an
+entry are clocked through one ``clock_gate`` per entry, which is enabled only for
+a load of that entry. The IHP library has no enable flip-flop, and a hold
+multiplexer on each of them would add about 5,200 multiplexers at 48 entries.
 
 The four requestors are the two receive ports and the two send-list pointers.
 
@@ -188,12 +193,14 @@ response is registered three cycles after the request cycle.
      - Work
    * - S0
      - key registers, one copy of each key per quadrant of the table, kept apart
-       in synthesis
+       in synthesis. ``port_rx`` forms its key combinationally from the FIFO
+       output, gated with its read strobe, and the held frame-ID nibbles, so S0
+       is the first register after the receive FIFO
    * - S1
      - in every entry, frame-ID equality for all four keys, qualified by valid,
        port, direction and ``active``, then find-first within each quadrant and
-       across the quadrants, registered as a one-hot vector and an index per
-       requestor
+       across the quadrants, registered as a one-hot vector per quadrant, the
+       quadrant select and an index per requestor
    * - S2
      - readout of the matched entry by one-hot AND-OR, only the fields that the
        requestor uses, registered as the response
@@ -201,14 +208,16 @@ response is registered three cycles after the request cycle.
      - forward, consume or drop decision, registered in ``port_rx``
 
 S1 is fixed at one cycle by the specification. To keep a magnitude comparator out
-of it, each entry computes ``active`` one cycle ahead from the time base's
-next-cycle values and registers it. The flag is set when window start is at most
-the cycle time and the cycle time is below window end, and the low ``ratio_exp``
-bits of the cycle counter equal those of the phase. Windows do not wrap around
-the cycle end. The S1 budget is derived under Sizes and margins. If placed timing
-leaves less than 5% of the period on this path, the fix goes into the RTL (more
-key copies, a wider first level of find-first) and the floorplan (a squarer
-table region), never into a second cycle.
+of it, each entry registers its ``active`` flag a cycle ahead. The time base
+gives the table the cycle time and cycle counter two cycles ahead, each quadrant
+registers its own copy of them, and every entry computes its flag from the
+register in its own quadrant. The flag is set when window start is at most the
+cycle time and the cycle time is below window end, and the low ``ratio_exp`` bits
+of the cycle counter equal those of the phase. It always belongs to the cycle in
+which S1 uses it. Windows do not wrap around the cycle end. The S1 path is
+discussed under Sizes and margins. If routed timing leaves less than 5% of the
+period on this path, the fix goes into the RTL (more key copies, a wider first
+level of find-first) and the placement, never into a second cycle.
 
 The host never writes an entry directly. It fills a staging register in
 ``host_regs`` and then commits it, and the whole entry is loaded in one cycle
@@ -251,10 +260,11 @@ Memories
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - commit, check-fail and watchdog log of each receive port
 
-Every wrapper ties the BIST inputs inactive and A_DLY to 1. At the slow corner
-the macro takes about 6.5 ns from A_CLK to A_DOUT, so the wrapper registers
-A_DOUT in flip-flops placed beside the macro with no logic in between, on the
-macro's own clock branch. A read therefore returns its data two cycles after the
+Every wrapper ties the BIST inputs inactive and A_DLY to 1. The macro's read
+takes most of a cycle (see Sizes and margins), so the wrapper registers A_DOUT
+with no logic in between. The layout places each of these flip-flops just past
+the halo, straight across from its A_DOUT pin, and hangs it on the same clock tap
+as the macro. A read therefore returns its data two cycles after the
 request. The macros have no reset, and their contents are undefined after power-up
 and kept through every reset.
 
@@ -336,9 +346,11 @@ cycle start, and a sync time at or beyond the cycle length never pulses. A new
 CYCLE_LENGTH applies from the next cycle start.
 
 An offset step (from OFFSET_STEP, or from PTCP with CONTROL.sync_auto) is added to
-the time and to the cycle time modulo the cycle length. A step that moves the
-cycle time past the cycle end starts the next cycle at once, with its
-``app_cycle_start`` pulse. A time set (TIME_SET_NS) loads seconds and nanoseconds
+the time and to the cycle time modulo the cycle length. The cycle counter moves by
+the whole cycles that the step spans, and whenever it moves a new cycle starts at
+once, with its ``app_cycle_start`` pulse. The step is divided by the cycle length
+in a sequence of about 36 core cycles before it is applied to the time and the
+bus cycle together. A time set (TIME_SET_NS) loads seconds and nanoseconds
 only, and the cycle time and counter run on.
 
 ``app_capture`` is registered once. Its rising edge copies the time into
@@ -414,9 +426,11 @@ A forwarded sync frame carries a new delay field (bytes 32 to 35, plus the tag
 offset). It is the received delay plus the receiving port's LINE_DELAY plus the
 residence time, which runs from the receive timestamp to the time at which
 ``port_tx`` writes the SFD nibble into its transmit FIFO, modulo 10^9. The CRC is
-computed over the corrected bytes. The constant delays through the FIFOs and pin
-registers of both ports are not in the residence time. The host can include them
-in LINE_DELAY.
+computed over the corrected bytes. ``port_tx`` computes the correction in
+16-bit halves over the seven core cycles after it writes the SFD, well before the
+delay field, which follows the SFD by at least 32 bytes. The constant delays
+through the FIFOs and pin registers of both ports are not in the residence time.
+The host can include them in LINE_DELAY.
 
 The time base computes each sync frame's offset as master time plus delay plus
 line delay minus receive timestamp, saturated to 32 bits, and shows the last value
@@ -438,8 +452,7 @@ Clocks
    * - ``core_clk``
      - 8.0 ns
      - 40.0 ns
-     - clock pad, south pin. Almost all logic, about 20,000 flip-flops and the
-       nine SRAMs
+     - clock pad, south pin. Almost all logic and the nine SRAMs
    * - ``rx_clk0``, ``rx_clk1``
      - 40.0 ns
      - 40.0 ns
@@ -474,7 +487,8 @@ synchronizer flip-flop sits in a scan chain.
 table, one group of entries each (entry index times 8 divided by the number of
 entries). Output 8 resets the ports, the core sides of the FIFOs and the time
 base. Output 9 resets the buffer manager, send list, host registers, event log
-and SRAM wrappers. Each output drives a buffered tree of at most 2,500 sinks.
+and SRAM wrappers. The layout places each release flip-flop at the centre of its
+group and builds a balanced buffer tree of fanout 8 behind it.
 
 The port and host resets reach core_clk logic as synchronous clears, after a
 ``bit_sync`` whose reset value makes the clear active during a core reset too.
@@ -584,8 +598,9 @@ asserted while the clock is stopped and held for 3 cycles after the clock runs
 again, so the first edges after a restart fall inside the reset. The release
 then takes three more edges of that clock.
 
-The release of ``core_rst_n`` reaches about 20,000 flip-flops and must meet
-recovery within one 8 ns cycle under the same 2.7 ns insertion limit as the clock.
+The release of ``core_rst_n`` reaches almost every flip-flop of the block and
+must meet recovery within one 8 ns cycle under the same 2.7 ns insertion limit as
+the clock.
 The derivation is under Sizes and margins. Recovery and removal are timed on every
 reset net with no exception. Only the raw reset pins into their synchronizers are
 asynchronous inputs.
@@ -601,8 +616,9 @@ Clock-domain crossings
    * - Crossing
      - Method
    * - receive FIFOs (rx_clkN to core_clk)
-     - Gray pointers through ``bit_sync``, storage in flip-flops written on
-       rx_clkN and read under the synchronized write pointer
+     - Gray pointers through ``bit_sync``, storage in flip-flops that sample the
+       pins at every rx_clkN edge and are read under the synchronized write
+       pointer
    * - transmit FIFOs (core_clk to tx_clkN)
      - the same, written on core_clk and read on tx_clkN
    * - host request (reg_clk to core_clk)
@@ -630,13 +646,19 @@ Scan
 ----
 
 The block has 16 scan chains, each within one clock domain, so no lockup latch is
-needed. Eleven are on core_clk and one each on rx_clk0, rx_clk1, tx_clk0, tx_clk1
-and reg_clk. Flip-flops are swapped to sg13g2_sdfrbp_1 after the floorplan and
-stitched by location after global placement, with the core_clk flip-flops shared
-evenly over the eleven core chains. Synchronizer and ``reset_sync`` flip-flops
-stay out of the chains. ``clock_gate`` wraps sg13g2_slgcp_1 with its test enable
-on ``scan_en``, so gated flip-flops shift. ``scan_en`` gets a buffer tree. In
-shift every clock pin runs at 25 MHz, with ``test_mode`` and ``scan_en`` high.
+needed. Chains 0 to 10 are on core_clk, 11 on rx_clk0, 12 on rx_clk1, 13 on
+tx_clk0, 14 on tx_clk1 and 15 on reg_clk. Flip-flops are swapped to
+sg13g2_sdfrbp_1 after the floorplan and stitched by location after global
+placement, with the core_clk flip-flops shared evenly over the eleven core chains.
+Synchronizer and ``reset_sync`` flip-flops, the release flip-flops included, stay
+out of the chains. ``clock_gate`` wraps sg13g2_slgcp_1 with its test enable on
+``scan_en``, so gated flip-flops shift. ``scan_en`` gets a buffer tree. In shift
+every clock pin runs at 25 MHz, with ``test_mode`` and ``scan_en`` high.
+
+Each ``scan_in`` and ``scan_out`` port is timed against the clock of its own
+chain. In shift its budget is 10 ns of the 40 ns period. In func the tester holds
+the scan ports still, so they get 2 ns, a quarter of the core_clk period, which
+keeps the timing repair away from them.
 
 
 Floorplan
@@ -661,29 +683,42 @@ uses it. No SRAM is rotated, and every halo is at least 40 um.
   ``host_port`` and ``host_regs`` below them.
 * The ``app_*`` pins are on the east edge, with the time base's output registers
   beside them.
-* The context table fills one compact region of about 1.6 by 1.6 mm in the centre
-  and east. Receive keys come up from the south and send-list keys from the
-  north-west.
+* The context table has no region of its own and is left to the placer in the
+  centre and east. A region that held its flip-flops together tripled the
+  congestion estimate (R02). Receive keys come up from the south and send-list
+  keys from the north-west.
 
-Signals are routed on Metal1 to Metal5. TopMetal1 carries only the power grid, and
-TopMetal2 is left to the top.
+Signals are routed on Metal2 to Metal5, and Metal1 is used inside the cells and
+for the rails. TopMetal1 carries only the power grid, and TopMetal2 is left to the
+top.
 
 
 Clock tree
 ----------
 
-The core_clk tree starts at its pin in the middle of the south edge. A root buffer
-drives a trunk on Metal4, at double width and spacing, straight north to the
-centre of the core. The trunk goes to the core centre, not to the centre of the
-flip-flops, which lies east of it, because the west bands are the farthest sinks.
-From there an H-tree of 16 to 64 taps reaches the regions, and the tree builder
-adds clusters of at most eight sinks, which is the fanout limit of the IHP cells.
-The SRAM clock pins are leaves of the same tree. The release flip-flops of the
-core reset sit at the H-tree taps. The other five clocks are small trees from
-their own pins.
+The core_clk tree is built by the layout scripts before the tree builder runs. A
+root buffer at the pin in the middle of the south edge drives a trunk straight
+north to the centre of the core. From there a six-level H-tree of sg13g2_buf_16
+reaches 64 taps, and every core_clk sink is connected to its nearest tap. The
+trunk and H-tree nets are routed at double width and spacing. Each SRAM and its
+read registers hang on the one tap nearest the SRAM's clock pin, so the read path
+shares its clock branch.
 
-The insertion budget is derived under Sizes and margins. A trial tree on the first
-placed design measures it before the RTL is frozen.
+The 48 entry clock gates each feed about 110 flip-flops spread over a millimetre
+or more of the table, and any tree behind one gate would add about 1 ns. The gate
+is therefore copied for every group of at most 6 of its flip-flops within 60 um,
+and each copy is placed at the centre of its group and joins the tree like the
+flip-flops around it. Below the taps the tree builder makes clusters of at most 8
+sinks, which is the fanout limit of the IHP cells. The router's balancing step
+then evens out the 64 trees, and a few rounds put a buffer in front of any leaf
+net that still arrives more than 0.4 ns early. The clock network is kept out of
+the timing repair that follows, because that repair would resize its cells. The
+other five clocks get the builder's own trees from their pins.
+
+Each of the ten release flip-flops of ``u_core_reset`` is placed at the centre of
+its group of sinks and drives a balanced fanout-8 tree of sg13g2_buf_16 branches
+and sg13g2_buf_4 leaves. The release nets are kept out of the timing repairs. The
+insertion, skew and reset-tree figures are under Sizes and margins.
 
 
 Power grid
@@ -707,35 +742,235 @@ The grid has three layers.
      - follow-pin rails of the cell rows
    * - Metal5
      - horizontal
-     - 2.0 um
-     - 30.24 um
-     - over each SRAM, crossing its Metal4 supply pins
+     - 2.4 um
+     - 37.8 um
+     - only over each SRAM, connected down to its Metal4 supply pins and up to
+       TopMetal1
    * - TopMetal1
      - vertical
-     - 12.0 um
-     - 78.72 um
+     - 4.0 um
+     - 100.8 um
      - stripes over the whole core, the block's VDD and VSS pins
 
-VSS stripes sit half a pitch from the VDD stripes. The Metal1 rails connect to
-every TopMetal1 stripe of their net that they cross, through stacked vias with at
-least eight cuts per via layer. The Metal5 stripes are placed only over the SRAMs
-and their halos. Over the cells, Metal5 is the top signal layer and carries the
-table's long horizontal buses, and the rails reach TopMetal1 directly. Over each
-SRAM the first VDD stripe lies 18 um from the pin edge, inside the band in which
-the macro's VDD pins end, and the stripes further in cross the VDDARRAY pins. The
-VSS pins run the full height of the macro.
+The VDD and VSS stripes of a layer are 46.4 um apart on TopMetal1 and 16.5 um apart
+on Metal5, so each net's stripes sit half a pitch from the other's. The Metal1
+rails connect to every TopMetal1 stripe of their net that they cross, through
+stacked vias of 10 cuts on Via1 to Via4 and 4 cuts on TopVia1. Over the cells
+Metal5 is a signal layer, and stripes there would run along the rails and block
+those stacks, so Metal5 carries supply only over the SRAMs and their halos. The
+SRAMs' supply pins (VDD, VDDARRAY and VSS) run upright on Metal4 over the whole
+macro, and every log macro is crossed by at least three Metal5 stripes of each
+net. TopMetal2 is empty.
 
 The grid is derived for a static drop of 32 mV, 3% of the slow corner's 1.08 V,
 shared between the block and the top. The block takes 16 mV from its TopMetal1
 pins down to the cells, and the top takes the other 16 mV from its pads to those
-pins. We size for 120 mW, the upper end of an estimate of 60 to 120 mW for the
-block at the slow corner. This figure is an estimate and is replaced by the
-measured power from the workload run's activity. It gives 111 mA per rail. We
-assume it all flows in the cell area (2.45 mm2, see Sizes and margins), which gives
-45 mA/mm2, and take 1.5 times that for the rails of the densest rows. The sheet
-resistances are those of the kit's technology LEF (Metal1 0.135, Metal5 0.103 and
-TopMetal1 0.021 ohm per square, 20 ohm per cut of Via1 to Via4 and 4 ohm per cut
-of TopVia1).
+pins. The derivation is under Sizes and margins. Static IR drop is measured by
+sign-off on the routed block against the 3% limit of the specification.
+
+
+Sizes and margins
+-----------------
+
+Every figure of the block's size and timing margins is kept here. Figures marked
+R01, R02 or R03 come from the run of that name in the table of runs, and the
+bridge and commit figures from the testbench's workload run. The R03 layout was
+built with 64 entries, before the size parameter was set to 48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Figure
+     - Value
+     - Margin or limit
+     - Source
+   * - Synthesized cells, 48 entries
+     - 80,613 (17,438 registers)
+     -
+     - synthesis
+   * - Placed cells, 48 entries
+     - 114,475
+     - plan 100,000
+     - placement
+   * - Placed cells, 64 entries, routed
+     - 132,169
+     -
+     - R03
+   * - Cell area of the outline
+     - 2.45 mm2
+     -
+     - estimate
+   * - Macro area
+     - 1.150 mm2
+     -
+     - macro views
+   * - Core
+     - 2,852.16 x 2,037.42 um
+     - 62% at 1.4:1
+     - from the cell area
+   * - Die
+     - 2,872 x 2,060 um (5.92 mm2)
+     - limit 7 mm2
+     - from the cell area
+   * - Utilization, 64 entries, routed
+     - 63.7%
+     - target 62%
+     - R03
+   * - SRAM read into its register
+     - 6.77 ns A_CLK to A_DOUT
+     - 0.64 ns setup slack
+     - R03
+   * - Bridge delay
+     - 5 cycles
+     - limit 12 cycles
+     - workload run
+   * - Commit latency, 1,440-byte frame
+     - 11 cycles
+     - limit 200 cycles
+     - workload run
+   * - core_clk insertion and skew
+     - 2.38 ns, 0.47 ns
+     - limits 2.7 ns, 0.6 ns
+     - R03
+   * - Insertion and skew of the other clocks
+     - 0.38 to 1.39 ns, 0.03 ns at most
+     - limits 2.7 ns, 0.6 ns
+     - R03
+   * - Core reset trees
+     - 1.40 to 2.19 ns
+     - recovery slack 4.85 ns or more
+     - R03
+   * - Power, typical corner
+     - about 106 mW
+     -
+     - estimate
+   * - Static drop in the block, both stripe ends fed
+     - 13.1 mV
+     - 16 mV share of 32 mV
+     - derived
+   * - Static drop in the block, one end fed
+     - 50.1 mV
+     - 16 mV share of 32 mV
+     - derived
+
+Size parameter
+~~~~~~~~~~~~~~
+
+R01 synthesized the block with 128 and 64 entries and got 140,472 and 90,305
+cells, so one entry costs 784 cells, of which 151 are flip-flops, and the rest of
+the block is about 40,000 cells. Routed with 64 entries (R03), the block held
+132,169 placed cells. The buffers for the library's fanout limit of 8, the clock
+tree with its gate copies, and the timing repair add about 46% to the synthesized
+netlist. At 128 entries the placed block would thus have held about 200,000 cells,
+twice the plan.
+
+With 48 entries synthesis gives 80,613 cells and 17,438 registers, and placement
+114,475 cells. Of the accepted range of 48 to 160 entries, that is the nearest to
+the planned 100,000 placed cells, so ``CONTEXT_ENTRIES`` is 48 and a bus cycle
+carries up to 48 RT_CLASS_3 frames. The table's 48 entries take about 37,600 of
+the synthesized cells and about 7,250 of the registers, and each of its four
+quadrants holds 12 entries.
+
+Outline
+~~~~~~~
+
+The layout settings compute the outline from one figure, the routed cell area,
+which stands at the 2.45 mm2 estimate of the plan. With the macros'
+7 x 784.48 x 191.34 + 2 x 416.64 x 118.78 = 1,149,700 um2 and 62% utilization,
+counting cells and macros over the core, the core is (2.45 + 1.15) / 0.62 =
+5.81 mm2. At an aspect of 1.4:1, on the row and site grid, that is 2,852.16 by
+2,037.42 um. Margins of 10.08 and 11.34 um for the pins give a die of 2,872 by
+2,060 um, 5.92 mm2, under the 7 mm2 limit. The 64-entry block routed at 63.7% on
+this outline (R03). The outline is fixed at RTL freeze, when the measured routed
+cell area replaces the estimate.
+
+The west column is 784 um wide and holds six macros of 191.34 um, 1,148 um in
+all. With 40 um between the two back-to-back pairs, 809 um remains for the three
+logic bands, about 270 um each including their halos.
+
+S1 path
+~~~~~~~
+
+The S1 path runs from a key copy in S0 through the equality, qualification and
+find-first of every entry to the one-hot and index registers. With 64 entries, in
+quadrants of 16, the routed path took 7.2 ns of logic and wire and missed setup by
+up to 0.38 ns in the first four routed runs (R03). In the fifth, with the repair
+before routing aimed at 0.5 ns of setup slack, it met. With 48 entries each key
+copy drives 12 entries in place of 16, and the table spreads over a quarter fewer
+cells. Find-first over 12 entries keeps the four levels that it had over 16.
+
+SRAM read
+~~~~~~~~~
+
+A_CLK to A_DOUT of a 512x64 macro is 6.77 ns at the slow corner, which leaves about
+1.2 ns of the period for wire, setup, uncertainty and OCV. The read register
+therefore sits at the A_DOUT pin with no logic in between and shares the macro's
+clock tap. Routed, the read meets setup by 0.64 ns (R03), so no macro is clocked
+early.
+
+Bridge delay
+~~~~~~~~~~~~
+
+The bridge delay runs from the rx_clk edge that samples the last frame-ID nibble
+at the pin to the core_clk edge that registers the forward or consume decision,
+counted in core_clk cycles.
+
+* The nibble is in the FIFO at its sampling edge, and the Gray write pointer
+  advances at the same edge.
+* The pointer reaches the second synchronizer stage at the second core edge after
+  it, or at the third when the first edge falls within the pointer's clock-to-Q
+  and setup time.
+* In the next cycle ``port_rx`` reads the nibble and presents the frame ID, so the
+  next edge loads S0. S1, S2 and the registered decision take the three edges
+  after that.
+
+Simulation across all rx_clk phases gives 5 to 6 cycles, and one cycle of
+synchronizer resolution can add one more, so the bridge delay is at most 7 cycles
+against the limit of 12. The workload run measured 5.
+
+Commit latency
+~~~~~~~~~~~~~~
+
+Commit latency runs from the rx_clk edge that samples the last nibble of the FCS
+to the core_clk edge that flips the bank. The copy starts at the consume decision
+and follows the receive word by word, so at the frame end only the last word and
+the checks remain. The frame ends with the idle word that the next rx_clk edge
+writes, 5 core cycles later. That word crosses in 2 to 3 cycles, ``port_rx``
+registers the end and the frame status over the next few, and the copy engine
+then checks FCS, length, cycle counter and data status and commits. The workload
+run measured 11 cycles against the limit of 200. Even a copy that started only at
+the last byte would move the 180 words of a 1,440-byte frame at one word a cycle
+and stay inside the limit.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+On the 64-entry routed block (R03) the core_clk insertion is 2.38 ns with a skew of
+0.47 ns at the slow corner, against the limits of 2.7 ns and 0.6 ns. The tree
+builder's own tree from the south pin had reached 4.91 ns with 3.21 ns of skew,
+which is why the trunk, the H-tree and the gate copies are built by the layout
+scripts. The other five clocks take 0.38 to 1.39 ns with a skew of at most
+0.03 ns.
+
+Core reset release
+~~~~~~~~~~~~~~~~~~
+
+The ten reset trees take 1.40 to 2.19 ns from their release flip-flops on the
+64-entry routed block, and recovery is met with at least 4.85 ns to spare (R03).
+Removal is met because the release nets are kept out of the hold repair, which had
+put 3.4 ns of delay cells on one of them on the first tree.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The block's power is an estimate until sign-off measures it from the workload
+run's activity. The placed netlist gave about 106 mW at the typical corner, and we
+size the grid for 120 mW, 111 mA per rail. We assume it all flows in the cell
+area of the outline, 2.45 mm2, which gives 45 mA/mm2, and take 1.5 times that for
+the rails of the densest rows. The sheet resistances are those of the kit's
+technology LEF (Metal1 0.135 and TopMetal1 0.021 ohm per square, 20 ohm per cut of
+Via1 to Via4 and 4 ohm per cut of TopVia1).
 
 .. list-table::
    :header-rows: 1
@@ -744,233 +979,39 @@ of TopVia1).
    * - Part of the path
      - Calculation
      - Drop
-   * - TopMetal1 stripe, 2,035 um long, fed at both ends
-     - 3.57 uA/um x 1.75 mohm/um x 2,035 um squared / 8
-     - 3.2 mV
+   * - TopMetal1 stripe, 2,037 um long, fed at both ends
+     - 4.54 uA/um x 5.25 mohm/um x 2,037 um squared / 8
+     - 12.4 mV
    * - Via stack from Metal1 to TopMetal1
-     - 40 uA x 12 ohm
+     - 51 uA x 9 ohm
      - 0.5 mV
-   * - Metal1 rail between two stripes 78.72 um apart
-     - 0.51 uA/um x 0.31 ohm/um x 78.72 um squared / 8
-     - 0.1 mV
+   * - Metal1 rail between two stripes 100.8 um apart
+     - 0.51 uA/um x 0.31 ohm/um x 100.8 um squared / 8
+     - 0.2 mV
    * - Total per rail
      -
-     - 3.8 mV
+     - 13.1 mV
 
-If the top feeds each stripe from one end only, the TopMetal1 term grows fourfold
-to 12.9 mV and the total to 13.5 mV, which is still inside the block's 16 mV.
-That case sets the stripe width. It needs at least 10.1 um at this pitch, and
-12 um also gives a TopMetal1 density of 30%, above the layer's 25% minimum without
-fill. A stripe carries at most 7.3 mA, far below its electromigration limit of
-15 mA/um of width. The path into an SRAM adds less than 0.1 mV, since a
-512x64 macro draws at most 3.5 mA (30 uW/MHz at 125 MHz) spread over six Metal5
-VDD stripes. Static IR drop is measured by sign-off on the routed block against the
-3% limit of the specification.
-
-
-Sizes and margins
------------------
-
-Every figure below is an estimate until the first synthesis and placement have
-run. No synthesis, placement or bench run has been made yet. Each
-figure is kept only here, so that it can be replaced by the measured value.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 24 20
-
-   * - Figure
-     - Value
-     - Margin or limit
-     - Status
-   * - Cell area, routed
-     - 2.45 mm2
-     -
-     - estimate
-   * - Macro area
-     - 1.150 mm2
-     -
-     - from the macro views
-   * - Core
-     - 2,850 x 2,035 um
-     - 62% at 1.4:1
-     - estimate
-   * - Die
-     - 2,870 x 2,055 um (5.90 mm2)
-     - limit 7 mm2
-     - estimate
-   * - S1 path
-     - 6.5 ns
-     - 1.5 ns of 8 ns
-     - estimate
-   * - SRAM read into its register
-     - 7.35 ns
-     - 0.65 ns of 8 ns
-     - estimate
-   * - Bridge delay
-     - 11 to 12 cycles
-     - limit 12 cycles
-     - estimate
-   * - Commit latency, 1,440-byte frame
-     - about 20 cycles
-     - limit 200 cycles
-     - estimate
-   * - core_clk insertion
-     - 2.5 ns
-     - limit 2.7 ns
-     - estimate
-   * - Core reset release path
-     - 4.5 ns
-     - 3.5 ns of 8 ns
-     - estimate
-
-Cell area and outline
-~~~~~~~~~~~~~~~~~~~~~
-
-About 20,000 flip-flops become sg13g2_sdfrbp_1 scan flip-flops of 68.9 um2 each,
-which is 1.38 mm2. About 80,000 other cells at an average of 9 um2 add 0.72 mm2,
-so synthesis gives about 2.10 mm2. The clock tree and timing repair add 15 to 20%,
-and the routed block holds about 2.45 mm2 of cells. The macros cover
-7 x 784.48 x 191.34 + 2 x 416.64 x 118.78 = 1,149,700 um2.
-
-At 62% utilization, counting cells and macros over the core, the core is
-(2.45 + 1.15) / 0.62 = 5.8 mm2. At an aspect of 1.4:1 that is 2,850 by 2,035 um,
-rounded to the site and row grid. A margin of 10 um on each side for the pins gives
-a die of about 2,870 by 2,055 um, 5.90 mm2, under the 7 mm2 limit. The outline is
-fixed at RTL freeze from the measured cell area.
-
-The west column is 784 um wide and holds six macros of 191.34 um, 1,148 um in
-all. With 40 um between the two back-to-back pairs, 807 um remains for the three
-logic bands, about 270 um each including their halos. The context table's
-18,000 scan flip-flops (1.24 mm2) and about 46,000 other cells (0.41 mm2) need
-about 2.5 mm2 at 65% density, which is the 1.6 by 1.6 mm region.
-
-S1 budget
-~~~~~~~~~
-
-The S1 path runs from a key copy in S0 through the equality, qualification and
-find-first of every entry to the one-hot and index registers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Step at the slow corner
-     - Delay
-   * - clock to Q of the key copy
-     - 0.5 ns
-   * - key fan-out within a quadrant (0.8 mm, 32 entries, buffer tree)
-     - 1.5 ns
-   * - 16-bit equality (XOR and four levels of AND)
-     - 0.9 ns
-   * - qualification by valid, port, direction and active
-     - 0.2 ns
-   * - find-first over 32 entries, then across four quadrants
-     - 1.8 ns
-   * - wire across the table to the registers
-     - 0.9 ns
-   * - setup
-     - 0.2 ns
-   * - setup uncertainty
-     - 0.24 ns
-   * - OCV, 5% of the data path
-     - 0.3 ns
-   * - total
-     - 6.5 ns
-
-That is about 13 gate levels and leaves 1.5 ns, 18% of the period. At 160 entries
-each quadrant holds 40 entries and find-first gains one level, about 0.2 ns.
-
-SRAM read
-~~~~~~~~~
-
-A_CLK to A_DOUT is 6.48 ns at the slow corner by the macro's datasheet. With
-0.1 ns of wire to the register beside the macro, 0.2 ns setup, 0.24 ns uncertainty
-and 0.33 ns of OCV, the read path takes 7.35 ns and leaves 0.65 ns. This is why
-the register sits beside the macro with no logic in between, and why a macro may
-be clocked early only as far as the 0.6 ns skew limit allows.
-
-Bridge delay
-~~~~~~~~~~~~
-
-The bridge delay runs from the rx_clk edge that samples the last frame-ID nibble
-at the pin to the core_clk edge that registers the forward or consume decision.
-It is counted as the number of core_clk edges after the sampling edge, up to and
-including the decision edge.
-
-* ``mii_rx`` registers the nibble at the sampling edge and writes it into the
-  FIFO at the next rx_clk edge, 40 ns or 5 core cycles later.
-* The Gray write pointer reaches ``sync_q`` at the second or third core edge after
-  that, depending on the phase. The third applies when the first core edge falls
-  within the pointer's clock-to-Q and wire delay of the rx_clk edge.
-* ``port_rx`` reads the nibble under the synchronized pointer and presents the
-  complete frame ID to the search in the same cycle, so the next edge is S0.
-* S1, S2 and the decision take three more edges.
-
-That is 5 + 2 + 1 + 3 = 11 edges for most phases and 12 in the worst phase,
-against the limit of 12. The count has no spare cycle. It holds only if the FIFO's
-empty flag is compared directly from the synchronized pointer and ``port_rx``
-adds no register between the FIFO output and the search key. The workload run
-prints the measured figure as ``FIGURE bridge_cycles N``.
-
-Commit latency
-~~~~~~~~~~~~~~
-
-Commit latency runs from the rx_clk edge that samples the last nibble of the FCS
-to the core_clk edge that flips the bank. A 1,440-byte frame carries 1,436 bytes
-before its FCS, which the copy engine moves as 180 words. The copy starts at the
-consume decision, about 16 bytes into the frame, and follows the receive, so at
-the last byte only the last word is left.
-
-* The last nibble enters the FIFO 5 cycles after its sampling edge, is read
-  about 3 cycles later and completes the last word, which the frame buffer writes
-  2 cycles after that.
-* The copy engine reads the last word (one cycle of arbitration and the two-cycle
-  read) and writes it into the consumer macro through two pipeline stages, about
-  6 cycles in all.
-* The end marker follows one rx_clk cycle behind the last nibble, so ``port_rx``
-  signals the frame end about 15 cycles after the sampling edge. The check of
-  FCS, length, cycle counter and data status takes 3 cycles, and the bank flips
-  in the next.
-
-That gives about 19 to 20 cycles. Even if a copy had to start only at the last
-byte, 180 words at one per cycle, a few cycles lost to forward reads and one to a
-striping conflict, and the pipeline above would come to about 190 cycles, inside
-the limit of 200. The workload run prints ``FIGURE commit_cycles N``.
-
-core_clk insertion
-~~~~~~~~~~~~~~~~~~
-
-Buffered clock wire costs about 0.55 ns/mm at the slow corner, and less at double
-width. The trunk runs 1.0 mm from the south pin to the core centre, about 0.5 ns.
-An H-tree with 16 leaf taps over a core of W by H reaches each tap over
-3/8 x (W + H) = 1.83 mm of wire, about 1.0 ns. From a tap, the local levels serve
-about 1,250 sinks through about three buffer levels and the entry clock gates,
-about 1.0 ns. The total is about 2.5 ns against the 2.7 ns limit of the
-specification, with skew under 0.6 ns because every sink sits at the same depth.
-The insertion and skew script measures this on the trial tree and on every routed
-layout.
-
-Core reset release
-~~~~~~~~~~~~~~~~~~
-
-A release flip-flop sits at an H-tree tap, so its clock and its sinks' clocks
-differ by at most the 0.6 ns skew. Each of its trees drives at most 2,500 sinks
-through four levels of fanout 8 and must stay within the 2.7 ns insertion limit.
-The farthest sinks of output 9 are the SRAM wrapper registers in the corners,
-about 2.1 mm from the centre. The recovery path takes 0.5 ns clock to Q, 2.7 ns
-of tree at most, 0.3 ns recovery time at a 0.5 ns slew, 0.24 ns uncertainty,
-0.6 ns skew and 0.16 ns of OCV, 4.5 ns in all, which leaves 3.5 ns of the 8 ns
-cycle. Removal is met because the tree is never faster than the removal time
-(negative in the cell library) plus 50 ps.
+Fed at both ends, the block keeps within its 16 mV share. Fed from one end only,
+the stripe term grows fourfold to 49.4 mV and the total to 50.1 mV, three times the
+block's share and more than the whole 32 mV. The block's share is then exceeded,
+and the stripes would have to be about 13 um wide to meet it. The top must
+therefore feed every stripe at both ends. TopMetal2 straps across the block every
+500 um or less bring the stripe term down to 0.7 mV. A stripe carries at most
+4.6 mA fed at both ends and 9.2 mA from one end, far below the kit's limit of
+15 mA per um of width. The path into an SRAM adds about 0.1 mV, since a 512x64
+macro draws at most 3.5 mA (30 uW/MHz at 125 MHz) spread over at least five
+Metal5 stripes of each net. The stripes cover about 8% of TopMetal1, below the
+layer's minimum density of 25%, so TopMetal1 needs metal fill before DRC.
 
 
 Verification
 ------------
 
-The self-checking testbench and its reference model are written from this
+The self-checking testbench and its reference model were written from this
 document and the Valance-IRT interface description by an author other than the
-RTL's. Its runs are listed below, and none has been run yet.
+RTL's. Its eleven runs take under 40 s together in the sign-off simulator, and
+about a minute with the build.
 
 .. list-table::
    :header-rows: 1
@@ -979,35 +1020,49 @@ RTL's. Its runs are listed below, and none has been run yet.
    * - Run
      - What it checks
    * - workload
-     - sustained traffic on both ports, prints the bridge and commit figures and
-       gives the activity for power
+     - sustained RT_CLASS_3 traffic on both ports with provider updates and
+       consumer checks every cycle. It prints the bridge delay and commit latency
+       as ``FIGURE bridge_cycles N`` and ``FIGURE commit_cycles N`` and gives the
+       activity for power
    * - forward
-     - cut-through forwarding, forward-and-consume entries on both ports, failed
-       receives with inverted FCS, forward collisions
+     - cut-through forwarding, forward-and-consume entries on both ports, errored
+       receives leaving with an inverted FCS, a runt, RX_ER in the FCS, and a long
+       non-RT frame that leaves in fragments
    * - sync
-     - PTCP sync forwarding with the corrected delay field, rate and offset
-       correction
+     - PTCP sync forwarding with the corrected delay field, with and without a
+       VLAN tag, automatic offset correction, rate correction, host step and time
+       set, snapshot and capture, time stopped and restarted
    * - search
-     - four requestors, duplicate frame IDs, window edges, loads during searches
+     - four requestors in one cycle, duplicate frame IDs, window edges, reduction
+       ratio and phase, an entry reloaded around its search and rewritten during
+       a copy
    * - host
-     - host collisions on one address, entry or SRAM, bank operations
+     - register reset values and access types, unmapped addresses, out-of-range
+       entry indices, every SRAM window, host against hardware on one frame
+       buffer, entry and bank
    * - watchdog
-     - data-hold watchdog, data status and the log records
+     - data status and cycle counter checks, watchdog expiry and its clear, the
+       log records, log overflow and the interrupt
    * - sendlist
-     - mixed reduction ratios and phases, skipped and missed sends
+     - mixed reduction ratios and phases on one list, send misses, a transmit
+       reset just before a send and held over it
    * - nonrt
-     - store-and-forward of non-RT frames, fragmentation, slot 1 ownership
+     - slot 1 ownership, unmatched 0x8892 frames, PTCP delay frames, a peer
+       transmitter in reset, and red-phase changes at the cycle start
    * - resets
-     - each reset alone in mid-traffic at its minimum length, then an access in
-       the first cycle after release
+     - each reset alone in mid-traffic, host transfers cut by ``reg_rst_n``, and
+       an access right after each release
    * - allresets
-     - all resets together from a random start state and at every cycle of a
-       crossing transfer
+     - all resets together at a random point of traffic and at each cycle of a
+       host transfer, of a frame entering a receive FIFO and of a frame leaving
+       a transmit FIFO
    * - clockstop
-     - rx_clk0, rx_clk1 and reg_clk each stopped for 10 us at random points of
-       the bus cycle and restarted through their reset
+     - rx_clk0, rx_clk1 and reg_clk each stopped for 10 us at a random point of
+       the bus cycle and restarted through their reset, with the other port's
+       frames and the time base's cycles checked
 
-The project's own scripts cover the scan shift through every chain, the
-four-state check that no control output is unknown after reset, insertion and
-skew per domain, reset-tree insertion, utilization and aspect, and the recovery
-and removal report per domain at both corners.
+The project's own scripts check the placed design against the floorplan and scan
+targets and report the insertion and skew of every clock domain and the
+core reset trees. The scan shift simulation, the four-state check that no control
+output is unknown after reset, and the recovery and removal report per domain at
+both corners are not yet in the repository.
