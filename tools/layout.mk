@@ -8,6 +8,8 @@
 #   make -f tools/layout.mk layout-route-def   routed DEF for sign-off
 #   make -f tools/layout.mk layout-clock-report [CLOCK_REPORT_STAGE=4_cts]
 #   make -f tools/layout.mk layout-def layout-image layout-check [LAYOUT_STAGE=3_place]
+#   make -f tools/layout.mk layout-spef layout-timing [TIMING_STAGE=6_final] [TIMING_CORNER=slow]
+#   make -f tools/layout.mk layout-eco             repair on the routed block, variant eco
 
 LAYOUT_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME       ?= /opt/orfs/flow
@@ -43,11 +45,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-inputs layout-clean layout-floorplan layout-gp layout-place layout-def layout-image layout-check \
-  layout-cts layout-grt layout-route layout-final layout-route-def layout-clock-report
+  layout-cts layout-grt layout-route layout-final layout-route-def layout-clock-report layout-spef layout-timing \
+  layout-eco
 
-# A new netlist starts the variant afresh, since -o hides it from the flow's own dependencies.
+# A new netlist or new constraints start the variant afresh, since -o hides them from the flow's
+# own dependencies.
 layout-inputs: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
-	cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-clean
+	cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v && cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc \
+	  || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-clean
 	mkdir -p $(LAYOUT_RESULTS)
 	cp -p $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp -p $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(LAYOUT_RESULTS)/
@@ -115,3 +120,35 @@ layout-image:
 
 layout-check:
 	$(OPEN_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Extracted timing of a routed stage, one corner a session, as sign-off reads it
+TIMING_STAGE  ?= 6_final
+TIMING_CORNER ?= slow
+TIMING_DB     ?= $(LAYOUT_RESULTS)/$(TIMING_STAGE).odb
+TIMING_SPEF_STEM = $(basename $(TIMING_DB))
+
+layout-spef:
+	$(ORFS_RUN) run TIMING_DB=$(TIMING_DB) TIMING_SPEF_STEM=$(TIMING_SPEF_STEM) \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/extract_corners.tcl RUN_LOG_NAME_STEM=extract_$(TIMING_STAGE)
+
+layout-timing:
+	$(ORFS_RUN) run TIMING_DB=$(TIMING_DB) TIMING_SPEF_STEM=$(TIMING_SPEF_STEM) TIMING_CORNER=$(TIMING_CORNER) \
+	  CONSTRAINTS_SDC=$(LAYOUT_SDC) \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/routed_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$(TIMING_CORNER)
+
+# ECO on the routed block: the repair writes 6_1_fill of the variant eco from the base variant's
+# 6_final, and the flow's own steps then write its 6_final database, DEF and GDS.
+ECO_VARIANT := eco
+ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/valance_irt/$(ECO_VARIANT)
+ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=$(ECO_VARIANT) \
+  OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(LAYOUT_THREADS) LAYOUT_SDC=$(LAYOUT_SDC)
+
+layout-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp -p $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(ECO_RESULTS)/
+	$(ECO_FLOW) run ECO_SOURCE_DB=$(LAYOUT_RESULTS)/6_final.odb CONSTRAINTS_SDC=$(LAYOUT_SDC) \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_FLOW) do-6_report do-gds
+	echo 'read_db $(ECO_RESULTS)/6_final.odb; write_def $(ECO_RESULTS)/6_final.def' > $(ECO_RESULTS)/write_route_def.tcl
+	$(PLACE_AND_ROUTE) -no_init -exit $(ECO_RESULTS)/write_route_def.tcl
