@@ -63,6 +63,13 @@ foreach clock {core_clk rx_clk0 rx_clk1 tx_clk0 tx_clk1 reg_clk} {
 # Port budgets count from the mean clock arrival, which the constraints read from the tree.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+
+# Hold into the SRAMs
+# Their inputs came out up to 0.15 ns shorter of hold once routed and extracted than the repairs
+# saw on placement and global routes, at the slow corner as well as the fast one (a 0.95 ns hold
+# time there). So the repairs time them with that much more hold uncertainty at the SRAM clock
+# pins, and the written stage constraints carry it on to global routing.
+set_clock_uncertainty -hold 0.20 [get_pins */A_CLK]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

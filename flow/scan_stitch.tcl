@@ -1,7 +1,6 @@
-# Scan stitching by location after the first global placement
+# Scan stitching by location, after the first global placement and again after the hand placement
 
 set block [ord::get_db_block]
-set scan_en [[$block findBTerm scan_en] getNet]
 
 # Chains per clock, in the order of their scan_in index
 set chain_plan {core_clk 11 rx_clk0 1 rx_clk1 1 tx_clk0 1 tx_clk1 1 reg_clk 1}
@@ -57,7 +56,8 @@ proc snake_order {flops} {
       set along [expr {($row % 2 == 0) ? $x : -$x}]
       lappend keyed [list $row $along $flop]
     }
-    foreach point [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    # Row first, then along it: lsort is stable, so the inner sort gives the order within a row.
+    foreach point [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
       lappend order [lindex $point 2]
     }
   }
@@ -74,14 +74,15 @@ proc pin_net {iterm name} {
   return $net
 }
 
-# Tie cells and buffers that drove a scan output in the RTL
+# Tie cells and buffers that drove a scan output in the RTL. On the second stitch the old chain
+# end is a flop, which stays.
 proc remove_dead_net {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
   }
   set drivers {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isSequential]} {
       return
     }
     lappend drivers [$iterm getInst]
@@ -101,6 +102,17 @@ proc remove_dead_net {net} {
   odb::dbNet_destroy $net
 }
 
+# The buffer that placement put on a port, if any
+proc port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Chains run from the scan_in port, or its buffer, to the scan_out port, or its buffer.
 proc stitch_chain {index flops} {
   set block [ord::get_db_block]
   set in_port [$block findBTerm "scan_in\[$index\]"]
@@ -110,16 +122,33 @@ proc stitch_chain {index flops} {
     set net [odb::dbNet_create $block "scan_in_$index"]
     $in_port connect $net
   }
+  set buffer [port_buffer $net]
+  if {$buffer ne "NULL"} {
+    set net [[$buffer findITerm X] getNet]
+  }
   foreach flop $flops {
     [$flop findITerm SCD] connect $net
     set net [pin_net [$flop findITerm Q] "[$flop getName]_scan_q"]
   }
   set old [$out_port getNet]
-  $out_port disconnect
-  $out_port connect $net
+  set buffer [expr {$old eq "NULL" ? "NULL" : [port_buffer $old]}]
+  if {$buffer ne "NULL"} {
+    set old [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] connect $net
+  } else {
+    $out_port disconnect
+    $out_port connect $net
+  }
   if {$old ne "NULL"} {
     remove_dead_net $old
   }
+}
+
+# scan_en, with the port buffer that placement adds
+set scan_en_nets [list [[$block findBTerm scan_en] getNet]]
+set buffer [port_buffer [lindex $scan_en_nets 0]]
+if {$buffer ne "NULL"} {
+  lappend scan_en_nets [[$buffer findITerm X] getNet]
 }
 
 # Scan flops by clock domain
@@ -127,7 +156,7 @@ set domains [dict create]
 foreach inst [$block getInsts] {
   # Clock gates have an SCE pin on scan_en too, but no scan data pin.
   set enable [$inst findITerm SCE]
-  if {$enable eq "NULL" || [$enable getNet] ne $scan_en || [$inst findITerm SCD] eq "NULL"} {
+  if {$enable eq "NULL" || [$enable getNet] ni $scan_en_nets || [$inst findITerm SCD] eq "NULL"} {
     continue
   }
   dict lappend domains [clock_root [$inst findITerm CLK]] $inst
