@@ -5,6 +5,7 @@
 #   make place       floorplan, scan, power grid and placement, placed DEF
 #   make ci          everything CI runs
 #   make signoff     the whole sign-off run and the project's own scripts
+#   make checks      scan shift, reset and recovery checks of the routed block
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
@@ -13,6 +14,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/checks.mk
 
 .PHONY: test place early check-floorplan ci signoff clean
 
@@ -36,3 +38,74 @@ signoff:
 
 clean:
 	rm -rf build/*
+
+# Checks that sign-off does not make
+#
+#   make check-scan       shift through every scan chain of the routed netlist
+#   make check-reset-x    no unknown control output after the shortest resets, in the RTL
+#   make check-recovery   recovery and removal per clock domain, slow and fast corner
+#
+# Each reads the routed block in build/ unless CHECK_LAYOUT or the single paths below are given.
+
+CHECK_DIR ?= build/checks
+CHECK_LAYOUT ?= build/layout/results/ihp-sg13g2/valance_irt/base
+CHECK_NETLIST ?= $(CHECK_LAYOUT)/6_final.v
+CHECK_DB ?= $(CHECK_LAYOUT)/6_final.odb
+CHECK_LOGS ?= build/layout/logs/ihp-sg13g2/valance_irt/base
+CHECK_STITCH_LOG ?= $(CHECK_LOGS)/3_1_place_gp_skip_io.log $(CHECK_LOGS)/3_3_place_gp.log
+CHECK_SPEF ?=
+CHECK_SDC ?= constraints/func.sdc
+RESET_X_DESIGN ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TYPICAL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CORNER_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+CORNER_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+RESET_PORTS := core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n
+
+# Stops with a message when an input is missing
+need = for file in $(1); do test -s $$file || { echo "CHECK FAIL: missing $$file"; exit 1; }; done
+
+.PHONY: checks check-scan check-reset-x check-recovery check-recovery-slow check-recovery-fast
+
+checks: check-scan check-reset-x check-recovery
+
+check-scan:
+	@$(call need,$(CHECK_NETLIST) $(CHECK_STITCH_LOG) $(TYPICAL_LIB) $(SRAM_MODELS))
+	rm -rf $(CHECK_DIR)/scan
+	mkdir -p $(CHECK_DIR)/scan
+	$(call CELL_MODELS,$(CHECK_DIR)/scan/cells.v)
+	timeout 1800 $(call SCAN_SIM_BUILD,$(CHECK_DIR)/scan/build) $(CHECK_DIR)/scan/cells.v tests/cells/sg13g2_slgcp_1.v \
+	  $(SRAM_MODELS) $(CHECK_NETLIST) tests/scan_shift_tb.sv > $(CHECK_DIR)/scan/build.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/scan/build.log; echo "SCAN FAIL: the netlist did not build"; exit 1; }
+	timeout 600 $(CHECK_DIR)/scan/build/scan_shift_tb $(SCAN_SIM_RUN) > $(CHECK_DIR)/scan/shift.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/scan/shift.log; echo "SCAN FAIL: the simulation stopped"; exit 1; }
+	python3 scripts/scan_lengths.py $(CHECK_DIR)/scan/shift.log $(CHECK_STITCH_LOG)
+
+check-reset-x:
+	@$(call need,$(RESET_X_DESIGN) $(SRAM_MODELS))
+	rm -rf $(CHECK_DIR)/reset_x
+	mkdir -p $(CHECK_DIR)/reset_x
+	printf '%s\n' +define+FUNCTIONAL tests/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RESET_X_DESIGN) tests/reset_x_tb.sv \
+	  > $(CHECK_DIR)/reset_x/files.f
+	timeout 900 $(call RESET_X_SIM,$(CHECK_DIR)/reset_x/files.f) > $(CHECK_DIR)/reset_x/sim.log 2>&1; \
+	  status=$$?; tail -12 $(CHECK_DIR)/reset_x/sim.log; \
+	  test $$status -eq 0 && grep -q '^RESET X PASS' $(CHECK_DIR)/reset_x/sim.log
+
+check-recovery: check-recovery-slow check-recovery-fast
+
+check-recovery-slow check-recovery-fast: check-recovery-%:
+	@$(call need,$(CHECK_DB) $(or $(CHECK_SPEF),$(CHECK_LAYOUT)/6_final_$*.spef) $(CHECK_SDC) $(CORNER_LIBS_$*))
+	mkdir -p $(CHECK_DIR)
+	CHECK_CORNER=$* CHECK_LIBS="$(CORNER_LIBS_$*)" CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
+	  CHECK_SPEF=$(or $(CHECK_SPEF),$(CHECK_LAYOUT)/6_final_$*.spef) CHECK_RESET_PORTS="$(RESET_PORTS)" \
+	  timeout 1800 $(ROUTED_TIMER) scripts/recovery_removal.tcl > $(CHECK_DIR)/recovery_$*.log 2>&1; \
+	  status=$$?; grep -E '^(domain|[a-z_0-9]+ +$* |synchronizer|FAIL|RECOVERY)' $(CHECK_DIR)/recovery_$*.log; \
+	  test $$status -eq 0 && grep -q '^RECOVERY REMOVAL PASS' $(CHECK_DIR)/recovery_$*.log
