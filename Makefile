@@ -6,6 +6,7 @@
 #   make ci          everything CI runs
 #   make signoff     the whole sign-off run and the project's own scripts
 #   make checks      scan shift, reset and recovery checks of the routed block
+#   make views       hand-off views of the routed block in build/views
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
@@ -15,6 +16,7 @@ SIGNOFF_OUT := build/signoff
 include tools/synthesis.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/views.mk
 
 .PHONY: test place early check-floorplan ci signoff clean
 
