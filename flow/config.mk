@@ -30,18 +30,21 @@ export CORE_ASPECT_TARGET  = 1.4
 ROW_HEIGHT_UM  = 3.78
 SITE_WIDTH_UM  = 0.48
 
-# Margins of whole sites and rows, so that the core edge is where the macros sit flush
-export DIE_MARGIN_X_UM = 10.08
-export DIE_MARGIN_Y_UM = 11.34
+# Margins of whole sites and rows, so that the core edge is where the macros sit flush. The west
+# margin is wider, because the wires that round the pin corners of the west SRAM column run there
+# and overflowed 10 um by about 20 tracks.
+export DIE_MARGIN_WEST_UM = 15.36
+export DIE_MARGIN_X_UM    = 10.08
+export DIE_MARGIN_Y_UM    = 11.34
 
 export CORE_HEIGHT_UM := $(shell awk 'BEGIN { a = ($(CELL_AREA_UM2) + $(MACRO_AREA_UM2)) / $(CORE_UTIL_TARGET); \
   h = sqrt(a / $(CORE_ASPECT_TARGET)); printf "%.2f", int(h / $(ROW_HEIGHT_UM) + 0.5) * $(ROW_HEIGHT_UM) }')
 export CORE_WIDTH_UM  := $(shell awk 'BEGIN { w = $(CORE_HEIGHT_UM) * $(CORE_ASPECT_TARGET); \
   printf "%.2f", int(w / $(SITE_WIDTH_UM) + 0.5) * $(SITE_WIDTH_UM) }')
-export CORE_AREA := $(DIE_MARGIN_X_UM) $(DIE_MARGIN_Y_UM) \
-  $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_MARGIN_X_UM) + $(CORE_WIDTH_UM), $(DIE_MARGIN_Y_UM) + $(CORE_HEIGHT_UM) }')
+export CORE_AREA := $(DIE_MARGIN_WEST_UM) $(DIE_MARGIN_Y_UM) \
+  $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_MARGIN_WEST_UM) + $(CORE_WIDTH_UM), $(DIE_MARGIN_Y_UM) + $(CORE_HEIGHT_UM) }')
 export DIE_AREA  := 0 0 \
-  $(shell awk 'BEGIN { printf "%.2f %.2f", 2 * $(DIE_MARGIN_X_UM) + $(CORE_WIDTH_UM), 2 * $(DIE_MARGIN_Y_UM) + $(CORE_HEIGHT_UM) }')
+  $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_MARGIN_WEST_UM) + $(DIE_MARGIN_X_UM) + $(CORE_WIDTH_UM), 2 * $(DIE_MARGIN_Y_UM) + $(CORE_HEIGHT_UM) }')
 
 # Floorplan
 export MAKE_TRACKS         = $(FLOW_SETTINGS_DIR)/tracks.tcl

@@ -10,9 +10,16 @@ read_db $::env(ECO_SOURCE_DB)
 # output for it, so the session reads the constraints as at the fast corner.
 set ::env(SIGNOFF_ROLE) fast
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
+read_sdc -mode func $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+
+# Shift mode beside the functional one, at both corners
+set_mode shift
+foreach corner {slow fast} {
+  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+set_mode func
 
 # Parasitics at each corner
 # The kit's rules are nominal, so the slow corner takes 1.12 and the fast corner 0.88 of their
@@ -24,15 +31,38 @@ proc read_corner_parasitics {stem} {
   foreach {corner scale} {slow 1.12 fast 0.88} {
     exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" ${stem}_nominal.spef > ${stem}_$corner.spef
     read_spef -corner $corner ${stem}_$corner.spef
+    read_spef -corner shift_$corner ${stem}_$corner.spef
   }
   file delete ${stem}_nominal.spef
 }
 read_corner_parasitics $::env(RESULTS_DIR)/6_0_routed
 
-puts "ECO before: [llength [$block getInsts]] instances"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+# The shift constraints take their reference registers from the extracted tree, so they come last.
+read_sdc -mode shift [file join [file dirname $::env(CONSTRAINTS_SDC)] shift.sdc]
+set shift_scenes [get_scenes -modes shift]
+
+# Worst slack, failing ends and their total of each mode and side
+proc report_modes {stage} {
+  puts "ECO $stage: [llength [[ord::get_db_block] getInsts]] instances"
+  foreach mode {func shift} {
+    foreach side {max min} {
+      set worst {}
+      set failing 0
+      set total 0.0
+      foreach path [find_timing_paths -scenes [get_scenes -modes $mode] -path_delay $side \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+        set slack [get_property $path slack]
+        incr failing
+        set total [expr {$total + $slack}]
+      }
+      set path [lindex [find_timing_paths -scenes [get_scenes -modes $mode] -path_delay $side -sort_by_slack] 0]
+      puts [format "ECO %s %s %s: worst %.3f ns, %d ends failing, %.3f ns in all" $stage $mode $side \
+        [get_property $path slack] $failing $total]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+}
+report_modes before
 
 # Cells as routed, by name, to tell the new, resized and moved ones afterwards
 set routed_cells [dict create]
@@ -43,6 +73,35 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
+
+# Design rules at the slow corner, with a tenth of the slew limit kept for sign-off's extraction
+repair_design -slew_margin 10
+
+# Shift hold and removal at the reset pins
+# In shift the tester drives the reset pins against every clock. They reach the synchronizers'
+# first stages, and through the test muxes the domains' registers, about 2 ns before those
+# clocks, while func bounds them only by an 8 ns max delay. Each round puts a delay cell right
+# after every reset pin that still misses, so the pin's whole fan-out is delayed alike.
+set reset_ports [get_ports {core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n}]
+set shift_delays 0
+for {set round 1} {$round <= 8} {incr round} {
+  set late [dict create]
+  foreach path [find_timing_paths -scenes $shift_scenes -path_delay min -from $reset_ports \
+                  -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 10000 -endpoint_path_count 1] {
+    dict set late [get_full_name [get_property $path startpoint]] 1
+  }
+  if {![dict size $late]} {
+    break
+  }
+  foreach port [dict keys $late] {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+      -buffer_name shift_delay -net_name shift_delay
+    incr shift_delays
+  }
+  utl::info FLW 983 "ECO: shift round $round, delay cells after [dict keys $late]"
+}
+utl::info FLW 984 "ECO: $shift_delays delay cells after the reset pins"
+
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -108,10 +167,7 @@ global_connect
 check_placement
 
 read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco
-puts "ECO after: [llength [$block getInsts]] instances"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+report_modes after
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
