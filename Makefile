@@ -3,6 +3,7 @@
 #   make test        bench and design checks (the command CI runs first)
 #   make synth       gate netlist at the slow corner
 #   make place       floorplan, scan, power grid and placement, placed DEF
+#   make route       clock tree, routing, fill and the ECO stage, routed DEF and GDS
 #   make ci          everything CI runs
 #   make signoff     the whole sign-off run and the project's own scripts
 #   make checks      scan shift, reset and recovery checks of the routed block
@@ -13,19 +14,32 @@ export PDK_ROOT ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/valance_irt.toml
 SIGNOFF_OUT := build/signoff
 
+# The signed-off layout is the ECO stage's result
+ROUTED_RESULTS := build/layout/results/ihp-sg13g2/valance_irt/eco
+CHECK_LAYOUT ?= $(ROUTED_RESULTS)
+VIEWS_LAYOUT ?= $(ROUTED_RESULTS)
+
 include tools/synthesis.mk
 include tools/layout.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: test place early check-floorplan ci signoff clean
+.PHONY: test test-mutants place route early check-floorplan clock-report routed-spef layout-signoff ci signoff clean
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
 
+test-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(SIGNOFF_OUT)/mutants
+
 place: synth
 	$(MAKE) layout-place
 	$(MAKE) layout-def
+
+route: place
+	$(MAKE) layout-final
+	$(MAKE) layout-route-def
+	$(MAKE) layout-eco
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
@@ -33,10 +47,24 @@ early: place
 check-floorplan: place
 	$(MAKE) layout-check
 
-ci: test equiv place early check-floorplan
+clock-report: route
+	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
+	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
 
-signoff:
+# One extraction per corner for the recovery and removal check
+routed-spef: route
+	$(MAKE) layout-spef TIMING_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb
+
+# The layout's own sign-off groups on the routed block: what CI holds every landing to
+layout-signoff: route
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
+	  --out $(SIGNOFF_OUT)/layout
+
+ci: test test-mutants equiv route early check-floorplan clock-report layout-signoff routed-spef checks
+
+signoff: routed-spef
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) checks
 
 clean:
 	rm -rf build/*
@@ -50,7 +78,6 @@ clean:
 # Each reads the routed block in build/ unless CHECK_LAYOUT or the single paths below are given.
 
 CHECK_DIR ?= build/checks
-CHECK_LAYOUT ?= build/layout/results/ihp-sg13g2/valance_irt/base
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/6_final.v
 CHECK_DB ?= $(CHECK_LAYOUT)/6_final.odb
 CHECK_LOGS ?= build/layout/logs/ihp-sg13g2/valance_irt/base

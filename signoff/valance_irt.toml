@@ -5,7 +5,7 @@ patience = 3
 
 [vars]
 synth = "build/synth"
-layout = "build/layout/results/ihp-sg13g2/valance_irt/base"
+layout = "build/layout/results/ihp-sg13g2/valance_irt/eco"
 
 [files]
 synth = "$synth/valance_irt.v"
