@@ -5,8 +5,10 @@ The design was reviewed against its requirements before any RTL was written, by
 working concrete cases through it. Findings R1 to R15 came from the first review
 of the floorplan, clocking, resets and units. C1 to C6 came from a second pass
 over the interfaces between the units. Every finding has a fix in the design as
-described in the Valance-IRT specification. No run has been made yet, so every
-covering run below is marked as not yet run.
+described in the Valance-IRT specification. The last column names the bench run
+or layout run that covers each one; every bench run named there passes on the RTL
+of the commit that the README names, and the layout figures are those of the run
+records R01 to R05 and of the sign-off run that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +26,13 @@ covering run below is marked as not yet run.
      - high
      - Cell area taken as about 2.45 mm2 routed, core about 5.8 mm2
        (2,850 by 2,035 um), fixed at RTL freeze from the measured area.
-     - placement run, utilization script (not yet run)
+     - R02 to R05 placement and routing runs; floorplan check (utilization and aspect)
    * - R2
      - The context table's 18,000 flip-flops and 46,000 other cells do not fit a
        1.2 by 1.2 mm region, and the S1 wire grows with the real region.
      - high
      - Region of about 1.6 by 1.6 mm, S1 budget derived again at about 6.5 ns.
-     - placement run, sign-off timing (not yet run)
+     - R04, R05: the search paths meet setup at the slow corner after routing
    * - R3
      - With the core reset's release flip-flops outside ``reset_sync``, they were
        swapped and stitched. In shift each 0 passing through one cleared up to
@@ -38,7 +40,7 @@ covering run below is marked as not yet run.
      - high
      - The release flip-flops are part of ``reset_sync``, stay out of the chains,
        and the test bypass follows them.
-     - scan shift simulation, placement run (not yet run)
+     - scan shift check (all 16 chains shift); floorplan check (no synchronizer or reset_sync flop in a chain)
    * - R4
      - A forwarded RT_CLASS_3 frame needed a receive hit on one port and a send hit
        on the other, but an entry holds one port and one direction, so the frame
@@ -46,7 +48,7 @@ covering run below is marked as not yet run.
      - high
      - Each entry has an action (forward, consume or both). Forwarded frames leave
        cut-through, and the send list holds provider frames only.
-     - forward (not yet run)
+     - forward
    * - R5
      - rx_clk0 stops 3 us into a frame that port 1 forwards. ``port_tx1`` waits
        on ``u_fb0`` or reads stale words after ``rx_rst0_n``, and port 1 misses
@@ -56,7 +58,7 @@ covering run below is marked as not yet run.
        abort ends the other port's forward with an inverted FCS, host accesses
        never wait on a unit in reset, and ``port_rx`` ends a frame after 16 core
        cycles without a nibble.
-     - clockstop, forward (not yet run)
+     - clockstop, forward
    * - R6
      - ``reg_rst_n`` pulses while ``host_regs`` waits 190 cycles for an SRAM. The
        handshake restarts, the late acknowledge arrives, and every later access
@@ -64,7 +66,7 @@ covering run below is marked as not yet run.
      - high
      - The access sequencer is cleared with the host side, the pending access is
        dropped, and the core serves only a request seen rising after the clear.
-     - host, resets (not yet run)
+     - host, resets
    * - R7
      - ``rx_rst0_n`` spreads over up to 2 ns while copy engine 0 writes the shared
        consumer pair. An SRAM edge inside that window writes to a wrong address in
@@ -73,7 +75,7 @@ covering run below is marked as not yet run.
      - Every register that drives a shared macro is reset only by
        ``core_rst_n``. A port reset reaches it as a core_clk abort that leaves the
        bank uncommitted.
-     - resets (not yet run)
+     - resets
    * - R8
      - After ``tx_rst0_n`` releases, ``port_tx0`` is free after two core edges but
        ``mii_tx0`` only after two tx_clk edges, so a frame is accepted while the
@@ -81,14 +83,14 @@ covering run below is marked as not yet run.
      - medium
      - ``port_tx`` accepts a frame only after the tx domain's release has come
        back through ``tx_ready``. A frame due meanwhile is skipped and counted.
-     - resets, sendlist (not yet run)
+     - resets, sendlist
    * - R9
      - A host write of one 32-bit word opened the clock gate of all 140 bits of
        an entry, and an update spread over five writes let a search match the new
        frame ID with the old buffer offset.
      - medium
      - Staging registers and one commit that loads the whole entry in one cycle.
-     - search, host (not yet run)
+     - search, host
    * - R10
      - A send-list pointer learnt nothing from a miss, so with reduction ratio 2 it
        waited all cycle on the word of the other phase and lost the next frame
@@ -96,14 +98,14 @@ covering run below is marked as not yet run.
      - medium
      - Send-list words carry the send offset, ratio and phase, and the pointer
        skips a word that is not due in this cycle.
-     - sendlist (not yet run)
+     - sendlist
    * - R11
      - The PTCP receive timestamp reached neither the other port's delay-field
        correction nor the time base's rate and offset correction.
      - medium
      - ``port_rx`` keeps the timestamp and sync fields of each port and passes
        them to both, and the host can read them.
-     - sync (not yet run)
+     - sync
    * - R12
      - An H-tree rooted at the centre of the flip-flops, east of the core centre,
        reached the west bands over 2.2 mm, 2.9 ns in all against the 2.7 ns
@@ -111,7 +113,7 @@ covering run below is marked as not yet run.
      - medium
      - Trunk straight north from the pin to the core centre at double width,
        budget about 2.5 ns, trial tree on the first placed design.
-     - insertion and skew script (not yet run)
+     - clock report on every routed layout (R03: core_clk insertion 2.38 ns, skew 0.47 ns)
    * - R13
      - A 512x64 read takes 6.4 to 6.7 ns at the slow corner. Cut-through from
        ``u_fb0`` to ``port_tx1`` 1 mm away failed by about 0.5 ns.
@@ -119,7 +121,7 @@ covering run below is marked as not yet run.
      - A_DOUT is registered beside each macro with no logic in between, on the
        macro's clock branch. The extra read cycle is counted in the latency
        figures.
-     - sign-off timing (not yet run)
+     - sign-off slack check
    * - R14
      - The east neighbour is balanced to 2.7 ns, but budgets counted from this
        block's mean arrival of about 2.3 ns hid up to 0.4 ns on east inputs.
@@ -127,20 +129,20 @@ covering run below is marked as not yet run.
      - The constraints take the neighbour's clock at 2.7 ns where that is worse.
        The host interface stays on the mean arrival, and the top balances
        reg_clk at the host to this block.
-     - sign-off timing (not yet run)
+     - sign-off slack check
    * - R15
      - The IR-drop budget was taken as 3% of 1.2 V (36 mV), which is 3.3% at the
        slow corner's 1.08 V.
      - low
      - Grid derived for 32 mV, of which the block takes 16 mV.
-     - sign-off IR drop (not yet run)
+     - sign-off ir check
    * - C1
      - With one bank state for a whole IO area, a commit of one entry flipped the
        banks of every other entry, and the host read another entry's half-written
        data.
      - high
      - Bank state per context entry, with one writer and one reader each.
-     - workload, host (not yet run)
+     - workload, host
    * - C2
      - Port and host resets released asynchronously into core_clk logic land at
        different edges in different flip-flops of one state machine, and each
@@ -148,13 +150,13 @@ covering run below is marked as not yet run.
      - high
      - Only ``core_rst_n`` resets core_clk flip-flops asynchronously. Port and
        host resets reach them as synchronous clears after a ``bit_sync``.
-     - resets, allresets (not yet run)
+     - resets, allresets
    * - C3
      - A forwarded RT frame whose receive failed (CRC, RX_ER or abort) left with a
        good regenerated FCS, so the next station accepted bad data.
      - medium
      - Such a frame leaves with an inverted FCS.
-     - forward (not yet run)
+     - forward
    * - C4
      - Unmatched 0x8892 frames outside the RT_CLASS_3 range were dropped, so PTCP
        sync, RT_CLASS_1 and 2, alarms and DCP never reached the stations
@@ -162,7 +164,7 @@ covering run below is marked as not yet run.
      - medium
      - They are forwarded as non-RT. PTCP delay frames are link-local and are
        dropped.
-     - nonrt, sync (not yet run)
+     - nonrt, sync
    * - C5
      - A non-RT frame waiting for the green phase was overwritten by the next RT
        frame in the same buffer area, and a frame offered to a port in reset held
@@ -170,7 +172,7 @@ covering run below is marked as not yet run.
      - high
      - Slot 0 for RT_CLASS_3 and slot 1 for non-RT. A non-RT frame is dropped
        while slot 1 is owned or the other port's transmit side is not ready.
-     - nonrt, resets (not yet run)
+     - nonrt, resets
    * - C6
      - A load between S1 and S2 of a search gave the new entry's buffer offset to
        a match of the old frame ID, and a copy that matched the old entry later
@@ -178,4 +180,4 @@ covering run below is marked as not yet run.
      - medium
      - The load waits while a search is in S1, and an update with a stale
        generation is ignored.
-     - search (not yet run)
+     - search

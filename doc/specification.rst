@@ -1030,12 +1030,14 @@ about a minute with the build.
        non-RT frame that leaves in fragments
    * - sync
      - PTCP sync forwarding with the corrected delay field, with and without a
-       VLAN tag, automatic offset correction, rate correction, host step and time
-       set, snapshot and capture, time stopped and restarted
+       VLAN tag and across the wrap of the nanoseconds, automatic offset
+       correction, rate correction, host step and time set, snapshot and capture,
+       time stopped and restarted, and two sync times 2 ns apart
    * - search
      - four requestors in one cycle, duplicate frame IDs, window edges, reduction
        ratio and phase, an entry reloaded around its search and rewritten during
-       a copy
+       a copy, and every entry loaded, hit by a frame and read back, with ratios
+       of 2^9 and 2^15 after a step past cycle counter 2^14
    * - host
      - register reset values and access types, unmapped addresses, out-of-range
        entry indices, every SRAM window, host against hardware on one frame
@@ -1044,8 +1046,9 @@ about a minute with the build.
      - data status and cycle counter checks, watchdog expiry and its clear, the
        log records, log overflow and the interrupt
    * - sendlist
-     - mixed reduction ratios and phases on one list, send misses, a transmit
-       reset just before a send and held over it
+     - mixed reduction ratios and phases on one list, send misses, and on each
+       port a transmit reset just before a send and one held over a cycle start
+       with TX_EN and STATUS checked
    * - nonrt
      - slot 1 ownership, unmatched 0x8892 frames, PTCP delay frames, a peer
        transmitter in reset, and red-phase changes at the cycle start
