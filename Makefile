@@ -24,7 +24,7 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: test test-mutants place route early check-floorplan clock-report routed-spef layout-signoff ci signoff clean
+.PHONY: picture test test-mutants place route early check-floorplan clock-report routed-spef layout-signoff ci signoff clean
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
@@ -61,6 +61,11 @@ layout-signoff: route
 	  --out $(SIGNOFF_OUT)/layout
 
 ci: test test-mutants equiv route early check-floorplan clock-report layout-signoff routed-spef checks
+
+# The README's picture of the routed block, 800 pixels wide
+picture: route
+	$(MAKE) layout-image LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
+	convert build/layout/reports/ihp-sg13g2/valance_irt/eco/6_final.png -resize 800x doc/images/layout.png
 
 signoff: routed-spef
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full

@@ -30,3 +30,35 @@ One line per run that decided something; the record of each is beside this table
      - 0.099 (placement)
      - not routed
      - 3.354 incl. macros, 57.6%
+   * - R03 clock tree, reset trees, first route, 64 entries
+     - routed and filled, GDS
+     - -0.11 (registers, extracted)
+     - -0.11
+     - +0.31 slow / +0.10 fast
+     - 30 tracks at global route
+     - 0
+     - 132,169 cells, 63.7%
+   * - R04 closure, 48 entries
+     - routed, ECO
+     - +0.224 (extracted)
+     - 0
+     - +0.321 slow / +0.108 fast
+     - 20 tracks at global route
+     - 0
+     - 111,877 cells
+   * - R05 shift-mode resets and slew in the ECO, 48 entries
+     - routed, ECO, sign-off slack and electrical
+     - +0.444 (sign-off, func slow)
+     - 0
+     - +0.107 fast (func), +0.107 (shift)
+     - 0
+     - 0
+     - 108,486 cells
+   * - R06 first whole sign-off run, 48 entries, commit 8869d82
+     - sign-off (DRC unfinished)
+     - +0.444 (func slow)
+     - 0
+     - +0.107 fast
+     - 0
+     - 0
+     - 108,486 cells, 57.3%
