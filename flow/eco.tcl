@@ -74,6 +74,46 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock pin slew
+# Sign-off bounds the slew at register clock pins to 0.15 ns at the typical corner, far below the
+# design-rule limit. The tree's balance buffers (sg13g2_buf_2) drive whole leaf clusters with up
+# to 400 um of wire and reached 0.16 ns there. This session has no typical corner, and these slews
+# are 1.6 times as long at the slow one, so each round moves the driver of every clock net whose
+# registers see more than 0.2 ns there (0.125 ns typical) up one size.
+set clock_slew_slow 0.200
+set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set clock_resized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_slow} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {![llength $driver]} {
+        continue
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $larger $master]} {
+      utl::warn FLW 986 "ECO: clock driver $name ($master) has no larger size"
+      continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name [dict get $larger $master]
+    $inst setDoNotTouch $kept
+    incr clock_resized
+  }
+  utl::info FLW 985 "ECO: clock round $round, [dict size $drivers] drivers over [format %.3f $clock_slew_slow] ns"
+}
+utl::info FLW 987 "ECO: $clock_resized clock drivers resized"
+
 # Design rules at the slow corner, with a tenth of the slew limit kept for sign-off's extraction
 repair_design -slew_margin 10
 

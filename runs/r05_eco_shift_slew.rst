@@ -44,6 +44,28 @@ u_cons1, where the wires that round the west ends of their pin edges run. The we
 edge and their 40 um halos are unchanged, and the die grows from 2,872.32 to 2,877.60 um.
 Global routing now ends with no overflow.
 
+Clock pin slew
+--------------
+
+Sign-off's clocks group bounds the slew at register clock pins to 150 ps at the typical corner.
+On the routed block 8 of 17,438 pins were over, all on one leaf net (worst 160.04 ps at
+u_context_table.g_quadrant[0].g_entry[7].entry_found[3], func and shift alike). The net is
+driven by clock_delay18553, one of the sg13g2_buf_2 cells that the tree's balance step puts in
+front of early leaf clusters. It drives eight context-table registers over 324 um of wire, and
+two more such nets (410 and 340 um) were at 131.7 and 129.4 ps. The step keeps these cells away
+from every repair, so nothing sized them again.
+
+The ECO now upsizes the driver of each clock net whose register pins see more than 0.2 ns at the
+slow corner, before the design-rule repair, and the touched nets are routed anew with the rest.
+The session has no typical corner, and the slews of these nets were 1.6 times as long at the slow
+one (259.9 against 160.0 ps), so 0.2 ns stands for about 125 ps typical. On this block three
+balance buffers went from sg13g2_buf_2 to sg13g2_buf_4. Five entry clock-gate copies
+(sg13g2_slgcp_1, the only size) stay over 0.2 ns at the slow corner and are listed as warnings.
+
+Sign-off then found no clock pin over 150 ps in either mode, and the clocks group failed only on
+its two pending rows for this slew, which now have nothing under them. Slack passed 42 of 42
+(setup +0.448 ns, hold +0.107 ns) and electrical 19 of 19.
+
 Results
 -------
 
