@@ -48,12 +48,18 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   layout-cts layout-grt layout-route layout-final layout-route-def layout-clock-report layout-spef layout-timing \
   layout-eco
 
-# A new netlist or new constraints start the variant afresh, since -o hides them from the flow's
-# own dependencies.
+# A new netlist, new constraints or changed layout settings start the variant afresh, since -o
+# hides the first two from the flow's own dependencies and the flow follows file dates only. The
+# ECO script is left out, because the ECO stage runs on every build.
+LAYOUT_SETTINGS := $(filter-out %/eco.tcl,$(wildcard $(LAYOUT_ROOT)/flow/*)) $(CLOCK_TREE_REPAIR)
+LAYOUT_STAMP     = { cat $(LAYOUT_SETTINGS); echo '$(LAYOUT_CTS_ARGS)'; } | sha256sum
+
 layout-inputs: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v && cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc \
+	  && $(LAYOUT_STAMP) | cmp -s - $(LAYOUT_RESULTS)/settings.sha256 \
 	  || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-clean
 	mkdir -p $(LAYOUT_RESULTS)
+	$(LAYOUT_STAMP) > $(LAYOUT_RESULTS)/settings.sha256
 	cp -p $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp -p $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(LAYOUT_RESULTS)/
 	cp -p $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
