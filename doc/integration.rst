@@ -1,10 +1,10 @@
 Valance-IRT integration notes
 =============================
 
-Valance-IRT is one hardened block, ``valance_irt``, of 2,872 by 2,060 um
-(5.92 mm2). The outline follows from the cell-area figure of the Valance-IRT
-specification, section Sizes and margins, and is fixed at RTL freeze from the
-measured routed cell area. Its pins are on the edges that face its
+Valance-IRT is one hardened block, ``valance_irt``, of 2,766.72 by 1,980.72 um
+(5.48 mm2). The outline was fixed at RTL freeze from the measured routed cell
+area, as the Valance-IRT specification derives it in section Sizes and margins.
+Its pins are on the edges that face its
 neighbours, its supply is on TopMetal1, and TopMetal2 is left to the top. The
 pins and registers are described in the Valance-IRT interface description.
 

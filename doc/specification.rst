@@ -798,21 +798,25 @@ built with 64 entries, before the size parameter was set to 48.
      -
      - R03
    * - Cell area of the outline
-     - 2.45 mm2
+     - 2.1785 mm2
      -
-     - estimate
+     - R06, routed
    * - Macro area
      - 1.150 mm2
      -
      - macro views
    * - Core
-     - 2,852.16 x 2,037.42 um
+     - 2,741.28 x 1,958.04 um
      - 62% at 1.4:1
      - from the cell area
    * - Die
-     - 2,872 x 2,060 um (5.92 mm2)
+     - 2,766.72 x 1,980.72 um (5.48 mm2)
      - limit 7 mm2
      - from the cell area
+   * - Utilization, 48 entries, routed
+     - 61.9%
+     - target 62%
+     - R07
    * - Utilization, 64 entries, routed
      - 63.7%
      - target 62%
@@ -875,19 +879,44 @@ quadrants holds 12 entries.
 Outline
 ~~~~~~~
 
-The layout settings compute the outline from one figure, the routed cell area,
-which stands at the 2.45 mm2 estimate of the plan. With the macros'
-7 x 784.48 x 191.34 + 2 x 416.64 x 118.78 = 1,149,700 um2 and 62% utilization,
-counting cells and macros over the core, the core is (2.45 + 1.15) / 0.62 =
-5.81 mm2. At an aspect of 1.4:1, on the row and site grid, that is 2,852.16 by
-2,037.42 um. Margins of 10.08 and 11.34 um for the pins give a die of 2,872 by
-2,060 um, 5.92 mm2, under the 7 mm2 limit. The 64-entry block routed at 63.7% on
-this outline (R03). The outline is fixed at RTL freeze, when the measured routed
-cell area replaces the estimate.
+The layout settings compute the outline from one figure, the routed cell area.
+Since RTL freeze it is the 2.1785 mm2 that sign-off's placement check measured on
+the routed 48-entry block of R06. With the macros' 7 x 784.48 x 191.34 +
+2 x 416.64 x 118.78 = 1,149,700 um2 and 62% utilization, counting cells and
+macros over the core, the core is (2.1785 + 1.1497) / 0.62 = 5.368 mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Dimension
+     - Calculation
+     - Value
+   * - Core height
+     - square root of 5.368 mm2 / 1.4 = 1,958.1 um, on the 3.78 um row grid
+     - 518 rows, 1,958.04 um
+   * - Core width
+     - 1.4 x 1,958.04 um = 2,741.26 um, on the 0.48 um site grid
+     - 2,741.28 um
+   * - Die width
+     - 15.36 um west margin + 2,741.28 um + 10.08 um east margin
+     - 2,766.72 um
+   * - Die height
+     - 11.34 um + 1,958.04 um + 11.34 um
+     - 1,980.72 um
+   * - Die area
+     -
+     - 5.48 mm2, limit 7 mm2
+
+The block routed at 61.9% on this outline (R07). The west margin is wider than the
+others, because the wires that round the pin corners of the west SRAM column run
+there. Before the freeze the outline followed the plan's estimate of 2.45 mm2,
+which gave a core of 2,852.16 by 2,037.42 um, and the block routed at 57.3% on it
+(R06).
 
 The west column is 784 um wide and holds six macros of 191.34 um, 1,148 um in
-all. With 40 um between the two back-to-back pairs, 809 um remains for the three
-logic bands, about 270 um each including their halos.
+all. With 40 um between the two back-to-back pairs, 730 um remains for the three
+logic bands, about 243 um each including their halos.
 
 S1 path
 ~~~~~~~

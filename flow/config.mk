@@ -21,9 +21,9 @@ export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(m)
 export CORNERS              = slow fast
 
 # Outline
-# The core follows the routed cell area. CELL_AREA_UM2 is the one figure to update from a measured
-# layout; utilization counts cells and macros over the core, as the sign-off placement check does.
-export CELL_AREA_UM2      ?= 2450000
+# The core follows the routed cell area, fixed at RTL freeze from the measured 2.1785 mm2 (R06).
+# Utilization counts cells and macros over the core, as the sign-off placement check does.
+export CELL_AREA_UM2       = 2178500
 export MACRO_AREA_UM2      = 1149700
 export CORE_UTIL_TARGET    = 0.62
 export CORE_ASPECT_TARGET  = 1.4

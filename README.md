@@ -26,8 +26,8 @@ routed block. Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 | Core reset release within one 8 ns cycle | 8 ns | recovery slack 5.23 ns slow from every release flop (own check) | met |
 | Clock-pin slew at typical | 150 ps | none over after the ECO's clock-driver step (R05); 160 ps on 8 pins in R06 | met |
 | Static IR drop per rail | 3% | 0.11% (1.31 mV), fed along the TopMetal1 pins | met |
-| Utilization on a 1.4:1 rectangle | 62% | 57.3% (cells 2.178 mm2, macros 1.150 mm2, core 2,852.16 x 2,037.42 um) | open |
-| Outline | under 7 mm2 | die 2,877.60 x 2,060.10 um, 5.93 mm2 | met |
+| Utilization on a 1.4:1 rectangle | 62% | 61.9% routed on the frozen outline, core 2,741.28 x 1,958.04 um (floorplan check on the ECO stage's layout) | met |
+| Outline | under 7 mm2 | die 2,766.72 x 1,980.72 um, 5.48 mm2 | met |
 | Signals on Metal1 to Metal5, TopMetal2 empty | | router and floorplan check | met |
 | Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles (bench workload) | met |
 | Commit of a 1,440-byte frame | 200 cycles | 11 cycles (bench workload) | met |
@@ -45,9 +45,6 @@ antennas, grid, IR drop, routing and LVS pass in sign-off.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Utilization is 57.3%, since the outline still follows the plan's estimate of 2.45 mm2 of
-  routed cell area; the measured 2.18 mm2 gives a core of about 2,741 by 1,958 um at 62%, to be
-  set when the RTL is frozen.
 - The kit's DRC deck takes over an hour on this block and had not finished on the final block
   when these figures were taken.
 - The design is not signed off: no whole sign-off run has yet given SIGNOFF PASS.
@@ -56,6 +53,14 @@ The block is one flat level, so sign-off's timing is the flat timing of the whol
 hierarchy has to be joined. The reset pins into their synchronizers are asynchronous inputs
 with an 8 ns maximum delay and no hold relation, as the specification's crossing section says;
 every reset net after a synchronizer has its recovery and removal checks.
+
+## RTL freeze
+
+The RTL is frozen. Its last change is commit 0024463, and the outline was then fixed from the
+measured routed cell area of 2.1785 mm2: a core of 2,741.28 by 1,958.04 um (62% at 1.4:1) in
+a die of 2,766.72 by 1,980.72 um, as the specification derives it under Sizes and margins.
+A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Building and testing
 
