@@ -24,7 +24,7 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: picture test test-mutants place route early check-floorplan clock-report routed-spef layout-signoff ci signoff clean
+.PHONY: picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report routed-spef layout-signoff ci signoff clean
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
@@ -47,6 +47,10 @@ early: place
 check-floorplan: place
 	$(MAKE) layout-check
 
+# The same targets on the routed block, where utilization must be within a point of 62%
+check-routed-floorplan: route
+	$(MAKE) layout-check LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
+
 clock-report: route
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
 	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
@@ -60,16 +64,20 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test test-mutants equiv route early check-floorplan clock-report layout-signoff routed-spef checks
+ci: test test-mutants equiv route early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
 	$(MAKE) layout-image LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
 	convert build/layout/reports/ihp-sg13g2/valance_irt/eco/6_final.png -resize 800x doc/images/layout.png
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: routed-spef
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks
+	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
+	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
+	$(MAKE) layout-check LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
 
 clean:
 	rm -rf build/*

@@ -1,11 +1,11 @@
-# Floorplan and scan targets held against a placed DEF and the flow's settings
+# Floorplan and scan targets held against a placed or routed DEF and the flow's settings
 # (run through the flow's run target, which exports them; PLACED_DEF names the layout)
 
 # Targets
 # A placed layout may sit up to 12 points under the routed utilization, which the clock tree and
-# timing repair still have to fill.
+# timing repair still have to fill. A routed one must be within a point of it.
 set util_target    0.62
-set util_below     0.12
+set util_below     [expr {[string match *6_final.def $::env(PLACED_DEF)] ? 0.01 : 0.12}]
 set aspect_target  1.4
 set halo_least     40.0
 set top_signal     Metal5
@@ -216,8 +216,9 @@ result pin-sides [expr {[llength $pin_errors] == 0}] \
   [expr {[llength $pin_errors] ? "[llength $pin_errors] wrong, such as [lrange $pin_errors 0 4]" : "$placed signal pins on their edges"}]
 
 # Scan chains
+# Timing repair on the routed block also puts inverter pairs on chain nets.
 proc buffer_like {inst} {
-  return [regexp {^sg13g2_(buf|dlygate|dlygate4sd[123])_} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$inst getMaster] getName]]
 }
 
 proc driven_root {iterm pins} {
@@ -249,7 +250,7 @@ proc driven_root {iterm pins} {
   return ""
 }
 
-# Scan-data pins and scan outputs reached from a net through buffers
+# Scan-data pins and scan outputs reached from a net through buffers and inverters
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
