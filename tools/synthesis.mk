@@ -19,7 +19,7 @@ SLOW_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth equiv
+.PHONY: synth equiv equiv-routed
 
 synth: $(SYNTH_NETLIST)
 
@@ -42,3 +42,24 @@ equiv: $(SYNTH_NETLIST)
 	    -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
 	sed -e 's|@SLOW_LIBS@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
+
+# The routed netlist against the RTL. Its chains drive scan_out, which the RTL ties low, so the
+# port goes from the reference and becomes a plain wire in a copy of the netlist; scan_en is
+# held at 0. The layout copies each entry's clock gate at the H-tree taps, and those copies
+# have no partner in the RTL, so the check starts from all resets asserted and takes the
+# gates as the enables of their flip-flops.
+EQUIV_ROUTED_DIR ?= build/equiv_routed
+EQUIV_ROUTED_NETLIST ?= build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v
+
+equiv-routed: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_ROUTED_DIR)
+	mkdir -p $(EQUIV_ROUTED_DIR)/inputs
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(EQUIV_ROUTED_NETLIST) \
+	    > $(EQUIV_ROUTED_DIR)/inputs/netlist.v
+	grep -q '^ wire \[15:0\] scan_out;$$' $(EQUIV_ROUTED_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_ROUTED_DIR)/inputs/stages
+	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_ROUTED_DIR)/inputs/findings.txt -o $(EQUIV_ROUTED_DIR)/inputs/reference.v $(RTL_FILES) \
+	    > $(EQUIV_ROUTED_DIR)/reference.log 2>&1
+	sed -e 's|@SLOW_LIBS@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' tools/equiv_routed.yaml > $(EQUIV_ROUTED_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_ROUTED_DIR)) && $(EQCHECK) --config job.yaml
