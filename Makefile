@@ -4,6 +4,7 @@
 #   make synth       gate netlist at the slow corner
 #   make place       floorplan, scan, power grid and placement, placed DEF
 #   make route       clock tree, routing, fill and the ECO stage, routed DEF and GDS
+#   make equiv-routed  the ECO stage's netlist proved equal to the RTL
 #   make ci          everything CI runs
 #   make signoff     the whole sign-off run and the project's own scripts
 #   make checks      scan shift, reset and recovery checks of the routed block
@@ -64,7 +65,7 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test test-mutants equiv route early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks
+ci: test test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
