@@ -432,6 +432,17 @@ delay field, which follows the SFD by at least 32 bytes. The constant delays
 through the FIFOs and pin registers of both ports are not in the residence time.
 The host can include them in LINE_DELAY.
 
+The transmit timestamp is the time in the core cycle in which ``port_tx`` writes
+the second nibble of the SFD, or of the SMD-S0 with which a forwarded sync frame
+leaves as non-RT. The transmit FIFO is full by then, because ``port_tx`` writes a
+nibble every other core cycle from the first preamble nibble and the PHY takes
+one every 40 ns. The nibble therefore waits for the read of the nibble eight
+places ahead of it. That read reaches the full flag through the read pointer's
+synchronizer at the second or third core edge after its tx_clk edge, the nibble
+is written in the cycle that follows, and the eighth tx_clk edge after the read
+puts it on TXD. With RATE at 0, TXD shows the SFD nibble 296 to 312 ns after the
+transmit timestamp.
+
 The time base computes each sync frame's offset as master time plus delay plus
 line delay minus receive timestamp, saturated to 32 bits, and shows the last value
 in SYNC_OFFSET. With CONTROL.sync_auto set, the offset of a sync frame received on
@@ -1061,16 +1072,18 @@ about a minute with the build.
      - PTCP sync forwarding with the corrected delay field, with and without a
        VLAN tag and across the wrap of the nanoseconds, automatic offset
        correction, rate correction, host step and time set, snapshot and capture,
-       time stopped and restarted, and two sync times 2 ns apart
+       a snapshot kept over other writes, time stopped and restarted, and two
+       sync times 2 ns apart
    * - search
      - four requestors in one cycle, duplicate frame IDs, window edges, reduction
        ratio and phase, an entry reloaded around its search and rewritten during
-       a copy, and every entry loaded, hit by a frame and read back, with ratios
-       of 2^9 and 2^15 after a step past cycle counter 2^14
+       a copy, and every entry loaded, hit by a frame in its window, missed by
+       frames before and after it and read back, with ratios of 2^9 and 2^15
+       after a step past cycle counter 2^14
    * - host
      - register reset values and access types, unmapped addresses, out-of-range
        entry indices, every SRAM window, host against hardware on one frame
-       buffer, entry and bank
+       buffer, entry and bank, and a provider commit of every entry
    * - watchdog
      - data status and cycle counter checks, watchdog expiry and its clear, the
        log records, log overflow and the interrupt
