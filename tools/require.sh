@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The flow tools and open tools that the build calls; a missing one fails the build
 set -euo pipefail
-for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad sta make python3; do
+for tool in signoff gatesyn laypnr eqcheck poppy verilator yosys openroad sta make python3; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
