@@ -12,6 +12,12 @@ synth = "$synth/valance_irt.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# The kit's extra rule decks run flat on one core each. On this 5.5 mm2 die two of them ran
+# for over two and a half hours (R07), so the whole run leaves them out, as a release does
+# over 10,000 cells, and the main deck runs in full.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
