@@ -3,6 +3,10 @@ Runs
 
 One line per run that decided something; the record of each is beside this table.
 
+``signoff.csv`` beside them is written by the sign-off command (``make signoff
+SIGNOFF_FLAGS=--record``) and holds the main figures of the last recorded whole run, R07's
+second, against which every later run is compared.
+
 .. list-table::
    :header-rows: 1
 
@@ -62,3 +66,11 @@ One line per run that decided something; the record of each is beside this table
      - 0
      - 0
      - 108,486 cells, 57.3%
+   * - R07 frozen outline, whole sign-off runs, commits 2aa5044 and dc7a4ca
+     - sign-off
+     - +0.472 (func slow)
+     - 0
+     - +0.108 fast
+     - 2 tracks at global route
+     - 0 (router, kit main deck)
+     - 108,136 cells, 61.9%
