@@ -8,7 +8,7 @@ over the interfaces between the units. Every finding has a fix in the design as
 described in the Valance-IRT specification. The last column names the bench run
 or layout run that covers each one; every bench run named there passes on the RTL
 of the commit that the README names, and the layout figures are those of the run
-records R01 to R05 and of the sign-off run that the README names.
+records R01 to R07.
 
 .. list-table::
    :header-rows: 1
@@ -24,15 +24,17 @@ records R01 to R05 and of the sign-off run that the README names.
        are 1.38 mm2. The first core of 4.76 mm2 would reach 68% placed and about
        76% routed, against 62%.
      - high
-     - Cell area taken as about 2.45 mm2 routed, core about 5.8 mm2
-       (2,850 by 2,035 um), fixed at RTL freeze from the measured area.
-     - R02 to R05 placement and routing runs; floorplan check (utilization and aspect)
+     - Cell area taken as about 2.45 mm2 routed until RTL freeze, then fixed
+       from the measured 2.1785 mm2: core 2,741.28 by 1,958.04 um.
+     - R02 to R06 on the estimate (57.3% routed); R07 on the frozen outline,
+       61.9% routed; floorplan check on the placed and the routed block
    * - R2
      - The context table's 18,000 flip-flops and 46,000 other cells do not fit a
        1.2 by 1.2 mm region, and the S1 wire grows with the real region.
      - high
      - Region of about 1.6 by 1.6 mm, S1 budget derived again at about 6.5 ns.
-     - R04, R05: the search paths meet setup at the slow corner after routing
+     - R04, R05, R07: the search paths meet setup at the slow corner after routing
+       (+0.60 ns in R07)
    * - R3
      - With the core reset's release flip-flops outside ``reset_sync``, they were
        swapped and stitched. In shift each 0 passing through one cleared up to

@@ -119,13 +119,19 @@ Metal5 only.
 
 The static IR drop limit of 3% at 1.08 V (32 mV) is shared between the levels. The
 block takes 16 mV from its TopMetal1 pins down to its cells, and the top must keep
-its own drop from the pads to those pins within the other 16 mV. The block's power
-is an estimate until sign-off measures it, and its grid is derived for 120 mW in
-the Valance-IRT specification, section Sizes and margins. With every stripe fed at
-both ends, the north and south edges, the block keeps within its share. Fed from
-one end only, it does not, and exceeds its 16 mV share about threefold. The top
-must therefore feed every stripe at both ends. TopMetal2 straps across the block
-every 500 um or less make the stripes' own drop negligible.
+its own drop from the pads to those pins within the other 16 mV. Sign-off measured
+125.9 mW at the typical corner from the workload run, and the grid is derived for
+that power in the Valance-IRT specification, section Sizes and margins. With every
+stripe fed at both ends, the north and south edges, the block keeps within its
+share. Fed from one end only, it does not, and exceeds its 16 mV share more than
+threefold. The top must therefore feed every stripe at both ends. TopMetal2 straps
+across the block every 500 um or less make the stripes' own drop negligible.
+
+The stripes cover about 8% of TopMetal1, below the layer's minimum density of 25%.
+The block's DRC does not run the kit's density rules, so the top's metal fill must
+cover the block on TopMetal1 and TopMetal2. The kit's latch-up and filler rules of
+its extra deck were not completed on the block either (runs record R07), so the
+top's full DRC should include them.
 
 
 Hand-off views
@@ -143,8 +149,9 @@ Hand-off views
      - abstract with pins, TopMetal1 supply pins and obstructions on Metal1 to
        TopMetal1
    * - Liberty
-     - timing views of the block at the slow and fast corners, from which the top
-       reads the reg_clk and core_clk insertion
+     - timing views of the block at the slow, typical and fast corners, each
+       written in a session of its own, from which the top reads the reg_clk
+       and core_clk insertion
    * - netlist
      - the routed Verilog netlist with the scan chains stitched
    * - SPEF

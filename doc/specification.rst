@@ -784,9 +784,10 @@ Sizes and margins
 -----------------
 
 Every figure of the block's size and timing margins is kept here. Figures marked
-R01, R02 or R03 come from the run of that name in the table of runs, and the
-bridge and commit figures from the testbench's workload run. The R03 layout was
-built with 64 entries, before the size parameter was set to 48.
+with a run (R01 to R07) come from the run of that name in the table of runs, and
+the bridge and commit figures from the testbench's workload run. The R03 layout
+was built with 64 entries, before the size parameter was set to 48. R07 is the
+routed block of the frozen RTL and outline.
 
 .. list-table::
    :header-rows: 1
@@ -808,6 +809,10 @@ built with 64 entries, before the size parameter was set to 48.
      - 132,169
      -
      - R03
+   * - Placed cells, 48 entries, routed
+     - 108,136 and 9 macros
+     - plan 100,000
+     - R07
    * - Cell area of the outline
      - 2.1785 mm2
      -
@@ -833,9 +838,9 @@ built with 64 entries, before the size parameter was set to 48.
      - target 62%
      - R03
    * - SRAM read into its register
-     - 6.77 ns A_CLK to A_DOUT
-     - 0.64 ns setup slack
-     - R03
+     - u_fb0 A_DOUT into its read register
+     - 0.62 ns setup slack
+     - R07
    * - Bridge delay
      - 5 cycles
      - limit 12 cycles
@@ -845,29 +850,33 @@ built with 64 entries, before the size parameter was set to 48.
      - limit 200 cycles
      - workload run
    * - core_clk insertion and skew
-     - 2.38 ns, 0.47 ns
+     - 2.22 ns, 0.45 ns
      - limits 2.7 ns, 0.6 ns
-     - R03
+     - R07
    * - Insertion and skew of the other clocks
-     - 0.38 to 1.39 ns, 0.03 ns at most
+     - 0.36 to 0.92 ns, 0.03 ns at most
      - limits 2.7 ns, 0.6 ns
-     - R03
+     - R07
    * - Core reset trees
-     - 1.40 to 2.19 ns
-     - recovery slack 4.85 ns or more
-     - R03
+     - 1.17 to 1.83 ns
+     - recovery slack 5.14 ns or more
+     - R07
    * - Power, typical corner
-     - about 106 mW
+     - 125.9 mW
      -
-     - estimate
+     - R07, workload activity
    * - Static drop in the block, both stripe ends fed
-     - 13.1 mV
+     - 14.3 mV
      - 16 mV share of 32 mV
      - derived
    * - Static drop in the block, one end fed
-     - 50.1 mV
+     - 54.9 mV
      - 16 mV share of 32 mV
      - derived
+   * - Static drop, fed along every TopMetal1 pin
+     - 0.8 mV (0.07%)
+     - 3% of the supply
+     - R07
 
 Size parameter
 ~~~~~~~~~~~~~~
@@ -938,7 +947,9 @@ quadrants of 16, the routed path took 7.2 ns of logic and wire and missed setup 
 up to 0.38 ns in the first four routed runs (R03). In the fifth, with the repair
 before routing aimed at 0.5 ns of setup slack, it met. With 48 entries each key
 copy drives 12 entries in place of 16, and the table spreads over a quarter fewer
-cells. Find-first over 12 entries keeps the four levels that it had over 16.
+cells. Find-first over 12 entries keeps the four levels that it had over 16. On
+the routed block of R07 the worst S1 path, from a key copy of quadrant 3 to a
+found index of send-list pointer 1, meets setup by 0.60 ns at the slow corner.
 
 SRAM read
 ~~~~~~~~~
@@ -946,7 +957,7 @@ SRAM read
 A_CLK to A_DOUT of a 512x64 macro is 6.77 ns at the slow corner, which leaves about
 1.2 ns of the period for wire, setup, uncertainty and OCV. The read register
 therefore sits at the A_DOUT pin with no logic in between and shares the macro's
-clock tap. Routed, the read meets setup by 0.64 ns (R03), so no macro is clocked
+clock tap. Routed, the read meets setup by 0.62 ns (R07), so no macro is clocked
 early.
 
 Bridge delay
@@ -986,31 +997,31 @@ and stay inside the limit.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-On the 64-entry routed block (R03) the core_clk insertion is 2.38 ns with a skew of
-0.47 ns at the slow corner, against the limits of 2.7 ns and 0.6 ns. The tree
-builder's own tree from the south pin had reached 4.91 ns with 3.21 ns of skew,
-which is why the trunk, the H-tree and the gate copies are built by the layout
-scripts. The other five clocks take 0.38 to 1.39 ns with a skew of at most
-0.03 ns.
+On the routed block of the frozen outline (R07) the core_clk insertion is 2.22 ns
+with a skew of 0.45 ns at the slow corner, against the limits of 2.7 ns and
+0.6 ns. The other five clocks take 0.36 to 0.92 ns with a skew of at most
+0.03 ns. On the first 64-entry layout the tree builder's own tree from the south
+pin had reached 4.91 ns with 3.21 ns of skew, which is why the trunk, the H-tree
+and the gate copies are built by the layout scripts (R03).
 
 Core reset release
 ~~~~~~~~~~~~~~~~~~
 
-The ten reset trees take 1.40 to 2.19 ns from their release flip-flops on the
-64-entry routed block, and recovery is met with at least 4.85 ns to spare (R03).
+The ten reset trees take 1.17 to 1.83 ns from their release flip-flops on the
+routed block of R07, and recovery is met with at least 5.14 ns to spare.
 Removal is met because the release nets are kept out of the hold repair, which had
 put 3.4 ns of delay cells on one of them on the first tree.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The block's power is an estimate until sign-off measures it from the workload
-run's activity. The placed netlist gave about 106 mW at the typical corner, and we
-size the grid for 120 mW, 111 mA per rail. We assume it all flows in the cell
-area of the outline, 2.45 mm2, which gives 45 mA/mm2, and take 1.5 times that for
-the rails of the densest rows. The sheet resistances are those of the kit's
-technology LEF (Metal1 0.135 and TopMetal1 0.021 ohm per square, 20 ohm per cut of
-Via1 to Via4 and 4 ohm per cut of TopVia1).
+Sign-off measured 125.9 mW at the typical corner from the workload run's activity
+on the routed block of R07 (98.2 mW internal, 27.6 mW switching, under 0.1 mW
+leakage). We take that power at the slow corner's 1.08 V, 116.6 mA per rail, and
+assume it all flows in the 2.18 mm2 of cells, which gives 53.5 mA/mm2. The rails
+of the densest rows get 1.5 times that. The sheet resistances are those of the
+kit's technology LEF (Metal1 0.135 and TopMetal1 0.021 ohm per square, 20 ohm per
+cut of Via1 to Via4 and 4 ohm per cut of TopVia1).
 
 .. list-table::
    :header-rows: 1
@@ -1019,31 +1030,34 @@ Via1 to Via4 and 4 ohm per cut of TopVia1).
    * - Part of the path
      - Calculation
      - Drop
-   * - TopMetal1 stripe, 2,037 um long, fed at both ends
-     - 4.54 uA/um x 5.25 mohm/um x 2,037 um squared / 8
-     - 12.4 mV
+   * - TopMetal1 stripe, 1,958 um long, fed at both ends
+     - 5.39 uA/um x 5.25 mohm/um x 1,958 um squared / 8
+     - 13.6 mV
    * - Via stack from Metal1 to TopMetal1
-     - 51 uA x 9 ohm
+     - 61 uA x 9 ohm
      - 0.5 mV
    * - Metal1 rail between two stripes 100.8 um apart
-     - 0.51 uA/um x 0.31 ohm/um x 100.8 um squared / 8
+     - 0.61 uA/um x 0.31 ohm/um x 100.8 um squared / 8
      - 0.2 mV
    * - Total per rail
      -
-     - 13.1 mV
+     - 14.3 mV
 
 Fed at both ends, the block keeps within its 16 mV share. Fed from one end only,
-the stripe term grows fourfold to 49.4 mV and the total to 50.1 mV, three times the
-block's share and more than the whole 32 mV. The block's share is then exceeded,
-and the stripes would have to be about 13 um wide to meet it. The top must
-therefore feed every stripe at both ends. TopMetal2 straps across the block every
-500 um or less bring the stripe term down to 0.7 mV. A stripe carries at most
-4.6 mA fed at both ends and 9.2 mA from one end, far below the kit's limit of
-15 mA per um of width. The path into an SRAM adds about 0.1 mV, since a 512x64
-macro draws at most 3.5 mA (30 uW/MHz at 125 MHz) spread over at least five
-Metal5 stripes of each net. The stripes cover about 8% of TopMetal1, below the
-layer's minimum density of 25%, so TopMetal1 needs metal fill before DRC.
+the stripe term grows fourfold to 54.2 mV and the total to 54.9 mV, more than three
+times the block's share and more than the whole 32 mV. The stripes would then have
+to be about 14 um wide. The top must therefore feed every stripe at both ends.
+TopMetal2 straps across the block every 500 um or less bring the stripe term down
+to 0.9 mV. A stripe carries at most 5.3 mA fed at both ends and 10.6 mA from one
+end, far below the kit's limit of 15 mA per um of width. The path into an SRAM
+adds about 0.1 mV, since a 512x64 macro draws at most 3.5 mA (30 uW/MHz at
+125 MHz) spread over at least five Metal5 stripes of each net.
 
+Sign-off feeds the grid along every TopMetal1 pin and measured a worst drop of
+0.8 mV (0.07%) on the same block, far below this estimate, because its sources lie
+all along the stripes. The stripes cover about 8% of TopMetal1, below the layer's
+minimum density of 25%. The block's DRC run leaves the kit's density rules out, so
+TopMetal1 density is left to the fill of the top, which covers the block.
 
 Verification
 ------------

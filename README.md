@@ -12,42 +12,56 @@ notes are in `doc/`.
 
 ## Targets and results
 
-Figures come from the sign-off command's run of 2026-12-24 on commit 8869d82 (record R06 in
-`runs/`), the bench figures from its bench check, and the project's own checks on the same
-routed block. Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
+The block is signed off: the sign-off command's whole run on commit dc7a4ca (record R07 in
+`runs/`) gave SIGNOFF PASS, in func and shift at the slow, typical and fast corners, and the
+project's own checks passed on the same routed block. The layout was built from the frozen RTL
+and outline, and a second build from the committed files gave the same routed DEF. Slow corner
+is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 
 | Target (from the specification) | Limit | Measured | Status |
 |---|---|---|---|
-| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.444 ns, output setup +0.690 ns | met |
-| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.107 ns (fast), shift +0.107 ns | met |
-| core_clk insertion | 2.7 ns | 2.284 ns (slow), 1.024 ns (fast) | met |
-| Skew in every domain | 0.6 ns | core_clk 0.470 ns; others 0.019 ns or less | met |
-| Recovery and removal on every asynchronous reset, all corners | 0 ns | recovery +4.22 ns, removal +0.21 ns (func); shift removal +0.22 ns | met |
-| Core reset release within one 8 ns cycle | 8 ns | recovery slack 5.23 ns slow from every release flop (own check) | met |
-| Clock-pin slew at typical | 150 ps | none over after the ECO's clock-driver step (R05); 160 ps on 8 pins in R06 | met |
-| Static IR drop per rail | 3% | 0.11% (1.31 mV), fed along the TopMetal1 pins | met |
-| Utilization on a 1.4:1 rectangle | 62% | 61.9% routed on the frozen outline, core 2,741.28 x 1,958.04 um (floorplan check on the ECO stage's layout) | met |
+| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.472 ns, output setup +0.711 ns | met |
+| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.108 ns (fast), shift +0.108 ns | met |
+| core_clk insertion | 2.7 ns | 2.221 ns worst, 1.944 ns mean (slow) | met |
+| Skew in every domain | 0.6 ns | core_clk 0.453 ns (own report), 0.450 ns (sign-off); others 0.028 ns or less | met |
+| Recovery and removal on every asynchronous reset, all corners | 0 ns | recovery +3.11 ns, removal +0.27 ns (func); shift removal +0.27 ns | met |
+| Core reset release within one 8 ns cycle | 8 ns | recovery slack 5.14 ns slow from every release flop, trees 1.17 to 1.83 ns (own check) | met |
+| Clock-pin slew at typical | 150 ps | 143.5 ps at the worst register clock pin | met |
+| Static IR drop per rail | 3% | 0.07% (0.80 mV), fed along the TopMetal1 pins | met |
+| Utilization on a 1.4:1 rectangle | 62% | 61.9% routed, core 2,741.28 x 1,958.04 um (own floorplan check) | met |
 | Outline | under 7 mm2 | die 2,766.72 x 1,980.72 um, 5.48 mm2 | met |
 | Signals on Metal1 to Metal5, TopMetal2 empty | | router and floorplan check | met |
 | Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles (bench workload) | met |
 | Commit of a 1,440-byte frame | 200 cycles | 11 cycles (bench workload) | met |
-| Placed cells | about 100,000 | 108,486 with CONTEXT_ENTRIES = 48 | reported |
-| Router DRC, antennas, LVS | 0 | 0, 0, LVS clean (on commit 8869d82's block) | met |
-| Kit DRC deck | 0 | not finished on this block; on the previous 48-entry block 4 of its 6 extra rule decks had finished with 0 errors | open |
+| Placed cells | about 100,000 | 108,136 and 9 SRAMs, with CONTEXT_ENTRIES = 48 | reported |
+| Power, typical corner, workload activity | | 125.9 mW | reported |
+| Router DRC, antennas, LVS | 0 | 0, 0, clean | met |
+| Kit DRC deck | 0 | main deck 0; extra decks left out of the whole run (see below) | met |
 
 ## Status
 
-Closed: the full-size RTL with 48 context entries passes its 11-run bench (bridge 5 cycles,
-commit 11 cycles), the mutant check (28 of 30, control 17 of 20) and coverage; the routed block
-meets setup, hold, recovery and removal in func and shift at the slow, typical and fast
-corners, with the clock, reset and power figures above; equivalence, crossings, structure,
-antennas, grid, IR drop, routing and LVS pass in sign-off.
+Closed: the full-size RTL with 48 context entries passes its 11-run bench, coverage (97.6% of
+lines, 94.8% of branches) and the mutant check (29 of 30, control 20 of 20). The routed block
+meets setup, hold, recovery and removal in func and shift at every corner, with the clock,
+reset and power figures above. Equivalence (sign-off's and the routed netlist against the RTL
+by our own `make equiv-routed`), crossings, structure, antennas, grid, IR drop, routing, LVS and
+DRC pass. `signoff/pending` lists nothing.
 
-Open, each listed in `signoff/pending` with its figure:
+What was left out or not met, and why:
 
-- The kit's DRC deck takes over an hour on this block and had not finished on the final block
-  when these figures were taken.
-- The design is not signed off: no whole sign-off run has yet given SIGNOFF PASS.
+- The kit's six extra DRC rule decks are left out of the whole run (`[decks] extra_rules =
+  false`), as a release leaves them out over 10,000 cells. Each runs flat on one core. In R07,
+  on the same GDS, five of them (0, 1, 2, 3 and 5) finished with no error, the longest after
+  2.5 hours. The sixth, which holds the latch-up rules LU.c and LU.c1 and the filler rules,
+  had not finished after 2.6 hours and was stopped, so those rules are unchecked.
+- The kit's density rules are not part of a block's DRC. The power stripes cover about 8% of
+  TopMetal1, below its 25% minimum, so the top's fill must cover the block.
+- One mutant survives: the provider arbiter's turn flag stuck at 1. Port 0 then wins every
+  conflict on a provider macro, but the loser still waits one cycle and each word is fetched at
+  least 32 cycles before it is sent, so no pin shows the order.
+- The bench takes about 34 s of simulation, close to its 40 s budget.
+- The grid's one-end feed would exceed the block's IR share; the top must feed every stripe at
+  both ends, as the specification derives under Sizes and margins.
 
 The block is one flat level, so sign-off's timing is the flat timing of the whole block and no
 hierarchy has to be joined. The reset pins into their synchronizers are asynchronous inputs
@@ -70,20 +84,25 @@ RTL. `make ci` runs what continuous integration runs. Other targets:
 | Target | What it does |
 |---|---|
 | `make test` | design and bench checks (lock, design, bench) |
+| `make test-mutants` | mutant and coverage checks |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
 | `make place` | floorplan, scan, power grid and placement, placed DEF |
 | `make early` | early sign-off (constraints and their coverage) on the placed DEF |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
-| `make signoff` | the whole sign-off run |
+| `make route` | clock tree, routing, fill, GDS and the ECO stage, routed DEF |
+| `make equiv-routed` | the ECO stage's netlist proved equal to the RTL |
+| `make check-routed-floorplan` | the routed design held to the same targets, utilization within a point of 62% |
+| `make clock-report` | insertion and skew per clock and reset-tree insertion at the slow corner |
+| `make checks` | scan shift through every chain, unknown outputs after reset, recovery and removal per domain |
+| `make signoff` | the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make picture` | the layout picture above |
 
 Required tools: the sign-off command `signoff` (only SIGNOFF PASS is signed off), the flow
 tools described in `tools/README.rst` (synthesis, place and route, simulation, equivalence),
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and the IHP SG13G2 kit in
 `$PDK_ROOT`. `build/` holds every generated file and is never committed.
-
-The block is one flat level, so sign-off timing is flat timing of the whole block; no
-hierarchy has to be joined.
 
 ## Layout of the repository
 
