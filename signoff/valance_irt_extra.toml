@@ -1,0 +1,80 @@
+# Valance-IRT sign-off configuration with the kit's extra DRC decks (run with --only drc)
+include = "signoff/valance_irt.limits.toml"
+design = "design.json"
+patience = 20
+
+[vars]
+synth = "build/synth"
+layout = "build/layout/results/ihp-sg13g2/valance_irt/eco"
+
+[files]
+synth = "$synth/valance_irt.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# The kit's DRC decks with the extra rules, for one run to completion on the frozen block's GDS.
+# It differs from the release configuration only in [decks] and patience, because
+# two extra decks ran for over two and a half hours flat on one core each (R07).
+[decks]
+extra_rules = true
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Board and neighbour side of every port: a mid-size buffer driving the pin, and about 10 fF of pad or neighbour input
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# Scan ports in func: held still by the tester, a quarter of the core_clk period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Clock-domain crossings, as the specification's crossing section lists them
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "rx_rst0_n", "rx_rst1_n", "tx_rst0_n", "tx_rst1_n", "reg_rst_n"]
+to = ["u_*_reset.sync_q", "u_*_reset.release_q", "u_*_clear_sync.meta_q"]
+reason = "raw reset pins, asserted at once and released through the reset_sync of each domain; the port and host resets also reach core_clk as levels through bit_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo0.wr_gray_q", "u_rx_fifo1.wr_gray_q", "u_tx_fifo0.wr_gray_q", "u_tx_fifo1.wr_gray_q", "u_rx_fifo0.rd_gray_q", "u_rx_fifo1.rd_gray_q", "u_tx_fifo0.rd_gray_q", "u_tx_fifo1.rd_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_port.req_level", "u_host_regs.ack_level"]
+reason = "four-phase request and acknowledge levels of the host handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx0_reset.release_q", "u_tx1_reset.release_q"]
+reason = "the transmit domain's own reset release, seen in core_clk before port_tx accepts a frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo0.storage_q", "u_rx_fifo1.storage_q", "u_tx_fifo0.storage_q", "u_tx_fifo1.storage_q"]
+reason = "FIFO words, read only at a read pointer that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_port.req_we", "u_host_port.req_addr", "u_host_port.req_wdata", "u_host_regs.rdata_q"]
+reason = "request fields and read data, held while their handshake level is up and taken only after that level is synchronized"
