@@ -6,7 +6,7 @@
 #   make route       clock tree, routing, fill and the ECO stage, routed DEF and GDS
 #   make equiv-routed  the ECO stage's netlist proved equal to the RTL
 #   make ci          everything CI runs
-#   make signoff     the whole sign-off run and the project's own scripts
+#   make signoff     the whole sign-off run at the release bars and the project's own scripts
 #   make checks      scan shift, reset and recovery checks of the routed block
 #   make views       hand-off views of the routed block in build/views
 
@@ -72,9 +72,10 @@ picture: route
 	$(MAKE) layout-image LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
 	convert build/layout/reports/ihp-sg13g2/valance_irt/eco/6_final.png -resize 800x doc/images/layout.png
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# The release run: every stage rebuilt, the release bars and the project's own checks as faults.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: routed-spef
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
 	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
