@@ -9,6 +9,7 @@
 #   make signoff     the whole sign-off run and the project's own scripts
 #   make checks      scan shift, reset and recovery checks of the routed block
 #   make views       hand-off views of the routed block in build/views
+#   make pin-order   the committed pin order checked against the routed DEF [PIN_ORDER_DEF=...]
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
@@ -25,7 +26,7 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report routed-spef layout-signoff ci signoff clean
+.PHONY: pin-order picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report routed-spef layout-signoff ci signoff clean
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
@@ -71,6 +72,19 @@ ci: test test-mutants route equiv-routed early check-floorplan check-routed-floo
 picture: route
 	$(MAKE) layout-image LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
 	convert build/layout/reports/ihp-sg13g2/valance_irt/eco/6_final.png -resize 800x doc/images/layout.png
+
+# The pin order is read from the routed DEF alone, so it does not rebuild the layout.
+PIN_ORDER     := doc/pin_order.csv
+PIN_ORDER_DEF ?= $(ROUTED_RESULTS)/6_final.def
+PIN_ORDER_SDC ?= constraints/func.sdc
+
+pin-order:
+	@test -s $(PIN_ORDER_DEF) || { echo "PIN ORDER FAIL: missing $(PIN_ORDER_DEF)"; exit 1; }
+	mkdir -p build
+	python3 scripts/pin_order.py --sdc $(PIN_ORDER_SDC) --output build/pin_order.csv $(PIN_ORDER_DEF)
+	@diff -u $(PIN_ORDER) build/pin_order.csv > build/pin_order.diff \
+	  || { head -40 build/pin_order.diff; echo "PIN ORDER FAIL: $(PIN_ORDER) differs from $(PIN_ORDER_DEF)"; exit 1; }
+	@echo "PIN ORDER PASS: $(PIN_ORDER) matches $(PIN_ORDER_DEF)"
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: routed-spef
