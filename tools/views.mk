@@ -1,6 +1,7 @@
 # Hand-off views of the routed block, written by laypnr from its database, checked in openroad and sta
 #
 #   make views [VIEWS_LAYOUT=folder with 6_final.odb, .gds, .v] [VIEWS_DIR=build/views]
+#   make views-check-abstract [VIEWS_LEF=...] [VIEWS_PIN_ORDER=doc/pin_order.csv]
 
 VIEWS_LAYOUT  ?= build/layout/results/ihp-sg13g2/valance_irt/base
 VIEWS_DIR     ?= build/views
@@ -31,7 +32,7 @@ VIEWS_SPEF := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/valance_irt_$(c).sp
 VIEWS_SDC  := $(foreach f,func shift crossings,$(VIEWS_DIR)/sdc/$(f).sdc)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/model_sdc/func.sdc
 
-.PHONY: views views-check
+.PHONY: views views-check views-check-abstract
 .NOTPARALLEL: views
 
 views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_V) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_LIBS) views-check
@@ -90,11 +91,17 @@ $(VIEWS_DIR)/lib/valance_irt_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/spef/valance_irt_%.
 	  $(VIEWS_PNR) scripts/timing_model.tcl > $(VIEWS_DIR)/lib/timing_model_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/lib/timing_model_$*.log; exit 1; }
 
-views-check: $(VIEWS_LEF) $(VIEWS_LIBS)
+# The abstract is read back against the committed pin order, without the timing models.
+VIEWS_PIN_ORDER ?= doc/pin_order.csv
+
+views-check-abstract: $(VIEWS_LEF)
 	VIEWS_TECH_LEF=$(VIEWS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef VIEWS_LEF=$(VIEWS_LEF) VIEWS_SIGNALS=$(VIEWS_SIGNALS) \
+	  VIEWS_PIN_ORDER=$(VIEWS_PIN_ORDER) \
 	  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_abstract.tcl 2>&1 \
-	  | tee $(VIEWS_DIR)/check_abstract.log | grep -E '^(pins|layers|ABSTRACT)'
+	  | tee $(VIEWS_DIR)/check_abstract.log | grep -E '^(pins|pin order|layers|order|size|mismatch|obstructions|ABSTRACT)'
 	grep -q '^ABSTRACT PASS' $(VIEWS_DIR)/check_abstract.log
+
+views-check: views-check-abstract $(VIEWS_LIBS)
 	for lib in $(VIEWS_LIBS); do \
 	  VIEWS_LIB=$$lib VIEWS_SIGNALS=$(VIEWS_SIGNALS) sta -no_init -no_splash -exit scripts/check_timing_model.tcl \
 	    > $${lib%.lib}_check.log 2>&1; grep -E '^(ports|arcs|arc |MODEL)' $${lib%.lib}_check.log; \
