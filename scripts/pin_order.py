@@ -194,19 +194,20 @@ def pin_rows(dbu, die, statements, clocks):
 
 
 def summary(rows):
-    """Per interface, edge and layer: count, order range, least pitch and centre span."""
+    """Per interface and bus: edge, layer, count, order range, least pitch and centre span."""
     groups = collections.defaultdict(list)
     for row in rows:
-        group = row["name"] if row["interface"] == "supply" else row["interface"]
-        groups[(group, row["edge"], row["layer"])].append(row)
-    lines = ["interface,edge,layer,pins,orders,pitch_um,span_um"]
-    for (interface, edge, layer), members in groups.items():
+        bus = re.sub(r"\[\d+\]$", "", row["name"])
+        groups[(row["interface"], bus, row["edge"], row["layer"])].append(row)
+    lines = ["interface,bus,edge,layer,pins,orders,pitch_um,span_um"]
+    for (interface, bus, edge, layer), members in sorted(groups.items(), key=lambda item: (
+            item[0][0], item[1][0]["edge"], item[1][0]["order"])):
         axis = "y_um" if edge in ("east", "west") else "x_um"
         positions = [float(row[axis]) for row in members]
         steps = [round(b - a, 3) for a, b in zip(positions, positions[1:])]
         pitch = f"{min(steps):g}" if steps else ""
         orders = [row["order"] for row in members]
-        lines.append(f"{interface},{edge},{layer},{len(members)},{min(orders)}-{max(orders)},{pitch},"
+        lines.append(f"{interface},{bus},{edge},{layer},{len(members)},{min(orders)}-{max(orders)},{pitch},"
                      f"{min(positions):g}-{max(positions):g}")
     return "\n".join(lines) + "\n"
 
