@@ -37,6 +37,358 @@ pads. Signal pins are on Metal2 on the south and north edges and on Metal3 on th
 east edge.
 
 
+Pin order
+---------
+
+The full pin order is generated from the routed block and committed with the
+hand-off views (section Hand-off views, pin order). It lists every signal pin and
+every supply shape with its direction, clock, interface, edge, order, layer, centre,
+width and length. The list is regenerated from the ECO stage's routed DEF and
+compared with the committed one (``make pin-order``), and the views check holds
+the abstract LEF to it shape for shape. The tables below summarize it.
+
+Orders count from 1 at the west end of the south and north edges and at the south
+end of the east edge. Centres are in um from the block's south-west corner, taken
+along the edge (x on the south and north edges, y on the east edge). Every signal
+pin touches the die edge and is 0.20 um wide along it and 0.72 um deep, so its
+other centre coordinate is 0.36 (south), 1980.36 (north) or 2766.36 (east). The
+pitch is the least distance between neighbouring pins of a bus, which is one
+track (0.96 um on Metal2, 0.84 um on Metal3). The pin placer put the bits of a bus
+in its own order, not by index (``rxd0[3]`` is west of ``rxd0[0]``, and the host
+data buses run 10 to 19, 1, 20 and so on), so the top should take each bit's place
+from the list.
+
+MII port 0 sits west of ``core_clk`` on the south edge, in a transmit group and a
+receive group about 250 um apart. The port's clocks and resets sit in the same
+groups and are given in the clock and reset tables below.
+
+.. list-table:: MII port 0
+   :header-rows: 1
+   :widths: 26 12 14 12 12 24
+
+   * - Pins
+     - Edge
+     - Order
+     - Layer
+     - Pitch (um)
+     - Centre (um)
+   * - ``tx_en0``
+     - south
+     - 19
+     - Metal2
+     -
+     - 1114.08
+   * - ``txd0[0]`` to ``txd0[3]``
+     - south
+     - 21 to 24
+     - Metal2
+     - 0.96
+     - 1116.00 to 1118.88
+   * - ``rx_dv0``, ``rx_er0``
+     - south
+     - 26, 27
+     - Metal2
+     - 0.96
+     - 1367.52, 1368.48
+   * - ``rxd0[3]`` to ``rxd0[0]``
+     - south
+     - 28 to 31
+     - Metal2
+     - 0.96
+     - 1369.44 to 1372.32
+
+MII port 1 has the same arrangement east of ``core_clk``, its transmit group
+first.
+
+.. list-table:: MII port 1
+   :header-rows: 1
+   :widths: 26 12 14 12 12 24
+
+   * - Pins
+     - Edge
+     - Order
+     - Layer
+     - Pitch (um)
+     - Centre (um)
+   * - ``tx_en1``
+     - south
+     - 36
+     - Metal2
+     -
+     - 1419.36
+   * - ``txd1[0]`` to ``txd1[3]``
+     - south
+     - 38 to 41
+     - Metal2
+     - 0.96
+     - 1421.28 to 1424.16
+   * - ``rxd1[3]`` to ``rxd1[0]``
+     - south
+     - 42 to 45
+     - Metal2
+     - 0.96
+     - 1651.68 to 1654.56
+   * - ``rx_er1``, ``rx_dv1``
+     - south
+     - 47, 48
+     - Metal2
+     - 0.96
+     - 1656.48, 1657.44
+
+The host bus takes the north edge between ``u_sched`` and the logs. Most of it
+sits in two rows at one track, the address from 1310.88 to 1325.28 um and the data
+with ``host_ack`` from 1357.92 to 1414.56 um, with ``reg_rst_n`` and ``reg_clk``
+between them. A few pins lie further out.
+
+.. list-table:: Host bus
+   :header-rows: 1
+   :widths: 26 12 14 12 12 24
+
+   * - Pins
+     - Edge
+     - Order
+     - Layer
+     - Pitch (um)
+     - Centre (um)
+   * - ``host_we``
+     - north
+     - 1
+     - Metal2
+     -
+     - 1004.64
+   * - ``host_addr[15:0]``
+     - north
+     - 2, 5 to 19
+     - Metal2
+     - 0.96
+     - 1266.72 (bit 9), 1311.84 to 1325.28
+   * - ``host_req``, ``host_irq``
+     - north
+     - 3, 4
+     - Metal2
+     -
+     - 1285.92, 1310.88
+   * - ``host_rdata[31:0]``
+     - north
+     - 22 to 29, 31 to 51, 81, 82, 84
+     - Metal2
+     - 0.96
+     - 1357.92 to 1385.76, then bits 31, 9 and 0 at 1414.56, 1430.88, 1645.92
+   * - ``host_ack``
+     - north
+     - 30
+     - Metal2
+     -
+     - 1365.60
+   * - ``host_wdata[31:0]``
+     - north
+     - 52 to 80, 83, 85, 86
+     - Metal2
+     - 0.96
+     - 1386.72 to 1413.60, then bits 5, 30 and 0 at 1465.44, 1708.32, 1842.72
+
+The time and sync outputs and ``app_capture`` are on the east edge. The two time
+buses are interleaved, packed at one track in orders 1 to 36 (243.18 to 272.58 um)
+and spread out in orders 37 to 62 (446.46 to 596.82 um).
+
+.. list-table:: Time and sync
+   :header-rows: 1
+   :widths: 26 12 14 12 12 24
+
+   * - Pins
+     - Edge
+     - Order
+     - Layer
+     - Pitch (um)
+     - Centre (um)
+   * - ``app_time_ns[29:0]``
+     - east
+     - 1 to 62
+     - Metal3
+     - 0.84
+     - 243.18 to 596.82
+   * - ``app_time_sec[31:0]``
+     - east
+     - 3 to 44
+     - Metal3
+     - 0.84
+     - 244.86 to 564.06
+   * - ``app_capture``
+     - east
+     - 63
+     - Metal3
+     -
+     - 1391.46
+   * - ``app_cycle_start``
+     - east
+     - 64
+     - Metal3
+     -
+     - 1745.10
+   * - ``app_sync[3:0]``
+     - east
+     - 65 to 68
+     - Metal3
+     - 0.84
+     - 1776.18 to 1782.90
+
+Each reset sits next to the pins it belongs to.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 26 12 14 12 12 24
+
+   * - Pin
+     - Edge
+     - Order
+     - Layer
+     - Pitch (um)
+     - Centre (um)
+   * - ``tx_rst0_n``
+     - south
+     - 20
+     - Metal2
+     -
+     - 1115.04
+   * - ``rx_rst0_n``
+     - south
+     - 32
+     - Metal2
+     -
+     - 1373.28
+   * - ``core_rst_n``
+     - south
+     - 34
+     - Metal2
+     -
+     - 1409.76
+   * - ``tx_rst1_n``
+     - south
+     - 37
+     - Metal2
+     -
+     - 1420.32
+   * - ``rx_rst1_n``
+     - south
+     - 46
+     - Metal2
+     -
+     - 1655.52
+   * - ``reg_rst_n``
+     - north
+     - 20
+     - Metal2
+     -
+     - 1330.08
+
+The scan ports are at both ends of the south row, chains 0 to 7 with ``test_mode``
+at the west end and chains 8 to 15 with ``scan_en`` at the east end. The inputs
+and outputs of a group are mixed, so the chains are best taken from the list.
+
+.. list-table:: Scan and test
+   :header-rows: 1
+   :widths: 26 12 14 12 12 24
+
+   * - Pins
+     - Edge
+     - Order
+     - Layer
+     - Pitch (um)
+     - Centre (um)
+   * - ``scan_in``, ``scan_out`` bits 0 to 7, ``test_mode``
+     - south
+     - 1 to 17 (``test_mode`` 5)
+     - Metal2
+     - 0.96
+     - 840.48 to 1102.56 (``test_mode`` 1061.28)
+   * - ``scan_in``, ``scan_out`` bits 8 to 15, ``scan_en``
+     - south
+     - 50 to 66 (``scan_en`` 57)
+     - Metal2
+     - 0.96
+     - 1669.92 to 1932.00 (``scan_en`` 1707.36)
+
+Each port clock is at one end of its port's transmit or receive group, and
+``reg_clk`` sits with ``reg_rst_n`` between the host address and data.
+``core_clk`` is on its own between the two ports.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 26 12 14 12 12 24
+
+   * - Pin
+     - Edge
+     - Order
+     - Layer
+     - Pitch (um)
+     - Centre (um)
+   * - ``tx_clk0``
+     - south
+     - 18
+     - Metal2
+     -
+     - 1113.12
+   * - ``rx_clk0``
+     - south
+     - 25
+     - Metal2
+     -
+     - 1366.56
+   * - ``core_clk``
+     - south
+     - 33
+     - Metal2
+     -
+     - 1389.60
+   * - ``tx_clk1``
+     - south
+     - 35
+     - Metal2
+     -
+     - 1418.40
+   * - ``rx_clk1``
+     - south
+     - 49
+     - Metal2
+     -
+     - 1658.40
+   * - ``reg_clk``
+     - north
+     - 21
+     - Metal2
+     -
+     - 1331.04
+
+The supply pins are the TopMetal1 stripes over the whole block (section Power), so the
+list gives them the edge ``area`` and numbers the 54 stripes of both nets together
+from west to east. Each is 4.0 um wide and runs from y = 11.12 to 1969.60 um. The
+eleven VSS stripes from x = 846.96 to 1854.96 um reach 0.41 um further, to 10.71 or
+1970.01 um, at one or both ends.
+
+.. list-table:: Supplies
+   :header-rows: 1
+   :widths: 26 12 14 12 12 24
+
+   * - Net
+     - Edge
+     - Order
+     - Layer
+     - Pitch (um)
+     - Centre x (um)
+   * - ``VSS``, 27 stripes
+     - area
+     - 1 to 53, odd
+     - TopMetal1
+     - 100.8
+     - 40.56 to 2661.36
+   * - ``VDD``, 27 stripes
+     - area
+     - 2 to 54, even
+     - TopMetal1
+     - 100.8
+     - 90.96 to 2711.76
+
+
 Clocks
 ------
 
@@ -148,6 +500,9 @@ Hand-off views
    * - LEF
      - abstract with pins, TopMetal1 supply pins and obstructions on Metal1 to
        TopMetal1
+   * - pin order
+     - every signal pin and supply shape with direction, clock, edge, order,
+       layer, centre and size, generated from the routed block
    * - Liberty
      - timing views of the block at the slow, typical and fast corners, each
        written in a session of its own, from which the top reads the reg_clk
