@@ -41,6 +41,17 @@ def latency(text, clock):
     return 0.0
 
 
+def insertion(text, clock, kind, pick):
+    """Early or late clock tree delay of the clock pin for an ideal edge at the pin."""
+    for _, pin in groups(text, r'pin\("?%s"?\)' % clock):
+        for _, timing in groups(pin, r"timing\(\)"):
+            if f"{kind}_clock_tree_path" in timing and "sdf_cond" not in timing:
+                return pick(float(value) for value in re.findall(r'values\("([-\d.]+)', timing))
+    return None
+
+
+CLOCKS = ["core_clk", "reg_clk", "rx_clk0", "rx_clk1", "tx_clk0", "tx_clk1"]
+
 rows = []
 for path in sys.argv[1:]:
     text = open(path).read()
@@ -52,6 +63,15 @@ for path in sys.argv[1:]:
 print(f"{'model':34} {'core_clk to app_time_ns':>24} {'reg_clk to host_rdata':>22} {'core_clk latency':>17}")
 for name, app, host, clock in rows:
     print(f"{name:34} {app:24.3f} {host:22.3f} {clock:17.3f}")
+
+print()
+print(f"{'insertion, min to max (ns)':34} " + " ".join(f"{clock:>13}" for clock in CLOCKS))
+for path in sys.argv[1:]:
+    text = open(path).read()
+    ranges = [(insertion(text, clock, "min", min), insertion(text, clock, "max", max)) for clock in CLOCKS]
+    print(f"{path.rsplit('/', 1)[-1]:34} " + " ".join(
+        f"{early:6.3f}-{late:6.3f}" if early is not None and late is not None else f"{'-':>13}"
+        for early, late in ranges))
 
 failed = any(later[col] >= earlier[col] or later[col] <= 0
              for earlier, later in zip(rows, rows[1:]) for col in (1, 2, 3))
