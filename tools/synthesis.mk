@@ -7,6 +7,7 @@ comma := ,
 
 SYNTH_DIR ?= build/synth
 EQUIV_DIR ?= build/equiv
+EQUIV_THREADS ?= 4
 SYNTH_TOP := valance_irt
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_SDC := constraints/func.sdc
@@ -40,7 +41,8 @@ equiv: $(SYNTH_NETLIST)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --findings $(EQUIV_DIR)/inputs/findings.txt \
 	    -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	sed -e 's|@SLOW_LIBS@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	sed -e 's|@SLOW_LIBS@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' -e 's/^threads: .*/threads: $(EQUIV_THREADS)/' \
+	    tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
 
 # The routed netlist against the RTL. Its chains drive scan_out, which the RTL ties low, so the
@@ -61,5 +63,6 @@ equiv-routed: $(SYNTH_NETLIST)
 	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	    --findings $(EQUIV_ROUTED_DIR)/inputs/findings.txt -o $(EQUIV_ROUTED_DIR)/inputs/reference.v $(RTL_FILES) \
 	    > $(EQUIV_ROUTED_DIR)/reference.log 2>&1
-	sed -e 's|@SLOW_LIBS@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' tools/equiv_routed.yaml > $(EQUIV_ROUTED_DIR)/job.yaml
+	sed -e 's|@SLOW_LIBS@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' -e 's/^threads: .*/threads: $(EQUIV_THREADS)/' \
+	    tools/equiv_routed.yaml > $(EQUIV_ROUTED_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_ROUTED_DIR)) && $(EQCHECK) --config job.yaml

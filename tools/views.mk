@@ -1,4 +1,5 @@
-# Hand-off views of the routed block, written by laypnr from its database, checked in openroad and sta
+# Hand-off views of the routed block, written by laypnr from its database, read back in openroad, sta
+# and eqcheck, and the SPEF against the routed DEF
 #
 #   make views [VIEWS_LAYOUT=folder with 6_final.odb, .gds, .v] [VIEWS_DIR=build/views]
 
@@ -31,7 +32,7 @@ VIEWS_SPEF := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/valance_irt_$(c).sp
 VIEWS_SDC  := $(foreach f,func shift crossings,$(VIEWS_DIR)/sdc/$(f).sdc)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/model_sdc/func.sdc
 
-.PHONY: views views-check
+.PHONY: views views-check views-check-netlist views-check-spef
 .NOTPARALLEL: views
 
 views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_V) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_LIBS) views-check
@@ -90,7 +91,7 @@ $(VIEWS_DIR)/lib/valance_irt_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/spef/valance_irt_%.
 	  $(VIEWS_PNR) scripts/timing_model.tcl > $(VIEWS_DIR)/lib/timing_model_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/lib/timing_model_$*.log; exit 1; }
 
-views-check: $(VIEWS_LEF) $(VIEWS_LIBS)
+views-check: $(VIEWS_LEF) $(VIEWS_LIBS) views-check-netlist views-check-spef
 	VIEWS_TECH_LEF=$(VIEWS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef VIEWS_LEF=$(VIEWS_LEF) VIEWS_SIGNALS=$(VIEWS_SIGNALS) \
 	  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_abstract.tcl 2>&1 \
 	  | tee $(VIEWS_DIR)/check_abstract.log | grep -E '^(pins|layers|ABSTRACT)'
@@ -101,3 +102,25 @@ views-check: $(VIEWS_LEF) $(VIEWS_LIBS)
 	  grep -q '^MODEL PASS' $${lib%.lib}_check.log || exit 1; \
 	done
 	python3 scripts/compare_timing_models.py $(VIEWS_LIBS)
+
+# Read-backs of the netlist and the parasitics; the inputs can be pointed at other files
+VIEWS_DEF           ?= $(VIEWS_LAYOUT)/6_final.def
+VIEWS_CHECK_NETLIST ?= $(VIEWS_V)
+VIEWS_CHECK_SPEF    ?= $(VIEWS_SPEF)
+
+# The netlist view against the RTL, with the routed block's equivalence job
+views-check-netlist: $(VIEWS_CHECK_NETLIST)
+	mkdir -p $(VIEWS_DIR)
+	$(MAKE) --no-print-directory equiv-routed EQUIV_ROUTED_NETLIST=$(VIEWS_CHECK_NETLIST) \
+	  EQUIV_ROUTED_DIR=$(VIEWS_DIR)/equiv EQUIV_THREADS=$(VIEWS_THREADS) > $(VIEWS_DIR)/check_netlist.log 2>&1; \
+	  status=$$?; tail -n 8 $(VIEWS_DIR)/check_netlist.log | cut -c1-300; \
+	  verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(VIEWS_DIR)/check_netlist.log || echo 'no verdict'); \
+	  if [ $$status -eq 0 ]; then echo "NETLIST PASS $(VIEWS_CHECK_NETLIST): $$verdict"; \
+	  else echo "NETLIST FAIL $(VIEWS_CHECK_NETLIST): $$verdict"; exit 1; fi
+
+# Each corner's parasitics against the routed DEF
+views-check-spef: $(VIEWS_CHECK_SPEF)
+	@$(call need,$(VIEWS_DEF) $(VIEWS_CHECK_SPEF))
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/check_spef.py $(VIEWS_DEF) $(VIEWS_CHECK_SPEF) > $(VIEWS_DIR)/check_spef.log 2>&1; \
+	  status=$$?; cat $(VIEWS_DIR)/check_spef.log; test $$status -eq 0 && grep -q '^SPEF PASS' $(VIEWS_DIR)/check_spef.log
