@@ -84,6 +84,13 @@ Four signal nets of the DEF have no wire and no D_NET: ``clock_tap_4_net``, ``cl
 ``clock_tap_17_net`` and ``clock_tap_19_net``. Each is the output of an H-tree tap buffer that no
 sink was assigned to. They load nothing, so the views lose nothing, but the four buffers are dead.
 
+The scan shift check on the same netlist (``make check-scan``, at three threads, 1 min 41 s)
+gave the chain lengths that the integration notes quote:
+
+.. code-block:: text
+
+   SCAN PASS: 16 chains, 17261 flops
+
 Bad inputs
 ----------
 
