@@ -1,4 +1,5 @@
-# Hand-off views of the routed block, written by laypnr from its database, checked in openroad and sta
+# Hand-off views of the routed block, written by laypnr from its database, read back in openroad, sta
+# and eqcheck, and the SPEF against the routed DEF
 #
 #   make views [VIEWS_LAYOUT=folder with 6_final.odb, .gds, .v] [VIEWS_DIR=build/views]
 #   make views-check-abstract [VIEWS_LEF=...] [VIEWS_PIN_ORDER=doc/pin_order.csv]
@@ -32,7 +33,7 @@ VIEWS_SPEF := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/valance_irt_$(c).sp
 VIEWS_SDC  := $(foreach f,func shift crossings,$(VIEWS_DIR)/sdc/$(f).sdc)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/model_sdc/func.sdc
 
-.PHONY: views views-check views-check-abstract
+.PHONY: views views-check views-check-abstract views-check-netlist views-check-spef
 .NOTPARALLEL: views
 
 views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_V) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_LIBS) views-check
@@ -101,10 +102,32 @@ views-check-abstract: $(VIEWS_LEF)
 	  | tee $(VIEWS_DIR)/check_abstract.log | grep -E '^(pins|pin order|layers|order|size|mismatch|obstructions|ABSTRACT)'
 	grep -q '^ABSTRACT PASS' $(VIEWS_DIR)/check_abstract.log
 
-views-check: views-check-abstract $(VIEWS_LIBS)
+views-check: views-check-abstract $(VIEWS_LIBS) views-check-netlist views-check-spef
 	for lib in $(VIEWS_LIBS); do \
 	  VIEWS_LIB=$$lib VIEWS_SIGNALS=$(VIEWS_SIGNALS) sta -no_init -no_splash -exit scripts/check_timing_model.tcl \
 	    > $${lib%.lib}_check.log 2>&1; grep -E '^(ports|arcs|arc |MODEL)' $${lib%.lib}_check.log; \
 	  grep -q '^MODEL PASS' $${lib%.lib}_check.log || exit 1; \
 	done
 	python3 scripts/compare_timing_models.py $(VIEWS_LIBS)
+
+# Read-backs of the netlist and the parasitics; the inputs can be pointed at other files
+VIEWS_DEF           ?= $(VIEWS_LAYOUT)/6_final.def
+VIEWS_CHECK_NETLIST ?= $(VIEWS_V)
+VIEWS_CHECK_SPEF    ?= $(VIEWS_SPEF)
+
+# The netlist view against the RTL, with the routed block's equivalence job
+views-check-netlist: $(VIEWS_CHECK_NETLIST)
+	mkdir -p $(VIEWS_DIR)
+	$(MAKE) --no-print-directory equiv-routed EQUIV_ROUTED_NETLIST=$(VIEWS_CHECK_NETLIST) \
+	  EQUIV_ROUTED_DIR=$(VIEWS_DIR)/equiv EQUIV_THREADS=$(VIEWS_THREADS) > $(VIEWS_DIR)/check_netlist.log 2>&1; \
+	  status=$$?; tail -n 8 $(VIEWS_DIR)/check_netlist.log | cut -c1-300; \
+	  verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(VIEWS_DIR)/check_netlist.log || echo 'no verdict'); \
+	  if [ $$status -eq 0 ]; then echo "NETLIST PASS $(VIEWS_CHECK_NETLIST): $$verdict"; \
+	  else echo "NETLIST FAIL $(VIEWS_CHECK_NETLIST): $$verdict"; exit 1; fi
+
+# Each corner's parasitics against the routed DEF
+views-check-spef: $(VIEWS_CHECK_SPEF)
+	@$(call need,$(VIEWS_DEF) $(VIEWS_CHECK_SPEF))
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/check_spef.py $(VIEWS_DEF) $(VIEWS_CHECK_SPEF) > $(VIEWS_DIR)/check_spef.log 2>&1; \
+	  status=$$?; cat $(VIEWS_DIR)/check_spef.log; test $$status -eq 0 && grep -q '^SPEF PASS' $(VIEWS_DIR)/check_spef.log
