@@ -87,7 +87,8 @@ clean:
 #
 #   make check-scan       shift through every scan chain of the routed netlist
 #   make check-reset-x    no unknown control output after the shortest resets, in the RTL
-#   make check-recovery   recovery and removal per clock domain, slow and fast corner
+#   make check-recovery   recovery and removal per clock domain at every corner, in CHECK_MODE (func or shift)
+#   make check-recovery-modes  the same in func and shift
 #
 # Each reads the routed block in build/ unless CHECK_LAYOUT or the single paths below are given.
 
@@ -97,7 +98,8 @@ CHECK_DB ?= $(CHECK_LAYOUT)/6_final.odb
 CHECK_LOGS ?= build/layout/logs/ihp-sg13g2/valance_irt/base
 CHECK_STITCH_LOG ?= $(CHECK_LOGS)/3_1_place_gp_skip_io.log $(CHECK_LOGS)/3_3_place_gp.log
 CHECK_SPEF ?=
-CHECK_SDC ?= constraints/func.sdc
+CHECK_MODE ?= func
+CHECK_SDC ?= constraints/$(CHECK_MODE).sdc
 RESET_X_DESIGN ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -111,14 +113,23 @@ CORNER_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 CORNER_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+CORNER_LIBS_typical := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+# The layout extracts no typical corner, so typical takes the nominal parasitics of the final report.
+CORNER_SPEF_slow = $(CHECK_LAYOUT)/6_final_slow.spef
+CORNER_SPEF_typical = $(CHECK_LAYOUT)/6_final.spef
+CORNER_SPEF_fast = $(CHECK_LAYOUT)/6_final_fast.spef
 RESET_PORTS := core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n
 
 # Stops with a message when an input is missing
 need = for file in $(1); do test -s $$file || { echo "CHECK FAIL: missing $$file"; exit 1; }; done
 
-.PHONY: checks check-scan check-reset-x check-recovery check-recovery-slow check-recovery-fast
+.PHONY: checks check-scan check-reset-x check-recovery check-recovery-slow check-recovery-typical check-recovery-fast \
+  check-recovery-modes
 
-checks: check-scan check-reset-x check-recovery
+checks: check-scan check-reset-x check-recovery-modes
 
 check-scan:
 	@$(call need,$(CHECK_NETLIST) $(CHECK_STITCH_LOG) $(TYPICAL_LIB) $(SRAM_MODELS))
@@ -142,13 +153,18 @@ check-reset-x:
 	  status=$$?; tail -12 $(CHECK_DIR)/reset_x/sim.log; \
 	  test $$status -eq 0 && grep -q '^RESET X PASS' $(CHECK_DIR)/reset_x/sim.log
 
-check-recovery: check-recovery-slow check-recovery-fast
+check-recovery: check-recovery-slow check-recovery-typical check-recovery-fast
 
-check-recovery-slow check-recovery-fast: check-recovery-%:
-	@$(call need,$(CHECK_DB) $(or $(CHECK_SPEF),$(CHECK_LAYOUT)/6_final_$*.spef) $(CHECK_SDC) $(CORNER_LIBS_$*))
+check-recovery-slow check-recovery-typical check-recovery-fast: check-recovery-%:
+	@$(call need,$(CHECK_DB) $(or $(CHECK_SPEF),$(CORNER_SPEF_$*)) $(CHECK_SDC) $(CORNER_LIBS_$*))
 	mkdir -p $(CHECK_DIR)
-	CHECK_CORNER=$* CHECK_LIBS="$(CORNER_LIBS_$*)" CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
-	  CHECK_SPEF=$(or $(CHECK_SPEF),$(CHECK_LAYOUT)/6_final_$*.spef) CHECK_RESET_PORTS="$(RESET_PORTS)" \
-	  timeout 1800 $(ROUTED_TIMER) scripts/recovery_removal.tcl > $(CHECK_DIR)/recovery_$*.log 2>&1; \
-	  status=$$?; grep -E '^(domain|[a-z_0-9]+ +$* |synchronizer|FAIL|RECOVERY)' $(CHECK_DIR)/recovery_$*.log; \
-	  test $$status -eq 0 && grep -q '^RECOVERY REMOVAL PASS' $(CHECK_DIR)/recovery_$*.log
+	CHECK_MODE=$(CHECK_MODE) CHECK_CORNER=$* CHECK_LIBS="$(CORNER_LIBS_$*)" CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
+	  CHECK_SPEF=$(or $(CHECK_SPEF),$(CORNER_SPEF_$*)) CHECK_RESET_PORTS="$(RESET_PORTS)" \
+	  timeout 1800 $(ROUTED_TIMER) scripts/recovery_removal.tcl > $(CHECK_DIR)/recovery_$(CHECK_MODE)_$*.log 2>&1; \
+	  status=$$?; grep -E '^(domain|[a-z_0-9+]+ +$(CHECK_MODE) +$* |synchronizer|reset pins|FAIL|RECOVERY)' \
+	    $(CHECK_DIR)/recovery_$(CHECK_MODE)_$*.log; \
+	  test $$status -eq 0 && grep -q '^RECOVERY REMOVAL PASS' $(CHECK_DIR)/recovery_$(CHECK_MODE)_$*.log
+
+check-recovery-modes:
+	$(MAKE) check-recovery CHECK_MODE=func
+	$(MAKE) check-recovery CHECK_MODE=shift
