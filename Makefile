@@ -89,6 +89,7 @@ clean:
 #   make check-reset-x    no unknown control output after the shortest resets, in the RTL
 #   make check-recovery   recovery and removal per clock domain at every corner, in CHECK_MODE (func or shift)
 #   make check-recovery-modes  the same in func and shift
+#   make recovery-report  both modes at every corner, written to doc/recovery_removal.rst
 #
 # Each reads the routed block in build/ unless CHECK_LAYOUT or the single paths below are given.
 
@@ -127,7 +128,7 @@ RESET_PORTS := core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n
 need = for file in $(1); do test -s $$file || { echo "CHECK FAIL: missing $$file"; exit 1; }; done
 
 .PHONY: checks check-scan check-reset-x check-recovery check-recovery-slow check-recovery-typical check-recovery-fast \
-  check-recovery-modes
+  check-recovery-modes recovery-report
 
 checks: check-scan check-reset-x check-recovery-modes
 
@@ -168,3 +169,9 @@ check-recovery-slow check-recovery-typical check-recovery-fast: check-recovery-%
 check-recovery-modes:
 	$(MAKE) check-recovery CHECK_MODE=func
 	$(MAKE) check-recovery CHECK_MODE=shift
+
+# The report is written from the logs of both modes, so every one of them must pass first.
+RECOVERY_REPORT := doc/recovery_removal.rst
+recovery-report: check-recovery-modes
+	python3 scripts/recovery_report.py --logs $(CHECK_DIR) --layout $(CHECK_LAYOUT) --sdc constraints/func.sdc \
+	  --out $(RECOVERY_REPORT)
