@@ -76,7 +76,10 @@ Reset sequencing
 
 Every reset pin is active low and asynchronous. The block synchronizes each one to
 the clocks it resets, so the top needs no synchronizer of its own. The minimum
-low times are given in the Valance-IRT specification, section Resets.
+low times are given in the Valance-IRT specification, section Resets. The recovery and removal
+slack of every flip-flop reset, per clock domain in func and shift at each corner, is listed in the
+Valance-IRT recovery and removal report, together with the synchronizer stages that are bounded
+by a maximum delay instead.
 
 * At power-up, hold ``core_rst_n`` low until ``core_clk`` runs, and release it
   last or together with the others. ``core_rst_n`` resets every domain of the
