@@ -561,6 +561,10 @@ nominal clock periods.
    * - ``reg_rst_n``
      - 4 core_clk cycles and 3 reg_clk cycles (60 ns)
 
+The recovery and removal slack of every flip-flop reset, per clock domain in func and shift at
+each corner, is listed in the Valance-IRT recovery and removal report, together with the
+synchronizer stages that are bounded by a maximum delay instead.
+
 
 * At power-up, hold ``core_rst_n`` low until ``core_clk`` runs, and release it
   last or together with the others. ``core_rst_n`` resets every domain of the
