@@ -1122,6 +1122,7 @@ about a minute with the build.
 
 The project's own scripts check the placed design against the floorplan and scan
 targets and report the insertion and skew of every clock domain and the
-core reset trees. The scan shift simulation, the four-state check that no control
-output is unknown after reset, and the recovery and removal report per domain at
-both corners are not yet in the repository.
+core reset trees. A scan shift simulation flushes every chain of the routed netlist,
+a four-state simulation checks that no control output is unknown after the shortest
+resets, and the recovery and removal check writes the Valance-IRT recovery and removal
+report, per domain in func and shift at the slow, typical and fast corners.
