@@ -1,10 +1,13 @@
 # Bad clock tree for scripts/clock_report.tcl, made from a good database after the clock tree
 #
-#   run with GOOD_DB and BAD_DB set, in a session that has read the flow's Liberty files
+#   run through the flow's run target with GOOD_DB and BAD_DB set (make layout-bad-clock-tree)
 #
 # Twelve small buffers in series go in front of one reg_clk register, which puts reg_clk's skew
 # over its limit.
 
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
