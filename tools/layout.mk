@@ -10,6 +10,7 @@
 #   make -f tools/layout.mk layout-def layout-image layout-check [LAYOUT_STAGE=3_place]
 #   make -f tools/layout.mk layout-spef layout-timing [TIMING_STAGE=6_final] [TIMING_CORNER=slow]
 #   make -f tools/layout.mk layout-eco             repair on the routed block, variant eco
+#   make -f tools/layout.mk layout-bad-floorplan layout-bad-clock-tree BAD_CASE_INPUT=... BAD_CASE_OUTPUT=...
 
 LAYOUT_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME       ?= /opt/orfs/flow
@@ -46,7 +47,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: layout-inputs layout-clean layout-floorplan layout-gp layout-place layout-def layout-image layout-check \
   layout-cts layout-grt layout-route layout-final layout-route-def layout-clock-report layout-spef layout-timing \
-  layout-eco
+  layout-eco layout-bad-floorplan layout-bad-clock-tree
 
 # A new netlist, new constraints or changed layout settings start the variant afresh, since -o
 # hides the first two from the flow's own dependencies and the flow follows file dates only. The
@@ -158,3 +159,21 @@ layout-eco:
 	$(ECO_FLOW) do-6_report do-gds
 	echo 'read_db $(ECO_RESULTS)/6_final.odb; write_def $(ECO_RESULTS)/6_final.def' > $(ECO_RESULTS)/write_route_def.tcl
 	$(PLACE_AND_ROUTE) -no_init -exit $(ECO_RESULTS)/write_route_def.tcl
+
+# Bad cases of tests/cases, written from a good layout for the floorplan check (a DEF, in openroad)
+# and the clock report (a database, in laypnr). The paths may be relative to the project, since
+# the flow runs in its own folder.
+BAD_CASE_INPUT  ?=
+BAD_CASE_OUTPUT ?=
+
+layout-bad-floorplan:
+	rm -f $(BAD_CASE_OUTPUT)
+	$(OPEN_FLOW) run GOOD_DEF=$(abspath $(BAD_CASE_INPUT)) BAD_DEF=$(abspath $(BAD_CASE_OUTPUT)) \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan
+	test -s $(BAD_CASE_OUTPUT)
+
+layout-bad-clock-tree:
+	rm -f $(BAD_CASE_OUTPUT)
+	$(ORFS_RUN) run GOOD_DB=$(abspath $(BAD_CASE_INPUT)) BAD_DB=$(abspath $(BAD_CASE_OUTPUT)) \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/tests/cases/bad_clock_tree.tcl RUN_LOG_NAME_STEM=bad_clock_tree
+	test -s $(BAD_CASE_OUTPUT)

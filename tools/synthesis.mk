@@ -62,4 +62,5 @@ equiv-routed: $(SYNTH_NETLIST)
 	    --findings $(EQUIV_ROUTED_DIR)/inputs/findings.txt -o $(EQUIV_ROUTED_DIR)/inputs/reference.v $(RTL_FILES) \
 	    > $(EQUIV_ROUTED_DIR)/reference.log 2>&1
 	sed -e 's|@SLOW_LIBS@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' tools/equiv_routed.yaml > $(EQUIV_ROUTED_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_ROUTED_DIR)) && $(EQCHECK) --config job.yaml
+	cd $$(realpath $(EQUIV_ROUTED_DIR)) && $(EQCHECK) --config job.yaml \
+	    || { status=$$?; echo "EQUIV ROUTED FAIL: no proof that the routed netlist equals the RTL (exit $$status)"; exit 1; }
