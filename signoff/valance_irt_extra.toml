@@ -78,3 +78,62 @@ reason = "FIFO words, read only at a read pointer that the synchronized write po
 scheme = "qualified"
 from = ["u_host_port.req_we", "u_host_port.req_addr", "u_host_port.req_wdata", "u_host_regs.rdata_q"]
 reason = "request fields and read data, held while their handshake level is up and taken only after that level is synchronized"
+
+# Own checks, each planted with its bad case of tests/cases. A bad file is written beside the good
+# one and moved over it, so that a linked file of the build is replaced rather than written through.
+# The layout checks run with -o on their layout target, which keeps make from rebuilding the copy.
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/cut_scan_chain.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v build/cut_scan_chain.v 3 && mv build/cut_scan_chain.v build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"
+command = "make check-scan"
+says = "SCAN FAIL: 3 problems"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
+
+[[fault]]
+name = "scan_stitch_wrong"
+build = "cp tests/cases/scan_stitch_wrong.log build/scan_stitch_wrong.log && mv build/scan_stitch_wrong.log build/layout/logs/ihp-sg13g2/valance_irt/base/3_3_place_gp.log"
+command = "make check-scan"
+says = "SCAN FAIL: 2 problems"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
+
+[[fault]]
+name = "unreset_outputs"
+build = "cp tests/cases/unreset_outputs.sv rtl/unreset_outputs.sv && mv rtl/unreset_outputs.sv rtl/valance_irt.sv"
+command = "make check-reset-x"
+says = "RESET X FAIL: unknown outputs in 128 of 128 core cycles"
+
+[[fault]]
+name = "bad_recovery"
+build = "{ cat constraints/func.sdc; grep -v '^source' tests/cases/bad_recovery.sdc; } > constraints/bad_recovery.sdc && mv constraints/bad_recovery.sdc constraints/func.sdc"
+command = "make check-recovery-slow"
+says = "RECOVERY REMOVAL FAIL slow"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef"]
+
+[[fault]]
+name = "bad_clock_tree"
+build = "make layout-bad-clock-tree BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb BAD_CASE_OUTPUT=build/bad_clock_tree.odb && mv build/bad_clock_tree.odb build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb"
+command = "make -o route clock-report"
+says = "skew reg_clk                 FAIL"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.spef"]
+
+[[fault]]
+name = "bad_floorplan"
+build = "make layout-bad-floorplan BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/base/3_place.def BAD_CASE_OUTPUT=build/bad_floorplan.def && mv build/bad_floorplan.def build/layout/results/ihp-sg13g2/valance_irt/base/3_place.def"
+command = "make -o place check-floorplan"
+says = "check_floorplan: 4 failed"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/base/3_place.def"]
+
+[[fault]]
+name = "bad_routed_floorplan"
+build = "make layout-bad-floorplan BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def BAD_CASE_OUTPUT=build/bad_floorplan.def && mv build/bad_floorplan.def build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"
+command = "make -o route check-routed-floorplan"
+says = "check_floorplan: 4 failed"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
+
+[[fault]]
+name = "inverted_host_irq"
+build = "python3 tests/cases/invert_host_irq.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v build/invert_host_irq.v && mv build/invert_host_irq.v build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"
+command = "make -o build/synth/valance_irt.v equiv-routed"
+says = "EQUIV ROUTED FAIL: no proof that the routed netlist equals the RTL (exit 1)"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v", "build/synth/stages/*"]
