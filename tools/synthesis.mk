@@ -65,4 +65,5 @@ equiv-routed: $(SYNTH_NETLIST)
 	    > $(EQUIV_ROUTED_DIR)/reference.log 2>&1
 	sed -e 's|@SLOW_LIBS@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' -e 's/^threads: .*/threads: $(EQUIV_THREADS)/' \
 	    tools/equiv_routed.yaml > $(EQUIV_ROUTED_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_ROUTED_DIR)) && $(EQCHECK) --config job.yaml
+	cd $$(realpath $(EQUIV_ROUTED_DIR)) && $(EQCHECK) --config job.yaml \
+	    || { status=$$?; echo "EQUIV ROUTED FAIL: no proof that the routed netlist equals the RTL (exit $$status)"; exit 1; }
