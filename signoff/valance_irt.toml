@@ -107,7 +107,7 @@ says = "RESET X FAIL: unknown outputs in 128 of 128 core cycles"
 name = "bad_recovery"
 build = "{ cat constraints/func.sdc; grep -v '^source' tests/cases/bad_recovery.sdc; } > constraints/bad_recovery.sdc && mv constraints/bad_recovery.sdc constraints/func.sdc"
 command = "make check-recovery-slow"
-says = "RECOVERY REMOVAL FAIL slow"
+says = "RECOVERY REMOVAL FAIL func slow"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef"]
 
 [[fault]]
