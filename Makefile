@@ -152,3 +152,23 @@ check-recovery-slow check-recovery-fast: check-recovery-%:
 	  timeout 1800 $(ROUTED_TIMER) scripts/recovery_removal.tcl > $(CHECK_DIR)/recovery_$*.log 2>&1; \
 	  status=$$?; grep -E '^(domain|[a-z_0-9]+ +$* |synchronizer|FAIL|RECOVERY)' $(CHECK_DIR)/recovery_$*.log; \
 	  test $$status -eq 0 && grep -q '^RECOVERY REMOVAL PASS' $(CHECK_DIR)/recovery_$*.log
+
+# Cells that the layout adds to the synthesized netlist, by class, on the ECO stage's DEF unless
+# GROWTH_DEF names another. It fails on a cell that no class takes, on a remainder and on a class
+# that differs from the count in the layout logs.
+#
+#   make cell-growth [GROWTH_DEF=... GROWTH_NETLIST=... GROWTH_LOGS=...]
+
+GROWTH_DEF ?= $(ROUTED_RESULTS)/6_final.def
+GROWTH_NETLIST ?= build/synth/valance_irt.v
+GROWTH_LOGS ?= build/layout/logs/ihp-sg13g2/valance_irt/base
+GROWTH_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+.PHONY: cell-growth
+
+cell-growth:
+	@$(call need,$(GROWTH_DEF) $(GROWTH_NETLIST) $(GROWTH_LEFS) $(GROWTH_LOGS)/2_1_floorplan.log)
+	python3 scripts/cell_growth.py --def $(GROWTH_DEF) --netlist $(GROWTH_NETLIST) --logs $(GROWTH_LOGS) \
+	  --lef $(GROWTH_LEFS)
