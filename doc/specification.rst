@@ -798,21 +798,21 @@ routed block of the frozen RTL and outline.
      - Margin or limit
      - Source
    * - Synthesized cells, 48 entries
-     - 80,613 (17,438 registers)
+     - 80,262 (17,438 registers)
      -
-     - synthesis
-   * - Placed cells, 48 entries
-     - 114,475
-     - plan 100,000
-     - placement
+     - synthesis, R07
    * - Placed cells, 64 entries, routed
      - 132,169
      -
      - R03
    * - Placed cells, 48 entries, routed
      - 108,136 and 9 macros
-     - plan 100,000
+     - plan about 108,000 (first estimate 100,000)
      - R07
+   * - Cells added by the layout, 48 entries
+     - 27,874 (35%)
+     -
+     - R07, cell growth
    * - Cell area of the outline
      - 2.1785 mm2
      -
@@ -889,15 +889,204 @@ tree with its gate copies, and the timing repair add about 46% to the synthesize
 netlist. At 128 entries the placed block would thus have held about 200,000 cells,
 twice the plan.
 
-With 48 entries synthesis gives 80,613 cells and 17,438 registers, and placement
-114,475 cells. Of the accepted range of 48 to 160 entries, that is the nearest to
-the planned 100,000 placed cells, so ``CONTEXT_ENTRIES`` is 48 and a bus cycle
-carries up to 48 RT_CLASS_3 frames. The table's 48 entries take about 37,600 of
-the synthesized cells and about 7,250 of the registers, and each of its four
-quadrants holds 12 entries.
+Of the accepted range of 48 to 160 entries, 48 is the nearest to the first
+estimate of 100,000 placed cells, so ``CONTEXT_ENTRIES`` is 48 and a bus cycle
+carries up to 48 RT_CLASS_3 frames. With 48 entries the frozen RTL synthesizes to
+80,262 cells and 17,438 registers, and the routed block holds 108,136 cells (R07).
+The planned size of the block is therefore about 108,000 placed cells and nine
+SRAMs at 48 context entries, in place of the earlier estimate of about 100,000.
+The table's 48 entries take about 37,600 of the synthesized cells and about 7,250
+of the registers, and each of its four quadrants holds 12 entries.
+
+Cell growth
+~~~~~~~~~~~
+
+Synthesis gives 80,262 standard cells with 48 entries, and the routed block of R07
+holds 108,136. Both are counted as sign-off's placement check counts them, so every
+cell of LEF class CORE is taken, and fill, decap, tap and antenna cells are not.
+The table shows what each layout step added or removed between the two. It was
+written by ``scripts/cell_growth.py`` (``make cell-growth``) from the ECO stage's
+routed DEF of R07, rebuilt from the frozen sources, and the synthesized netlist of
+that build. A cell is classed by the name that its step gives it. Repeaters that
+the repairs put on ``scan_en``, ``test_mode`` and the reset nets are classed by the
+net, traced through buffers to its port or to the reset pins, and hold cells by
+the pins they end at. A cell that keeps its synthesized name is counted as kept,
+and only its change of area is shown. Every count that the layout logs also give
+(the H-tree, the gate copies, the balance buffers, the reset trees, the tree
+builder's buffers and the buffers removed before placement) agrees with them.
+
+.. list-table:: Cells added and removed between synthesis and the routed block (R07)
+   :header-rows: 1
+   :widths: 22 38 14 14
+
+   * - Class
+     - Step or net
+     - Cells
+     - Area (um2)
+   * - Clock tree
+     - core_clk root, trunk and H-tree
+     - 128
+     - 5,806
+   * -
+     - core_clk clusters below the taps
+     - 3,563
+     - 86,365
+   * -
+     - core_clk balance buffers
+     - 1,807
+     - 16,393
+   * -
+     - clock gate copies
+     - 2,554
+     - 78,778
+   * -
+     - trees of the five port clocks
+     - 107
+     - 3,128
+   * - Reset
+     - core reset trees
+     - 2,574
+     - 47,664
+   * -
+     - other reset nets
+     - 83
+     - 889
+   * - Test control
+     - scan_en, repair_design
+     - 2,731
+     - 19,975
+   * -
+     - scan_en, repair_timing
+     - 1,069
+     - 5,902
+   * -
+     - test_mode
+     - 27
+     - 368
+   * - Hold repair
+     - func, SRAM inputs
+     - 1,701
+     - 25,188
+   * -
+     - func, output ports
+     - 305
+     - 4,841
+   * -
+     - func, registers
+     - 149
+     - 1,139
+   * -
+     - shift, scan data
+     - 1,197
+     - 9,419
+   * -
+     - shift, reset pins
+     - 19
+     - 310
+   * - Fanout and slew repair
+     - repair_design
+     - 10,494
+     - 86,159
+   * - Setup repair
+     - rebuffering
+     - 4,136
+     - 27,254
+   * -
+     - rebuilt logic
+     - 356
+     - 3,319
+   * -
+     - synthesized logic that it replaced
+     - -524
+     - -4,173
+   * - Port buffers
+     - buffer_ports
+     - 212
+     - 1,655
+   * - Tie cells
+     - one per tied pin
+     - 1,177
+     - 8,542
+   * -
+     - synthesized tie cells
+     - -2
+     - -15
+   * - Synthesis buffers
+     - removed before placement
+     - -5,989
+     - -56,540
+   * - Kept cells
+     - swapped to scan flops (area only)
+     - 0
+     - 346,026
+   * -
+     - resized (area only)
+     - 0
+     - 2,586
+   * - Synthesized
+     -
+     - 80,262
+     - 1,454,374
+   * - Growth
+     -
+     - 27,874
+     - 720,977
+   * - Routed
+     -
+     - 108,136
+     - 2,175,351
+   * - Remainder
+     -
+     - 0
+     - 0
+
+
+The remainder is zero in cells and in area. The router's three antenna diodes
+(16 um2) are left out of the count like the fill. The layout adds 35% to the
+synthesized cells and 50% to their area, and 346,000 um2 of that is the scan
+flip-flops, which replace the plain ones under their own names. The floorplan
+removes all 5,989 buffers of synthesis, and the fanout and slew repair then
+buffers the nets again to the library's fanout limit of 8, most of it on the read
+nets of the context table and the host registers.
+
+Four classes are larger than their function needs. None of this is changed in the
+frozen layout, and each item says what a smaller class would take.
+
+* Clock gate copies. The 2,602 gates clock 5,232 flip-flops, two each on average,
+  and 1,191 of them clock a single flip-flop. The groups are found by halving an
+  entry's flip-flops until each part has at most 6 within 60 um, and halving
+  often cuts between close neighbours. Groups grown around seeds under the same
+  two limits would give about 1,630 copies in place of 2,450 on the routed
+  positions, so about 800 fewer gates, fewer of the 506 buffers on the gate
+  enables and fewer balance buffers, with no longer leaf net. Wider or larger
+  groups would eat the clock-slew margin (Clock tree).
+* ``scan_en``. Its 3,800 repeaters serve 19,863 scan-enable pins (17,261 scan
+  flip-flops and 2,602 gates), while a balanced fanout-8 tree needs 2,839. The
+  repairs buffer it net by net, and the setup repair rebuffered 1,069 of them. A
+  tree built like the core reset trees and kept out of the repairs would save
+  about 960 cells, and its insertion fits easily, because ``scan_en`` is constant
+  in func and has 10 ns of the 40 ns shift period.
+* Balance buffers. Each leaf net that arrives more than 0.4 ns early gets its own
+  sg13g2_buf_2, and 510 of the 1,807 sit behind gate copies. Fewer and smaller
+  copies would leave fewer early leaves, and a delay at the cluster buffer that
+  feeds several early leaves would take one cell for all of them.
+* Hold at the SRAM inputs. The 1,701 delay cells follow from the macros' hold time
+  (0.95 ns at the fast corner), the 0.1 ns margin of every hold repair and the
+  0.2 ns of extra hold uncertainty that the repairs before routing add at the
+  SRAM clock pins. Repairing
+  these ends only in the ECO stage, on extracted parasitics and without the extra
+  uncertainty, would remove part of them.
+
+The reset trees take 2,574 buffers for 17,153 reset pins, close to the 2,475 of an
+ideal fanout-8 tree, and the shift-mode hold cells (1,216) are what the tester's
+timing of the scan and reset pins needs.
 
 Outline
 ~~~~~~~
+
+The specification's outline is a core of 2,741.28 by 1,958.04 um in a die of
+2,766.72 by 1,980.72 um, 5,481,000 um2 at most. It was fixed at RTL freeze, and
+every later layout of the block must fit it.
 
 The layout settings compute the outline from one figure, the routed cell area.
 Since RTL freeze it is the 2.1785 mm2 that sign-off's placement check measured on
