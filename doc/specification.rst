@@ -726,6 +726,60 @@ net that still arrives more than 0.4 ns early. The clock network is kept out of
 the timing repair that follows, because that repair would resize its cells. The
 other five clocks get the builder's own trees from their pins.
 
+Sign-off bounds the slew at every register clock pin to 150 ps at the typical
+corner, and the routed block of R07 reaches 143.5 ps, which leaves 6.5 ps. The slew
+at a pin is set by the cell that drives its leaf net, the number of pins on that
+net and the wire between them. The slew at the driver's own clock input matters
+less (at most 93 ps over all leaf drivers, and 29 ps at the gate behind the
+worst pin). Three kinds of cell drive the core_clk leaf nets.
+
+.. list-table:: core_clk leaf drivers at the typical corner (R07)
+   :header-rows: 1
+   :widths: 16 22 32 10 10 10
+
+   * - Leaf driver
+     - Cells
+     - Held by
+     - Sinks at most
+     - Wire at most
+     - Worst slew
+   * - cluster leaves of the tree builder
+     - sg13g2_buf_4 to sg13g2_buf_16, sg13g2_inv_8 and sg13g2_inv_16
+     - clusters of at most 8 sinks, a buffer every 151.2 um (the builder's rounding
+       of the 150 um setting), leaves aimed at 83.6 ps
+     - 8
+     - 470 um
+     - 53.7 ps
+   * - balance buffers
+     - sg13g2_buf_2
+     - one per early leaf net. The ECO stage moves a driver up one size while a pin
+       behind it sees more than 0.2 ns at the slow corner, about 125 ps typical
+     - 8
+     - 221 um
+     - 119.8 ps
+   * - clock gates and their copies
+     - sg13g2_slgcp_1, the only size
+     - at most 6 flip-flops within 60 um
+     - 6
+     - 143 um
+     - 143.5 ps
+
+The worst pins all sit behind the clock gates of context-table entries. The worst
+is ``u_context_table.g_quadrant[1].g_entry[8].u_entry.window_start[2]``, one of six
+flip-flops on 143 um of routed wire behind that entry's own gate. On the 39 gate
+nets with six flip-flops the slew grows by about 0.4 ps per um of wire, and one
+more flip-flop on a net adds about 13 ps. Sixteen gate nets are over 120 ps and
+six over 130 ps. The ECO stage cannot upsize these gates, since the library has
+no larger one.
+
+The 6.5 ps are thus about 17 um more wire on the worst net, or half a flip-flop.
+The first change to eat them would be one to the copies' limits of 6 flip-flops
+within 60 um, for example wider groups to save copies, which would then need a
+buffer behind every copy. Next come changes that lengthen these leaf nets, such as
+a denser table or more detours around the congested centre. The balance buffers
+keep about 30 ps and the cluster leaves about 96 ps. The figures are the timer's
+on R07 with sign-off's typical parasitics, where the worst pin matches sign-off.
+
 Each of the ten release flip-flops of ``u_core_reset`` is placed at the centre of
 its group of sinks and drives a balanced fanout-8 tree of sg13g2_buf_16 branches
 and sg13g2_buf_4 leaves. The release nets are kept out of the timing repairs. The
@@ -852,6 +906,10 @@ routed block of the frozen RTL and outline.
    * - core_clk insertion and skew
      - 2.22 ns, 0.45 ns
      - limits 2.7 ns, 0.6 ns
+     - R07
+   * - Clock-pin slew, typical corner
+     - 143.5 ps
+     - limit 150 ps
      - R07
    * - Insertion and skew of the other clocks
      - 0.36 to 0.92 ns, 0.03 ns at most
