@@ -66,7 +66,7 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks pin-order
+ci: test test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks pin-order cell-growth
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
@@ -95,6 +95,7 @@ signoff: routed-spef
 	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
 	$(MAKE) layout-check LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
 	$(MAKE) pin-order
+	$(MAKE) cell-growth
 
 clean:
 	rm -rf build/*
@@ -191,3 +192,23 @@ RECOVERY_REPORT := doc/recovery_removal.rst
 recovery-report: check-recovery-modes
 	python3 scripts/recovery_report.py --logs $(CHECK_DIR) --layout $(CHECK_LAYOUT) --sdc constraints/func.sdc \
 	  --out $(RECOVERY_REPORT)
+
+# Cells that the layout adds to the synthesized netlist, by class, on the ECO stage's DEF unless
+# GROWTH_DEF names another. It fails on a cell that no class takes, on a remainder and on a class
+# that differs from the count in the layout logs.
+#
+#   make cell-growth [GROWTH_DEF=... GROWTH_NETLIST=... GROWTH_LOGS=...]
+
+GROWTH_DEF ?= $(ROUTED_RESULTS)/6_final.def
+GROWTH_NETLIST ?= build/synth/valance_irt.v
+GROWTH_LOGS ?= build/layout/logs/ihp-sg13g2/valance_irt/base
+GROWTH_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+.PHONY: cell-growth
+
+cell-growth:
+	@$(call need,$(GROWTH_DEF) $(GROWTH_NETLIST) $(GROWTH_LEFS) $(GROWTH_LOGS)/2_1_floorplan.log)
+	python3 scripts/cell_growth.py --def $(GROWTH_DEF) --netlist $(GROWTH_NETLIST) --logs $(GROWTH_LOGS) \
+	  --lef $(GROWTH_LEFS)
