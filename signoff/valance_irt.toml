@@ -137,3 +137,17 @@ build = "python3 tests/cases/invert_host_irq.py build/layout/results/ihp-sg13g2/
 command = "make -o build/synth/valance_irt.v equiv-routed"
 says = "EQUIV ROUTED FAIL: no proof that the routed netlist equals the RTL (exit 1)"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v", "build/synth/stages/*"]
+
+[[fault]]
+name = "pin_order_swapped"
+build = "python3 tests/cases/bad_pin_order.py doc/pin_order.csv build/bad_pin_order.csv && mv build/bad_pin_order.csv doc/pin_order.csv"
+command = "make pin-order"
+says = "PIN ORDER FAIL"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
+
+[[fault]]
+name = "cell_growth_unclassed"
+build = "python3 tests/cases/add_spare_buffer.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def build/add_spare_buffer.def && mv build/add_spare_buffer.def build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"
+command = "make cell-growth"
+says = "CELL GROWTH FAIL: 1 added cells have no class"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def", "build/synth/valance_irt.v", "build/layout/logs/ihp-sg13g2/valance_irt/base/*"]
