@@ -15,5 +15,8 @@ SCAN_SIM_RUN = +verilator+rand+reset+2 +verilator+seed+$(CHECK_SEED)
 # Reset check on the RTL, four states from an all-X start
 RESET_X_SIM = poppy sim -f $(1) --top reset_x_tb --seed $(CHECK_SEED) --threads $(CHECK_THREADS)
 
+# Provider arbitration on the bench's runs, four states
+ARBITER_SIM = poppy sim -f $(1) --top valance_irt_tb --seed $(CHECK_SEED) --threads $(CHECK_THREADS)
+
 # Recovery and removal on the routed database, one corner a session
 ROUTED_TIMER = laypnr -no_init -threads $(CHECK_THREADS) -exit
