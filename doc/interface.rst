@@ -959,7 +959,8 @@ Requests that meet
      - the engine that lost the last conflict wins, engine 0 after reset. The
        other waits one cycle, and no word is lost
    * - two ``port_tx`` provider reads on one provider macro
-     - the same rule as the copy engines
+     - the same rule as the copy engines, with port 0 as engine 0. Each provider
+       macro keeps its own turn, and the host waits for a cycle with no port read
    * - host and a send-list pointer on ``u_sched``
      - the pointer goes first. A host write to a send-list word takes effect in
        this cycle if the pointer has not yet read the word, else in the next

@@ -281,8 +281,21 @@ same striping. Because a copy writes consecutive words, the two copy engines can
 each write one word per cycle at once. When both want the same macro in one
 cycle, the engine that lost the previous conflict wins, engine 0 first after
 reset. After one such stall the engines fall onto opposite macros and stay there
-while both run. The two ``port_tx`` provider reads share the provider pair by the
-same rule.
+while both run.
+
+The provider pair is read by the two ``port_tx`` units, port 0 as engine 0 and
+port 1 as engine 1, and written by the host. The reads follow the rule of the copy
+engines, with an arbiter and a turn of its own at each macro. A port that requests
+a macro alone is granted in that cycle. When both ports request one macro in the
+same cycle, the port that lost the previous conflict at that macro wins, and the
+turn passes on only at a conflict, so the winners alternate from one conflict to
+the next. After ``core_rst_n`` port 0 wins the first conflict at each macro, and
+a port reset leaves the turn as it is. The loser keeps its request and is granted in the next cycle, because a ``port_tx``
+has one read at a time and the winner drops its request once granted. For
+example, if both ports want ``u_prov0`` in cycles 10 and 40 after reset, port 0 is
+granted in cycle 10 and port 1 in cycle 11, then port 1 in cycle 40 and port 0 in
+cycle 41. At most one requestor is granted in a cycle, and the host only in a
+cycle in which neither port requests that macro.
 
 The frame buffers, their arbiters, the copy engines and every register that drives
 a shared macro are reset only by ``core_rst_n``. A port reset therefore never
