@@ -5,6 +5,7 @@
 #   make place       floorplan, scan, power grid and placement, placed DEF
 #   make route       clock tree, routing, fill and the ECO stage, routed DEF and GDS
 #   make equiv-routed  the ECO stage's netlist proved equal to the RTL
+#   make check-arbiter  the provider arbitration rule through the bench, in the RTL
 #   make ci          everything CI runs
 #   make signoff     the whole sign-off run and the project's own scripts
 #   make checks      scan shift, reset and recovery checks of the routed block
@@ -65,7 +66,7 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks
+ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
@@ -88,8 +89,10 @@ clean:
 #   make check-scan       shift through every scan chain of the routed netlist
 #   make check-reset-x    no unknown control output after the shortest resets, in the RTL
 #   make check-recovery   recovery and removal per clock domain, slow and fast corner
+#   make check-arbiter    the provider macros' arbitration rule through the bench's runs, in the RTL
 #
-# Each reads the routed block in build/ unless CHECK_LAYOUT or the single paths below are given.
+# Each but check-arbiter reads the routed block in build/ unless CHECK_LAYOUT or the single paths below
+# are given.
 
 CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/6_final.v
@@ -116,7 +119,7 @@ RESET_PORTS := core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n
 # Stops with a message when an input is missing
 need = for file in $(1); do test -s $$file || { echo "CHECK FAIL: missing $$file"; exit 1; }; done
 
-.PHONY: checks check-scan check-reset-x check-recovery check-recovery-slow check-recovery-fast
+.PHONY: checks check-scan check-reset-x check-recovery check-recovery-slow check-recovery-fast check-arbiter
 
 checks: check-scan check-reset-x check-recovery
 
@@ -152,3 +155,27 @@ check-recovery-slow check-recovery-fast: check-recovery-%:
 	  timeout 1800 $(ROUTED_TIMER) scripts/recovery_removal.tcl > $(CHECK_DIR)/recovery_$*.log 2>&1; \
 	  status=$$?; grep -E '^(domain|[a-z_0-9]+ +$* |synchronizer|FAIL|RECOVERY)' $(CHECK_DIR)/recovery_$*.log; \
 	  test $$status -eq 0 && grep -q '^RECOVERY REMOVAL PASS' $(CHECK_DIR)/recovery_$*.log
+
+# The bench with a checker bound into each prov_arbiter. Sign-off's bench may not reach inside the
+# design, so the binding lives here. The host run is left out because it fails in four states on the
+# unchanged bench (no host_ack for the schedule window reads), which the two-state sign-off run does
+# not show. ARBITER_RTL puts a stand-in arbiter in place of the RTL's, as the bad case in tests/cases.
+ARBITER_RTL ?= rtl/prov_arbiter.sv
+ARBITER_RUNS ?= workload forward sync search watchdog sendlist resets allresets clockstop nonrt
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+check-arbiter:
+	@$(call need,$(RESET_X_DESIGN) $(SRAM_MODELS) $(BENCH_FILES) $(ARBITER_RTL) tb/prov_arbiter_check.sv)
+	rm -rf $(CHECK_DIR)/arbiter
+	mkdir -p $(CHECK_DIR)/arbiter
+	printf '%s\n' +define+FUNCTIONAL +incdir+tb tests/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	  $(patsubst rtl/prov_arbiter.sv,$(ARBITER_RTL),$(RESET_X_DESIGN)) $(BENCH_FILES) tb/prov_arbiter_check.sv \
+	  > $(CHECK_DIR)/arbiter/files.f
+	for run in $(ARBITER_RUNS); do \
+	  log=$(CHECK_DIR)/arbiter/$$run.log; \
+	  timeout 600 $(call ARBITER_SIM,$(CHECK_DIR)/arbiter/files.f) +test=$$run +period_ns=8 > $$log 2>&1; \
+	  status=$$?; grep -E '^ARBITER|rule_check|ERROR' $$log | head -8 | sed "s/^/$$run: /"; \
+	  test $$status -eq 0 && test "$$(grep -c '^ARBITER' $$log)" -eq 2 && tail -1 $$log | grep -q '^BENCH PASS' \
+	    || { echo "ARBITER FAIL: run $$run"; exit 1; }; \
+	done
+	@echo "ARBITER PASS: $(words $(ARBITER_RUNS)) runs"

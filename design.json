@@ -105,6 +105,7 @@
   "files": [
    "tb/irt_model.sv",
    "tb/irt_bench_if.sv",
+   "tb/prov_rule.sv",
    "tb/valance_irt_tb.sv"
   ],
   "inc": [
