@@ -151,3 +151,9 @@ build = "python3 tests/cases/add_spare_buffer.py build/layout/results/ihp-sg13g2
 command = "make cell-growth"
 says = "CELL GROWTH FAIL: 1 added cells have no class"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def", "build/synth/valance_irt.v", "build/layout/logs/ihp-sg13g2/valance_irt/base/*"]
+
+[[fault]]
+name = "arbiter_turn_stuck"
+build = "cp tests/cases/prov_arbiter_turn_stuck.sv rtl/prov_arbiter_stuck.sv && mv rtl/prov_arbiter_stuck.sv rtl/prov_arbiter.sv"
+command = "make check-arbiter"
+says = "ARBITER FAIL: run search"
