@@ -9,6 +9,7 @@
 #   make signoff     the whole sign-off run and the project's own scripts
 #   make checks      scan shift, reset and recovery checks of the routed block
 #   make views       hand-off views of the routed block in build/views
+#   make clockstop   rx_clk0, rx_clk1 and reg_clk stopped and restarted at every listed point, on the RTL
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
@@ -24,6 +25,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/clockstop.mk
 
 .PHONY: picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report routed-spef layout-signoff ci signoff clean
 
@@ -152,3 +154,40 @@ check-recovery-slow check-recovery-fast: check-recovery-%:
 	  timeout 1800 $(ROUTED_TIMER) scripts/recovery_removal.tcl > $(CHECK_DIR)/recovery_$*.log 2>&1; \
 	  status=$$?; grep -E '^(domain|[a-z_0-9]+ +$* |synchronizer|FAIL|RECOVERY)' $(CHECK_DIR)/recovery_$*.log; \
 	  test $$status -eq 0 && grep -q '^RECOVERY REMOVAL PASS' $(CHECK_DIR)/recovery_$*.log
+
+# Clock stop sweep: one simulation of the bench's stop-point run for each line of the points file
+#
+#   make clockstop [CLOCKSTOP_JOBS=3] [CLOCKSTOP_ONLY=regex] [CLOCKSTOP_ARGS=plusargs] [CLOCKSTOP_FAULT=patch]
+#                  [CLOCKSTOP_NETLIST=routed netlist]
+#
+# A fault patch is applied to a copy of rtl/ in the build folder. A netlist runs with cell models from
+# the typical Liberty in place of the RTL.
+
+CLOCKSTOP_DIR ?= build/clockstop
+CLOCKSTOP_JOBS ?= 3
+CLOCKSTOP_TIMEOUT ?= 300
+CLOCKSTOP_ONLY ?=
+CLOCKSTOP_ARGS ?=
+CLOCKSTOP_FAULT ?=
+CLOCKSTOP_NETLIST ?=
+CLOCKSTOP_RTL = $(if $(CLOCKSTOP_FAULT),$(CLOCKSTOP_DIR)/rtl,rtl)
+CLOCKSTOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCKSTOP_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CLOCKSTOP_DESIGN = $(if $(CLOCKSTOP_NETLIST),$(CLOCKSTOP_DIR)/cells.v rtl/irt_pkg.sv $(CLOCKSTOP_NETLIST),\
+  $(patsubst rtl/%,$(CLOCKSTOP_RTL)/%,$(CLOCKSTOP_RTL_FILES)))
+
+.PHONY: clockstop
+
+clockstop:
+	@$(call need,$(SRAM_MODELS) tests/clockstop_points.txt $(CLOCKSTOP_FAULT) $(CLOCKSTOP_NETLIST))
+	rm -rf $(CLOCKSTOP_DIR)
+	mkdir -p $(CLOCKSTOP_DIR)
+	$(if $(CLOCKSTOP_FAULT),cp -r rtl $(CLOCKSTOP_DIR)/rtl && patch -s -d $(CLOCKSTOP_DIR) -p1 < $(CLOCKSTOP_FAULT))
+	$(if $(CLOCKSTOP_NETLIST),$(call CELL_MODELS,$(CLOCKSTOP_DIR)/cells.v))
+	printf '%s\n' +define+FUNCTIONAL +incdir+tb tests/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(CLOCKSTOP_DESIGN) \
+	  $(CLOCKSTOP_BENCH_FILES) > $(CLOCKSTOP_DIR)/files.f
+	python3 scripts/clockstop_sweep.py --points tests/clockstop_points.txt --misses tests/clockstop_misses.txt \
+	  --out $(CLOCKSTOP_DIR)/points --jobs $(CLOCKSTOP_JOBS) --timeout $(CLOCKSTOP_TIMEOUT) \
+	  --only '$(CLOCKSTOP_ONLY)' --args '$(CLOCKSTOP_ARGS)' \
+	  -- $(call CLOCKSTOP_SIM,$(CLOCKSTOP_DIR)/files.f,$(abspath $(CLOCKSTOP_DIR))/cache) \
+	  2>&1 | tee $(CLOCKSTOP_DIR)/summary.txt; test $${PIPESTATUS[0]} -eq 0
