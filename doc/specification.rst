@@ -616,6 +616,60 @@ The derivation is under Sizes and margins. Recovery and removal are timed on eve
 reset net with no exception. Only the raw reset pins into their synchronizers are
 asynchronous inputs.
 
+Clock stop and restart
+~~~~~~~~~~~~~~~~~~~~~~
+
+A receive clock stops when its PHY loses the link, and reg_clk stops while the
+host sleeps. Each is restarted through its own domain reset as described above.
+The reset is asserted while the clock is stopped and released 3 cycles after the
+clock runs again. A stop may fall anywhere in the bus cycle, frame ends included,
+and the rest of the block carries on undisturbed.
+
+* The other port receives, forwards and sends every RT_CLASS_3 frame, and both
+  send lists send every due frame. The stop adds nothing to TX_SKIPPED,
+  SEND_MISSES or FWD_COLLISIONS.
+* Cycle starts and the ``app_sync`` strobes keep their period and phase.
+* The restarted port accepts its next complete frame. After a reg_clk restart
+  the first host access is served.
+
+A frame on the stopped port that the stop cuts has only the outcomes below. The end
+word is the first word with RX_DV low. The receive reset clears the port's receive
+counters, so what they counted for the cut frame is gone after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Last word sampled before the stop
+     - Outcome
+   * - before the last frame-ID nibble
+     - neither forwarded nor consumed
+   * - from the last frame-ID nibble up to the last FCS nibble
+     - The receive ends errored after 16 core cycles without a word. The forward
+       leaves as a prefix of the frame, possibly empty, followed by the inverted
+       CRC of the bytes sent, and never with a good FCS. The copy ends with no
+       commit and the consumer bank keeps its last committed data. CHECK_FAILS
+       counts the frame with a check-fail record in the log, unless the reset has
+       ended the copy first, in which case there is neither
+   * - the end word
+     - received whole: forwarded with its own FCS, committed and counted as good
+   * - a non-RT frame before its end word
+     - dropped and never forwarded, and slot 1 is free again
+   * - a non-RT frame already offered to the other port
+     - sent in full, in fragments where the phase schedule asks for them, as if
+       the clock had not stopped
+
+A frame that starts around the restart is judged by its first nibble. If the
+receive reset pin is still low when that nibble is sampled, the frame was already
+in progress and is discarded whole: it is not counted, forwarded or consumed. If
+the nibble comes after the domain's release and after the port has seen RX_DV low,
+the frame is accepted. In between either outcome is allowed.
+
+A host access that the reg_clk stop cuts is dropped by the host together with
+``host_req`` when it asserts ``reg_rst_n``. A write then takes effect once or not
+at all, and one that was acknowledged before the stop has taken effect. A read
+changes nothing.
+
 
 Clock-domain crossings
 ----------------------
