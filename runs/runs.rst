@@ -74,3 +74,43 @@ second, against which every later run is compared.
      - 2 tracks at global route
      - 0 (router, kit main deck)
      - 108,136 cells, 61.9%
+   * - R08 extra DRC decks on the frozen GDS, commit 058264f
+     - DRC, every deck
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in all decks
+     - 108,136 cells, 61.9%
+   * - R09 clock stop sweep, 241 points, RTL
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 235 pass, 6 listed misses
+   * - R10 provider arbitration rule and mutant 13
+     - simulation, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 29 of 30 before and after
+   * - R12 recovery and removal report, frozen block
+     - timing of the routed block
+     - recovery +4.953 core_clk (own), +4.583 (sign-off)
+     - 0
+     - removal +0.266 fast (own)
+     - n/a
+     - n/a
+     - 17,438 reset pins
+   * - R13 hand-off views and their read-backs
+     - views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every read-back passed

@@ -1,0 +1,26 @@
+Valance-IRT release 1.0
+=======================
+
+Release 1.0 is commit bcd7ac0. It holds the frozen RTL with 48 context entries, the testbench
+and reference model, the func and shift constraints, the layout flow to a routed and filled
+block with its ECO stage, the sign-off configuration with the locked limits and the project's
+own checks as faults, and the hand-off targets: ``make views`` (GDS, abstract LEF, Liberty at
+the slow, typical and fast corners, netlist, SPEF per corner, SDC by mode) and ``make
+pin-order``.
+
+Figures
+-------
+
+The routed block has 108,136 placed cells and nine SRAMs on a die of 2,766.72 by 1,980.72 um.
+It meets setup by +0.472 ns at the slow corner and hold by +0.108 ns at the fast one, with
+core_clk insertion 2.221 ns and skew 0.453 ns, a worst clock-pin slew of 143.5 ps against 150,
+a static drop of 0.07% and 125.9 mW at the typical corner (R07, same routed DEF as the release
+build). Every DRC deck of the kit, the extra ones included, ran clean on its GDS (R08).
+
+Open at release
+---------------
+
+The release's own run from a clean checkout (R14) had not finished when these notes were
+written, so release 1.0 is not confirmed by it. Six clock-stop points fail on the RTL (R09),
+mutant 13 survives sign-off's mutant check (R10), the top owes the fill on TopMetal1 and
+TopMetal2, and the views' weaknesses are listed in the README's status.

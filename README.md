@@ -14,52 +14,93 @@ notes are in `doc/`.
 
 The block is signed off: the sign-off command's whole run on commit dc7a4ca (record R07 in
 `runs/`) gave SIGNOFF PASS, in func and shift at the slow, typical and fast corners, and the
-project's own checks passed on the same routed block. The layout was built from the frozen RTL
-and outline, and a second build from the committed files gave the same routed DEF. Slow corner
-is 1.08 V, 125 C; fast is 1.32 V, -40 C.
+project's own checks passed on the same routed block. The figures below are R07's. A build of
+commit 058264f gave the same routed DEF byte for byte, and the kit's extra DRC decks ran clean on
+its GDS (R08). Release 1.0 is commit bcd7ac0: its run from a clean checkout (`make signoff` at
+the release bars, with every own check entered as a sign-off fault) is record R14, which was
+still running when this README was written, so release 1.0 is not yet confirmed by its own run.
+Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 
-| Target (from the specification) | Limit | Measured | Status |
-|---|---|---|---|
-| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.472 ns, output setup +0.711 ns | met |
-| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.108 ns (fast), shift +0.108 ns | met |
-| core_clk insertion | 2.7 ns | 2.221 ns worst, 1.944 ns mean (slow) | met |
-| Skew in every domain | 0.6 ns | core_clk 0.453 ns (own report), 0.450 ns (sign-off); others 0.028 ns or less | met |
-| Recovery and removal on every asynchronous reset, all corners | 0 ns | recovery +3.11 ns, removal +0.27 ns (func); shift removal +0.27 ns | met |
-| Core reset release within one 8 ns cycle | 8 ns | recovery slack 5.14 ns slow from every release flop, trees 1.17 to 1.83 ns (own check) | met |
-| Clock-pin slew at typical | 150 ps | 143.5 ps at the worst register clock pin | met |
-| Static IR drop per rail | 3% | 0.07% (0.80 mV), fed along the TopMetal1 pins | met |
-| Utilization on a 1.4:1 rectangle | 62% | 61.9% routed, core 2,741.28 x 1,958.04 um (own floorplan check) | met |
-| Outline | under 7 mm2 | die 2,766.72 x 1,980.72 um, 5.48 mm2 | met |
-| Signals on Metal1 to Metal5, TopMetal2 empty | | router and floorplan check | met |
-| Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles (bench workload) | met |
-| Commit of a 1,440-byte frame | 200 cycles | 11 cycles (bench workload) | met |
-| Placed cells | about 100,000 | 108,136 and 9 SRAMs, with CONTEXT_ENTRIES = 48 | reported |
-| Power, typical corner, workload activity | | 125.9 mW | reported |
-| Router DRC, antennas, LVS | 0 | 0, 0, clean | met |
-| Kit DRC deck | 0 | main deck 0; extra decks left out of the whole run (see below) | met |
+| Target (from the specification) | Limit | Measured | Margin | Status |
+|---|---|---|---|---|
+| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.472 ns, output setup +0.711 ns | 0.472 ns (5.9%) | met |
+| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.108 ns (fast), shift +0.108 ns | 0.108 ns | met |
+| core_clk insertion | 2.7 ns | 2.221 ns worst, 1.944 ns mean (slow) | 0.479 ns | met |
+| Skew in every domain | 0.6 ns | core_clk 0.453 ns (own report), 0.450 ns (sign-off); others 0.028 ns or less | 0.147 ns | met |
+| Recovery and removal on every asynchronous reset, all corners | 0 ns | func: recovery +4.58 ns (core_clk, sign-off), removal +0.266 ns; shift removal +0.274 ns; synchronizer first stages +3.089 ns under their 8 ns maximum delay (recovery and removal report, R12) | 0.266 ns | met |
+| Core reset release within one 8 ns cycle | 8 ns | recovery slack 5.14 ns slow from every release flop, trees 1.17 to 1.83 ns (own check) | 5.14 ns | met |
+| Clock-pin slew at typical | 150 ps | 143.5 ps at the worst register clock pin, behind an entry clock gate | 6.5 ps (4.3%), thin | met |
+| Static IR drop per rail | 3% | 0.07% (0.80 mV), fed along the TopMetal1 pins | 2.93 points | met |
+| Utilization on a 1.4:1 rectangle | 62% | 61.9% routed, core 2,741.28 x 1,958.04 um (own floorplan check) | within a point | met |
+| Outline (locked goal) | die at most 5,481,000 um2 | die 2,766.72 x 1,980.72 um, 5,480,097.6 um2 | 902 um2 | met |
+| Signals on Metal1 to Metal5, TopMetal2 empty | | router and floorplan check | | met |
+| Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles (bench workload) | 7 cycles | met |
+| Commit of a 1,440-byte frame | 200 cycles | 11 cycles (bench workload) | 189 cycles | met |
+| Bench time, all runs together | 40 s | about 30 to 34 s, with the machine's load | about 6 s, thin | met |
+| Clock stop at any point of the bus cycle | no RT_CLASS_3 loss on the other port, no slip | 241 points on the RTL: 235 pass, 6 listed misses (R09) | | open (6 misses) |
+| Placed cells | about 108,000 (planned size) | 108,136 and 9 SRAMs, with CONTEXT_ENTRIES = 48; synthesis 80,262 | | reported |
+| Power, typical corner, workload activity | | 125.9 mW | | reported |
+| Router DRC, antennas, LVS | 0 | 0, 0, clean | | met |
+| Kit DRC, main deck | 0 | 0 (R07 and R08) | | met |
+| Kit DRC, extra decks 0 to 5 (incl. latch-up LU.a, LU.c, LU.c1, LU.d, LU.d1 and the filler rules) | 0 | 0 in every deck, run to completion on the frozen GDS in 2 h 47 min (R08) | | met |
 
 ## Status
 
-Closed: the full-size RTL with 48 context entries passes its 11-run bench, coverage (97.6% of
-lines, 94.8% of branches) and the mutant check (29 of 30, control 20 of 20). The routed block
-meets setup, hold, recovery and removal in func and shift at every corner, with the clock,
-reset and power figures above. Equivalence (sign-off's and the routed netlist against the RTL
-by our own `make equiv-routed`), crossings, structure, antennas, grid, IR drop, routing, LVS and
-DRC pass. `signoff/pending` lists nothing.
+Closed: the full-size RTL with 48 context entries passes its bench, coverage (97.6% of lines,
+94.8% of branches) and the mutant check (29 of 30, control 20 of 20). The routed block meets
+setup, hold, recovery and removal in func and shift at every corner, with the clock, reset and
+power figures above. Equivalence, crossings, structure, antennas, grid, IR drop, routing, LVS
+and every DRC deck of the kit pass. `signoff/pending` lists nothing.
 
-What was left out or not met, and why:
+The project's own checks are entered as sign-off faults, each planting its bad input from
+`tests/cases/` in the run's copy: scan shift (a cut chain and a wrong stitch), unknown outputs
+after reset, recovery and removal, the clock-tree report, the placed and routed floorplan
+checks, routed equivalence, the pin order, the cell growth count and the provider arbitration
+rule. The first eight were caught, 8 of 8, by a faults run on the merged sources (676 s); the
+last three were seen to fail by hand and first run as faults in R14.
 
-- The kit's six extra DRC rule decks are left out of the whole run (`[decks] extra_rules =
-  false`), as a release leaves them out over 10,000 cells. Each runs flat on one core. In R07,
-  on the same GDS, five of them (0, 1, 2, 3 and 5) finished with no error, the longest after
-  2.5 hours. The sixth, which holds the latch-up rules LU.c and LU.c1 and the filler rules,
-  had not finished after 2.6 hours and was stopped, so those rules are unchecked.
+Hand-off: `make views` writes GDS, LEF, Liberty at three corners (each from a single-corner
+session), the netlist, SPEF per corner and the SDC by mode, and reads each back (R13): the LEF
+against the pin order in OpenROAD, the models in OpenSTA, the netlist by the equivalence checker
+and each SPEF against the routed DEF. `make pin-order` regenerates the full pin order from the
+routed DEF, `make recovery-report` writes the recovery and removal report per domain, mode and
+corner (R12), `make cell-growth` counts the cells that the layout adds by class, and `make
+clockstop` sweeps the clock stops (R09). The integration notes give the top the pin order by
+interface, port budgets, insertion per corner, reset lengths, scan hook-up and the supply feed.
+
+What was left out, not met or found weak, and why:
+
+- Release 1.0's own run (R14, `make signoff` from a clean checkout of bcd7ac0) had not finished
+  when this README was written, and `make views` from that checkout was not run; the release is
+  not confirmed until both pass.
+- Clock stop: six of 241 points fail on the frozen RTL and stay in as listed misses. A frame
+  whose first nibble is sampled while a receive reset is still low is accepted, forwarded and
+  committed, where the specification says it is discarded whole. The full sweep ran on the RTL
+  only; 14 points ran on the routed netlist (13 passed, 1 listed miss). Transmit-clock stops are
+  not covered.
+- Mutant 13 (the provider arbiter's turn flag stuck at 1) still survives sign-off's mutant
+  check. It is caught by `make check-arbiter`, which binds a checker into each arbiter, but
+  sign-off's bench may not reach inside the design and the mutant changes no pin in any run: the
+  loser of a conflict waits one cycle, and each word is fetched at least 32 cycles before it is
+  sent (R10).
+- `make check-arbiter` leaves out the host run, which fails in the four-state simulator on the
+  unchanged bench (no host_ack for the schedule window reads) and passes in sign-off's run; the
+  cause was not found.
 - The kit's density rules are not part of a block's DRC. The power stripes cover about 8% of
   TopMetal1, below its 25% minimum, so the top's fill must cover the block.
-- One mutant survives: the provider arbiter's turn flag stuck at 1. Port 0 then wins every
-  conflict on a provider macro, but the loser still waits one cycle and each word is fetched at
-  least 32 cycles before it is sent, so no pin shows the order.
-- The bench takes about 34 s of simulation, close to its 40 s budget.
+- The abstract LEF blocks Metal1 to TopMetal1 over the whole die, pins included, as the
+  router's abstract writer does. A top router that does not let a pin cut its obstruction
+  needs the obstruction trimmed.
+- The model writer drops path exceptions with `-to`, so the Liberty views keep setup and hold
+  arcs on the six reset pins and a plain arc on `host_irq`; the integration notes say how the
+  top treats them. The typical SPEF is the slow extraction at nominal capacitance, not an
+  extraction of its own. The GDS and SDC views are copies and are not read back.
+- Four H-tree tap buffers drive nothing. The clock-gate copies (2,554), the scan-enable
+  repeaters (3,800) and the SRAM-input hold cells (1,701) are larger than their function needs;
+  the specification's Sizes and margins section says what would reduce them.
+- The clock-pin slew margin is 6.5 ps and the bench's time margin about 6 s.
+- Our own recovery check reads the layout's extraction, which has no via resistance, and is up
+  to 0.38 ns more optimistic on core_clk than sign-off's, whose figures bind.
 - The grid's one-end feed would exceed the block's IR share; the top must feed every stripe at
   both ends, as the specification derives under Sizes and margins.
 
@@ -95,8 +136,13 @@ RTL. `make ci` runs what continuous integration runs. Other targets:
 | `make check-routed-floorplan` | the routed design held to the same targets, utilization within a point of 62% |
 | `make clock-report` | insertion and skew per clock and reset-tree insertion at the slow corner |
 | `make checks` | scan shift through every chain, unknown outputs after reset, recovery and removal per domain |
-| `make signoff` | the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | every stage rebuilt, the whole sign-off run at the release bars with the own checks as faults, then the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make check-arbiter` | the provider macros' arbitration rule checked cycle by cycle through the bench's runs |
+| `make clockstop` | rx_clk0, rx_clk1 and reg_clk stopped and restarted at each of 241 points of the bus cycle |
+| `make recovery-report` | recovery and removal per domain, mode and corner, written to the recovery and removal report |
+| `make pin-order` | the pin order regenerated from the routed DEF and compared with the committed list |
+| `make cell-growth` | the cells that the layout adds to the synthesized netlist, by class |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, each read back |
 | `make picture` | the layout picture above |
 
 Required tools: the sign-off command `signoff` (only SIGNOFF PASS is signed off), the flow
