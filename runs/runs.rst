@@ -114,3 +114,11 @@ second, against which every later run is compared.
      - n/a
      - n/a
      - every read-back passed
+   * - R14 release 1.0 from a clean checkout, commit bcd7ac0
+     - sign-off at the release bars
+     - +0.472 (func slow)
+     - 0
+     - +0.108 fast
+     - n/a
+     - 0 (all decks of the main run)
+     - SIGNOFF FAIL on faults (10 of 11)

@@ -16,9 +16,10 @@ The block is signed off: the sign-off command's whole run on commit dc7a4ca (rec
 `runs/`) gave SIGNOFF PASS, in func and shift at the slow, typical and fast corners, and the
 project's own checks passed on the same routed block. The figures below are R07's. A build of
 commit 058264f gave the same routed DEF byte for byte, and the kit's extra DRC decks ran clean on
-its GDS (R08). Release 1.0 is commit bcd7ac0: its run from a clean checkout (`make signoff` at
-the release bars, with every own check entered as a sign-off fault) is record R14, which was
-still running when this README was written, so release 1.0 is not yet confirmed by its own run.
+its GDS (R08). Release 1.0 is commit bcd7ac0. Its run from a clean checkout (`make signoff` at the release
+bars, record R14) rebuilt the same routed DEF and passed every group but faults, where the
+provider arbitration check failed on the clean copy (10 of 11 faults caught), so it ended
+SIGNOFF FAIL and release 1.0 is not yet signed off by its own run.
 Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 
 | Target (from the specification) | Limit | Measured | Margin | Status |
@@ -57,7 +58,7 @@ The project's own checks are entered as sign-off faults, each planting its bad i
 after reset, recovery and removal, the clock-tree report, the placed and routed floorplan
 checks, routed equivalence, the pin order, the cell growth count and the provider arbitration
 rule. The first eight were caught, 8 of 8, by a faults run on the merged sources (676 s); the
-last three were seen to fail by hand and first run as faults in R14.
+last three were seen to fail by hand; in R14 the pin order and cell growth faults were caught and the arbitration check failed on its clean copy.
 
 Hand-off: `make views` writes GDS, LEF, Liberty at three corners (each from a single-corner
 session), the netlist, SPEF per corner and the SDC by mode, and reads each back (R13): the LEF
@@ -70,9 +71,10 @@ interface, port budgets, insertion per corner, reset lengths, scan hook-up and t
 
 What was left out, not met or found weak, and why:
 
-- Release 1.0's own run (R14, `make signoff` from a clean checkout of bcd7ac0) had not finished
-  when this README was written, and `make views` from that checkout was not run; the release is
-  not confirmed until both pass.
+- Release 1.0's own run (R14, commit bcd7ac0) ended SIGNOFF FAIL on the faults group alone:
+  the provider arbitration check's workload run failed in the run's clean copy, though it
+  passes in a working tree; the cause is not yet found. `make views` was not run from that
+  checkout.
 - Clock stop: six of 241 points fail on the frozen RTL and stay in as listed misses. A frame
   whose first nibble is sampled while a receive reset is still low is accepted, forwarded and
   committed, where the specification says it is discarded whole. The full sweep ran on the RTL
