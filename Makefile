@@ -237,7 +237,7 @@ check-arbiter:
 	  log=$(CHECK_DIR)/arbiter/$$run.log; \
 	  timeout 600 $(call ARBITER_SIM,$(CHECK_DIR)/arbiter/files.f) +test=$$run +period_ns=8 > $$log 2>&1; \
 	  status=$$?; grep -E '^ARBITER|rule_check|ERROR' $$log | head -8 | sed "s/^/$$run: /"; \
-	  test $$status -eq 0 && test "$$(grep -c '^ARBITER' $$log)" -eq 2 && tail -1 $$log | grep -q '^BENCH PASS' \
+	  test $$status -eq 0 && test "$$(grep -c '^ARBITER' $$log)" -eq 2 && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \
 	    || { echo "ARBITER FAIL: run $$run"; exit 1; }; \
 	done
 	@echo "ARBITER PASS: $(words $(ARBITER_RUNS)) runs"
