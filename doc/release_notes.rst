@@ -21,7 +21,8 @@ Open at release
 ---------------
 
 The release's own run from a clean checkout (R14) passed every group but faults, where the
-provider arbitration check failed on the clean copy, so it ended SIGNOFF FAIL and release 1.0
-is not signed off by its own run. Six clock-stop points fail on the RTL (R09),
+provider arbitration check failed on the clean copy (it read only the last line of its log),
+so it ended SIGNOFF FAIL and release 1.0 is not signed off by its own run. Commit 86b9b9b fixes the
+check. Six clock-stop points fail on the RTL (R09),
 mutant 13 survives sign-off's mutant check (R10), the top owes the fill on TopMetal1 and
 TopMetal2, and the views' weaknesses are listed in the README's status.

@@ -20,8 +20,10 @@ The goals check holds the die, 5,480,097.6 um2, to the locked outline of 5,481,0
 recorded figures did not move (setup +0.472 ns, hold +0.108 ns, 125.88 mW).
 
 Ten own checks caught their faults. The provider arbitration check failed on the clean copy
-before any fault was planted: its workload run in the four-state simulator did not end with
-BENCH PASS inside the sign-off run's copy, while the same target passes in the working tree in
-15 s. The cause was not found before the release had to land, so release 1.0 is not signed off
-by its own run. The next step is to read that run's log in a copy and rerun ``--only faults``.
-The own scripts after the sign-off run and ``make views`` were not run from this checkout.
+before any fault was planted: on a fresh build the simulator prints a warning after the
+workload run's BENCH PASS, and the check read only the last line of the log. In a working tree
+with an earlier build the warning was not printed, so the fault had passed there. Commit 86b9b9b
+reads the verdict from the whole log; on the release checkout the check then gave
+``ARBITER PASS: 10 runs``. Release 1.0 as cut (bcd7ac0) is therefore not signed off by its own
+run, and the whole run was not repeated on the fixed commit. The own scripts after the sign-off
+run and ``make views`` were not run from the release checkout.

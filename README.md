@@ -72,9 +72,9 @@ interface, port budgets, insertion per corner, reset lengths, scan hook-up and t
 What was left out, not met or found weak, and why:
 
 - Release 1.0's own run (R14, commit bcd7ac0) ended SIGNOFF FAIL on the faults group alone:
-  the provider arbitration check's workload run failed in the run's clean copy, though it
-  passes in a working tree; the cause is not yet found. `make views` was not run from that
-  checkout.
+  the provider arbitration check read only the last line of its log, where a fresh build of
+  the simulator prints a warning after BENCH PASS. Commit 86b9b9b fixes the check; the whole run
+  was not repeated on it. `make views` was not run from that checkout.
 - Clock stop: six of 241 points fail on the frozen RTL and stay in as listed misses. A frame
   whose first nibble is sampled while a receive reset is still low is accepted, forwarded and
   committed, where the specification says it is discarded whole. The full sweep ran on the RTL
