@@ -82,7 +82,7 @@ second, against which every later run is compared.
      - n/a
      - 0 in all decks
      - 108,136 cells, 61.9%
-   * - R09 clock stop sweep, 241 points, RTL
+   * - R09 clock stop sweep, 241 points, RTL and routed netlist
      - simulation
      - n/a
      - n/a
@@ -122,3 +122,11 @@ second, against which every later run is compared.
      - n/a
      - 0 (all decks of the main run)
      - SIGNOFF FAIL on faults (10 of 11)
+   * - R15 release run on the fixed arbitration check, commit 89206fc
+     - sign-off at the release bars, own checks, views
+     - +0.472 (func slow)
+     - 0
+     - +0.108 fast
+     - n/a
+     - 0 (all decks of the main run)
+     - SIGNOFF PASS, faults 11 of 11, 108,136 cells

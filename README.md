@@ -12,14 +12,14 @@ notes are in `doc/`.
 
 ## Targets and results
 
-The block is signed off: the sign-off command's whole run on commit dc7a4ca (record R07 in
-`runs/`) gave SIGNOFF PASS, in func and shift at the slow, typical and fast corners, and the
-project's own checks passed on the same routed block. The figures below are R07's. A build of
-commit 058264f gave the same routed DEF byte for byte, and the kit's extra DRC decks ran clean on
-its GDS (R08). Release 1.0 is commit bcd7ac0. Its run from a clean checkout (`make signoff` at the release
-bars, record R14) rebuilt the same routed DEF and passed every group but faults, where the
-provider arbitration check failed on the clean copy (10 of 11 faults caught), so it ended
-SIGNOFF FAIL and release 1.0 is not yet signed off by its own run.
+The block is signed off at release 1.0, commit 89206fc. From a clean checkout with an empty
+build folder, `make signoff` rebuilt every stage to GDS and the sign-off command's whole run at
+the release bars gave SIGNOFF PASS, in func and shift at the slow, typical and fast corners, with
+all eleven own checks caught as faults and every own check passing after it (record R15). `make
+views` from the same checkout passed every read-back. The routed DEF is the one that R07 signed
+off, byte for byte, so the figures below are R15's and R07's alike. The kit's extra DRC decks
+ran clean on the same GDS (R08). An earlier cut, commit bcd7ac0 (R14), failed on the faults
+group alone, because the arbitration check read only the last line of its log.
 Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 
 | Target (from the specification) | Limit | Measured | Margin | Status |
@@ -31,15 +31,15 @@ Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 | Recovery and removal on every asynchronous reset, all corners | 0 ns | func: recovery +4.58 ns (core_clk, sign-off), removal +0.266 ns; shift removal +0.274 ns; synchronizer first stages +3.089 ns under their 8 ns maximum delay (recovery and removal report, R12) | 0.266 ns | met |
 | Core reset release within one 8 ns cycle | 8 ns | recovery slack 5.14 ns slow from every release flop, trees 1.17 to 1.83 ns (own check) | 5.14 ns | met |
 | Clock-pin slew at typical | 150 ps | 143.5 ps at the worst register clock pin, behind an entry clock gate | 6.5 ps (4.3%), thin | met |
-| Static IR drop per rail | 3% | 0.07% (0.80 mV), fed along the TopMetal1 pins | 2.93 points | met |
+| Static IR drop per rail | 3% | 0.07% (VDD 0.80 mV, VSS 0.89 mV), fed along the TopMetal1 pins | 2.93 points | met |
 | Utilization on a 1.4:1 rectangle | 62% | 61.9% routed, core 2,741.28 x 1,958.04 um (own floorplan check) | within a point | met |
 | Outline (locked goal) | die at most 5,481,000 um2 | die 2,766.72 x 1,980.72 um, 5,480,097.6 um2 | 902 um2 | met |
 | Signals on Metal1 to Metal5, TopMetal2 empty | | router and floorplan check | | met |
 | Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles (bench workload) | 7 cycles | met |
 | Commit of a 1,440-byte frame | 200 cycles | 11 cycles (bench workload) | 189 cycles | met |
 | Bench time, all runs together | 40 s | about 30 to 34 s, with the machine's load | about 6 s, thin | met |
-| Clock stop at any point of the bus cycle | no RT_CLASS_3 loss on the other port, no slip | 241 points on the RTL: 235 pass, 6 listed misses (R09) | | open (6 misses) |
-| Placed cells | about 108,000 (planned size) | 108,136 and 9 SRAMs, with CONTEXT_ENTRIES = 48; synthesis 80,262 | | reported |
+| Clock stop at any point of the bus cycle | no RT_CLASS_3 loss on the other port, no slip | 241 points on the RTL and on the routed netlist: 235 pass, 6 listed misses (R09) | | open (6 misses) |
+| Placed cells | about 108,000 (planned size) | 108,136 and 9 SRAMs, with CONTEXT_ENTRIES = 48 (sign-off counts 108,139 with 3 antenna diodes); synthesis 80,262 | | reported |
 | Power, typical corner, workload activity | | 125.9 mW | | reported |
 | Router DRC, antennas, LVS | 0 | 0, 0, clean | | met |
 | Kit DRC, main deck | 0 | 0 (R07 and R08) | | met |
@@ -57,8 +57,7 @@ The project's own checks are entered as sign-off faults, each planting its bad i
 `tests/cases/` in the run's copy: scan shift (a cut chain and a wrong stitch), unknown outputs
 after reset, recovery and removal, the clock-tree report, the placed and routed floorplan
 checks, routed equivalence, the pin order, the cell growth count and the provider arbitration
-rule. The first eight were caught, 8 of 8, by a faults run on the merged sources (676 s); the
-last three were seen to fail by hand; in R14 the pin order and cell growth faults were caught and the arbitration check failed on its clean copy.
+rule. The release run R15 caught all eleven (212 s).
 
 Hand-off: `make views` writes GDS, LEF, Liberty at three corners (each from a single-corner
 session), the netlist, SPEF per corner and the SDC by mode, and reads each back (R13): the LEF
@@ -71,20 +70,16 @@ interface, port budgets, insertion per corner, reset lengths, scan hook-up and t
 
 What was left out, not met or found weak, and why:
 
-- Release 1.0's own run (R14, commit bcd7ac0) ended SIGNOFF FAIL on the faults group alone:
-  the provider arbitration check read only the last line of its log, where a fresh build of
-  the simulator prints a warning after BENCH PASS. Commit 86b9b9b fixes the check; the whole run
-  was not repeated on it. `make views` was not run from that checkout.
 - Clock stop: six of 241 points fail on the frozen RTL and stay in as listed misses. A frame
   whose first nibble is sampled while a receive reset is still low is accepted, forwarded and
-  committed, where the specification says it is discarded whole. The full sweep ran on the RTL
-  only; 14 points ran on the routed netlist (13 passed, 1 listed miss). Transmit-clock stops are
-  not covered.
+  committed, where the specification says it is discarded whole. The sweep ran on the RTL and
+  on the routed netlist (without delays), with the same verdict at every point. Transmit-clock
+  stops are not covered, since the requirements do not stop those clocks.
 - Mutant 13 (the provider arbiter's turn flag stuck at 1) still survives sign-off's mutant
   check. It is caught by `make check-arbiter`, which binds a checker into each arbiter, but
-  sign-off's bench may not reach inside the design and the mutant changes no pin in any run: the
-  loser of a conflict waits one cycle, and each word is fetched at least 32 cycles before it is
-  sent (R10).
+  sign-off builds its mutants from the RTL without assertions, its bench may not reach inside
+  the design, and the mutant changes no pin in any run: the loser of a conflict waits one
+  cycle, and each word is fetched at least 32 cycles before it is sent (R10).
 - `make check-arbiter` leaves out the host run, which fails in the four-state simulator on the
   unchanged bench (no host_ack for the schedule window reads) and passes in sign-off's run; the
   cause was not found.
