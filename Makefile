@@ -11,6 +11,7 @@
 #   make checks      scan shift, reset and recovery checks of the routed block
 #   make views       hand-off views of the routed block in build/views
 #   make pin-order   the committed pin order checked against the routed DEF [PIN_ORDER_DEF=...]
+#   make top-trial   the abstract LEF routed to in a top die [TOP_TRIAL_LEF=...]
 #   make clockstop   rx_clk0, rx_clk1 and reg_clk stopped and restarted at every listed point, on the RTL
 
 SHELL := /bin/bash
@@ -29,7 +30,7 @@ include tools/checks.mk
 include tools/views.mk
 include tools/clockstop.mk
 
-.PHONY: pin-order picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report routed-spef layout-signoff ci signoff clean
+.PHONY: pin-order top-trial picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report routed-spef layout-signoff ci signoff clean
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
@@ -88,6 +89,29 @@ pin-order:
 	@diff -u $(PIN_ORDER) build/pin_order.csv > build/pin_order.diff \
 	  || { head -40 build/pin_order.diff; echo "PIN ORDER FAIL: $(PIN_ORDER) differs from $(PIN_ORDER_DEF)"; exit 1; }
 	@echo "PIN ORDER PASS: $(PIN_ORDER) matches $(PIN_ORDER_DEF)"
+
+# The abstract as a macro in a top die, every signal pin routed to a top pin on the nearest edge.
+# The LEF is read as it is and never rebuilt here. TOP_TRIAL_SHIFT moves the top pins along their
+# edges (um).
+TOP_TRIAL_LEF     ?= $(VIEWS_LEF)
+TOP_TRIAL_DIR     ?= build/top_trial
+TOP_TRIAL_SHIFT   ?= 0
+TOP_TRIAL_THREADS ?= 4
+TOP_TRIAL_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+top-trial:
+	@test -s $(TOP_TRIAL_LEF) || { echo "TOP TRIAL FAIL: missing $(TOP_TRIAL_LEF)"; exit 1; }
+	rm -rf $(TOP_TRIAL_DIR)
+	mkdir -p $(TOP_TRIAL_DIR)
+	TRIAL_DIR=$(TOP_TRIAL_DIR) TRIAL_BLOCK_LEF=$(TOP_TRIAL_LEF) TRIAL_SIGNALS=220 TRIAL_MARGIN=100.8 \
+	  TRIAL_SHIFT=$(TOP_TRIAL_SHIFT) TRIAL_THREADS=$(TOP_TRIAL_THREADS) \
+	  TRIAL_TECH_LEF=$(TOP_TRIAL_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  TRIAL_CELL_LEF=$(TOP_TRIAL_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  timeout 900 openroad -no_init -no_splash -threads $(TOP_TRIAL_THREADS) -exit scripts/top_trial.tcl \
+	  > $(TOP_TRIAL_DIR)/trial.log 2>&1; \
+	  status=$$?; grep -E '^(block|nets|unrouted|access|drc|time|\[ERROR|TOP TRIAL)' $(TOP_TRIAL_DIR)/trial.log; \
+	  grep -q '^TOP TRIAL' $(TOP_TRIAL_DIR)/trial.log || echo "TOP TRIAL FAIL: the trial stopped (exit $$status)"; \
+	  test $$status -eq 0 && grep -q '^TOP TRIAL PASS' $(TOP_TRIAL_DIR)/trial.log
 
 # The release run: every stage rebuilt, the release bars and the project's own checks as faults.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
