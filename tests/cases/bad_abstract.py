@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Bad abstracts for scripts/check_abstract.tcl, each made from a good LEF of the block.
+"""Bad abstracts for scripts/check_abstract.tcl and the top trial, each made from a good LEF of
+the block.
 
-    tests/cases/bad_abstract.py GOOD_LEF BAD_LEF move|layer|supply|size
+    tests/cases/bad_abstract.py GOOD_LEF BAD_LEF move|layer|supply|size|bury|drop
 
 move shifts core_clk by one Metal2 pitch (0.96 um) east, layer puts rx_dv0 on Metal3, supply
-drops the westmost VSS stripe, size makes the block 0.48 um wider.
+drops the westmost VSS stripe, size makes the block 0.48 um wider. bury moves core_clk 2.52 um
+north, off the south edge and under the obstruction, and drop removes rx_dv0.
 """
 
 import re
@@ -22,15 +24,15 @@ def pin_body(name):
     return match.group(1)
 
 
-def shift_x(match, dx):
+def shift(match, dx, dy):
     x0, y0, x1, y1 = (float(v) for v in match.group(1, 2, 3, 4))
-    return f"RECT  {x0 + dx:g} {y0:g} {x1 + dx:g} {y1:g} ;"
+    return f"RECT  {x0 + dx:g} {y0 + dy:g} {x1 + dx:g} {y1 + dy:g} ;"
 
 
 rect = re.compile(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;")
 if mode == "move":
     body = pin_body("core_clk")
-    changed = rect.sub(lambda m: shift_x(m, 0.96), body)
+    changed = rect.sub(lambda m: shift(m, 0.96, 0), body)
 elif mode == "layer":
     body = pin_body("rx_dv0")
     changed = re.sub(r"LAYER Metal2 ;", "LAYER Metal3 ;", body)
@@ -43,6 +45,12 @@ elif mode == "size":
     body = re.search(r"SIZE [\d.]+ BY [\d.]+ ;", text).group(0)
     width, height = re.findall(r"[\d.]+", body)
     changed = f"SIZE {float(width) + 0.48:g} BY {height} ;"
+elif mode == "bury":
+    body = pin_body("core_clk")
+    changed = rect.sub(lambda m: shift(m, 0, 2.52), body)
+elif mode == "drop":
+    body = pin_body("rx_dv0")
+    changed = ""
 else:
     sys.exit(f"unknown mode {mode}")
 if changed == body:
