@@ -122,3 +122,11 @@ second, against which every later run is compared.
      - n/a
      - 0 (all decks of the main run)
      - SIGNOFF FAIL on faults (10 of 11)
+   * - R16 abstract LEF routed to in a top die, OpenROAD
+     - top trial, global and detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (220 top nets)
+     - TOP TRIAL PASS, LEF unchanged
