@@ -219,11 +219,10 @@ cell-growth:
 	  --lef $(GROWTH_LEFS)
 
 # The bench with a checker bound into each prov_arbiter. Sign-off's bench may not reach inside the
-# design, so the binding lives here. The host run is left out because it fails in four states on the
-# unchanged bench (no host_ack for the schedule window reads), which the two-state sign-off run does
-# not show. ARBITER_RTL puts a stand-in arbiter in place of the RTL's, as the bad case in tests/cases.
+# design, so the binding lives here. ARBITER_RTL puts a stand-in arbiter in place of the RTL's, as the
+# bad case in tests/cases.
 ARBITER_RTL ?= rtl/prov_arbiter.sv
-ARBITER_RUNS ?= workload forward sync search watchdog sendlist resets allresets clockstop nonrt
+ARBITER_RUNS ?= workload forward sync search host watchdog sendlist resets allresets clockstop nonrt
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 check-arbiter:
