@@ -110,7 +110,28 @@ Not checked
 Mutant 13 still survives sign-off's mutant check, which is within its bar. Catching it there
 needs a change that reaches the pins, and the only one left is the host's provider access, whose
 timing could shift by a cycle after a conflict. The bench does not predict host timing to the
-cycle. The host run is left out of ``make check-arbiter`` because it fails in the simulator's four
-states on the unchanged bench (no host_ack for the reads of the schedule window at 0x4300), which
-the two-state sign-off run does not show. That failure is not yet explained. The check does not look at read data or addresses, which
-the bench's provider checks cover, nor at the copy engines' arbiters on the consumer macros.
+cycle. The check does not look at read data or addresses, which the bench's provider checks cover,
+nor at the copy engines' arbiters on the consumer macros.
+
+The host run was at first left out of ``make check-arbiter``, because in the simulator's four states
+no host_ack came for its reads of the schedule window at 0x4300. The cause was in the bench. The
+host run wrote the heads of both send lists (words 64 and 288 of ``u_sched``) only after its
+register and window checks, at 37.6 us, but the send pointers read them at the first cycle start, at
+32,021 ns. The SRAM model starts unknown, so the pointers' fill counts and requests were unknown
+from 32,061 ns on, and so was the host grant at ``u_sched``. The read of 0x4300 requested at 35,189
+ns never completed, and the access sequencer waited for it for the rest of the run. The two-state
+build starts the memory at zero, which reads as an empty list. We filled ``u_sched`` with random
+values in the four-state run. No fill stalled, but 3 of 8 failed the run's own check with one send
+miss counted, so the run depended on words it had never written. It now writes the heads right after
+reset, as every other run does. Its two-state log is unchanged, and ``make check-arbiter`` takes all
+eleven runs:
+
+.. code-block:: text
+
+   host: ARBITER valance_irt_tb.dut.u_buffer_manager.u_prov0_arbiter.u_rule_check conflicts 0
+   host: ARBITER valance_irt_tb.dut.u_buffer_manager.u_prov1_arbiter.u_rule_check conflicts 0
+   ARBITER PASS: 11 runs
+
+A chip whose host writes the lists later than the first cycle start will search whatever the heads
+held at power-up and can count send misses in that cycle. The integration notes only ask for the
+lists before the ports are enabled.
