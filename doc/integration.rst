@@ -579,6 +579,12 @@ synchronizer stages that are bounded by a maximum delay instead.
   same way as a PHY clock.
 * The SRAMs keep their contents through every reset. After power-up the host must
   write the send lists, phase schedule and entries before it enables the ports.
+* The send pointers read their list heads at every cycle start, whether the ports
+  are enabled or not, so the host should write the first word of each send list
+  (valid clear for an empty list) within the first bus cycle, 31.25 us after
+  ``core_rst_n`` rises. A head read before that holds whatever the SRAM powered up
+  with and can count a send miss, so take SEND_MISSES as a base only after the
+  lists are written.
 
 
 Scan hook-up

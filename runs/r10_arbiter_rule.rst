@@ -46,7 +46,8 @@ was added.
 
 Sign-off's design check refuses a bench that reaches inside the design, and it failed on the
 ``bind`` line, so the binding is kept out of the bench's file list. ``make check-arbiter`` binds
-the checker and runs ten of the bench's runs in the simulator, and CI runs it. The sign-off bench
+the checker and runs the bench's runs in the simulator (ten at first, all eleven since the host
+run's fix below), and CI runs it. The sign-off bench
 has only the package of counts, reports that no checker is bound and passes as before. The checker
 builds and runs in Verilator too (all eleven runs passed with it bound). The mutant check
 simulates the design flattened, without the inner names, so no checker inside the design can act
@@ -133,5 +134,5 @@ eleven runs:
    ARBITER PASS: 11 runs
 
 A chip whose host writes the lists later than the first cycle start will search whatever the heads
-held at power-up and can count send misses in that cycle. The integration notes only ask for the
-lists before the ports are enabled.
+held at power-up and can count send misses in that cycle. The integration notes now ask for the list heads within the
+first bus cycle after the core reset.

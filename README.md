@@ -80,14 +80,13 @@ What was left out, not met or found weak, and why:
   sign-off builds its mutants from the RTL without assertions, its bench may not reach inside
   the design, and the mutant changes no pin in any run: the loser of a conflict waits one
   cycle, and each word is fetched at least 32 cycles before it is sent (R10).
-- `make check-arbiter` leaves out the host run, which fails in the four-state simulator on the
-  unchanged bench (no host_ack for the schedule window reads) and passes in sign-off's run; the
-  cause was not found.
 - The kit's density rules are not part of a block's DRC. The power stripes cover about 8% of
   TopMetal1, below its 25% minimum, so the top's fill must cover the block.
 - The abstract LEF blocks Metal1 to TopMetal1 over the whole die, pins included, as the
-  router's abstract writer does. A top router that does not let a pin cut its obstruction
-  needs the obstruction trimmed.
+  router's abstract writer does. OpenROAD's router reaches every pin through its edge on the
+  boundary: `make top-trial` routed all 220 signal nets to a top die with no access failure
+  and no DRC violation (R16). A top that lands vias on the pins, or a router that reaches a pin
+  only from inside the block, still needs the obstruction trimmed around each pin.
 - The model writer drops path exceptions with `-to`, so the Liberty views keep setup and hold
   arcs on the six reset pins and a plain arc on `host_irq`; the integration notes say how the
   top treats them. The typical SPEF is the slow extraction at nominal capacitance, not an
@@ -134,12 +133,13 @@ RTL. `make ci` runs what continuous integration runs. Other targets:
 | `make clock-report` | insertion and skew per clock and reset-tree insertion at the slow corner |
 | `make checks` | scan shift through every chain, unknown outputs after reset, recovery and removal per domain |
 | `make signoff` | every stage rebuilt, the whole sign-off run at the release bars with the own checks as faults, then the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make check-arbiter` | the provider macros' arbitration rule checked cycle by cycle through the bench's runs |
+| `make check-arbiter` | the provider macros' arbitration rule checked cycle by cycle through all eleven bench runs |
 | `make clockstop` | rx_clk0, rx_clk1 and reg_clk stopped and restarted at each of 241 points of the bus cycle |
 | `make recovery-report` | recovery and removal per domain, mode and corner, written to the recovery and removal report |
 | `make pin-order` | the pin order regenerated from the routed DEF and compared with the committed list |
 | `make cell-growth` | the cells that the layout adds to the synthesized netlist, by class |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, each read back |
+| `make top-trial` | the abstract LEF placed in a top die and every signal pin routed to a top pin |
 | `make picture` | the layout picture above |
 
 Required tools: the sign-off command `signoff` (only SIGNOFF PASS is signed off), the flow
