@@ -1,8 +1,10 @@
-# Hand-off views of the routed block, written by laypnr from its database, read back in openroad, sta
-# and eqcheck, and the SPEF against the routed DEF
+# Hand-off views of the routed block, written by laypnr from its database, read back in openroad, sta,
+# eqcheck and the klayout Python module, and the SPEF against the routed DEF
 #
 #   make views [VIEWS_LAYOUT=folder with 6_final.odb, .gds, .v] [VIEWS_DIR=build/views]
 #   make views-check-abstract [VIEWS_LEF=...] [VIEWS_PIN_ORDER=doc/pin_order.csv]
+#   make views-check-gds [VIEWS_CHECK_GDS=...]   (PYTHON_EXE names a Python with klayout)
+#   make views-check-sdc [VIEWS_CHECK_SDC=folder with func.sdc, shift.sdc, crossings.sdc]
 
 VIEWS_LAYOUT  ?= build/layout/results/ihp-sg13g2/valance_irt/base
 VIEWS_DIR     ?= build/views
@@ -33,7 +35,7 @@ VIEWS_SPEF := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/valance_irt_$(c).sp
 VIEWS_SDC  := $(foreach f,func shift crossings,$(VIEWS_DIR)/sdc/$(f).sdc)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/model_sdc/func.sdc
 
-.PHONY: views views-check views-check-abstract views-check-netlist views-check-spef
+.PHONY: views views-check views-check-abstract views-check-netlist views-check-spef views-check-gds views-check-sdc
 .NOTPARALLEL: views
 
 views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_V) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_LIBS) views-check
@@ -102,7 +104,7 @@ views-check-abstract: $(VIEWS_LEF)
 	  | tee $(VIEWS_DIR)/check_abstract.log | grep -E '^(pins|pin order|layers|order|size|mismatch|obstructions|ABSTRACT)'
 	grep -q '^ABSTRACT PASS' $(VIEWS_DIR)/check_abstract.log
 
-views-check: views-check-abstract $(VIEWS_LIBS) views-check-netlist views-check-spef
+views-check: views-check-abstract $(VIEWS_LIBS) views-check-netlist views-check-spef views-check-gds views-check-sdc
 	for lib in $(VIEWS_LIBS); do \
 	  VIEWS_LIB=$$lib VIEWS_SIGNALS=$(VIEWS_SIGNALS) sta -no_init -no_splash -exit scripts/check_timing_model.tcl \
 	    > $${lib%.lib}_check.log 2>&1; grep -E '^(ports|arcs|arc |MODEL)' $${lib%.lib}_check.log; \
@@ -131,3 +133,32 @@ views-check-spef: $(VIEWS_CHECK_SPEF)
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/check_spef.py $(VIEWS_DEF) $(VIEWS_CHECK_SPEF) > $(VIEWS_DIR)/check_spef.log 2>&1; \
 	  status=$$?; cat $(VIEWS_DIR)/check_spef.log; test $$status -eq 0 && grep -q '^SPEF PASS' $(VIEWS_DIR)/check_spef.log
+
+# The GDS against the routed DEF, the abstract, the pin order and the kit's own layer map
+VIEWS_CHECK_GDS ?= $(VIEWS_GDS)
+VIEWS_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+VIEWS_MACRO_GDS := $(foreach m,$(VIEWS_SRAMS),$(VIEWS_KIT)/sg13g2_sram/gds/$(m).gds)
+
+views-check-gds: $(VIEWS_CHECK_GDS) $(VIEWS_LEF)
+	@test -n "$(PYTHON_EXE)" || { echo "GDS FAIL: PYTHON_EXE is not set, it must name a Python with the klayout module"; exit 1; }
+	@$(call need,$(VIEWS_DEF) $(VIEWS_CHECK_GDS) $(VIEWS_LEF) $(VIEWS_PIN_ORDER) $(VIEWS_LAYER_MAP) $(VIEWS_MACRO_GDS))
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON_EXE) scripts/check_gds.py --def $(VIEWS_DEF) --lef $(VIEWS_LEF) --pin-order $(VIEWS_PIN_ORDER) \
+	  --layer-map $(VIEWS_LAYER_MAP) --signals $(VIEWS_SIGNALS) $(foreach g,$(VIEWS_MACRO_GDS),--macro-gds $(g)) \
+	  $(VIEWS_CHECK_GDS) > $(VIEWS_DIR)/check_gds.log 2>&1; \
+	  status=$$?; cat $(VIEWS_DIR)/check_gds.log; test $$status -eq 0 && grep -q '^GDS PASS' $(VIEWS_DIR)/check_gds.log
+
+# Each mode's SDC on the netlist view at the slow corner, func first as the layout reads them
+VIEWS_CHECK_SDC ?= $(VIEWS_DIR)/sdc
+VIEWS_CHECK_SDC_FILES := $(foreach f,func shift crossings,$(VIEWS_CHECK_SDC)/$(f).sdc)
+
+views-check-sdc: $(VIEWS_CHECK_SDC_FILES) $(VIEWS_V)
+	@$(call need,$(VIEWS_CHECK_SDC_FILES) $(VIEWS_V) $(VIEWS_LIBS_slow_1p08V_125C))
+	mkdir -p $(VIEWS_DIR)
+	failed=0; for mode in func shift; do \
+	  VIEWS_MODE=$$mode VIEWS_SDC=$(VIEWS_CHECK_SDC)/$$mode.sdc VIEWS_NETLIST=$(VIEWS_V) VIEWS_LIBS="$(VIEWS_LIBS_slow_1p08V_125C)" \
+	    sta -no_init -no_splash -exit scripts/check_sdc.tcl > $(VIEWS_DIR)/check_sdc_$$mode.log 2>&1; \
+	  status=$$?; grep -E '^(read|clock|check_setup|unexpected|SDC)' $(VIEWS_DIR)/check_sdc_$$mode.log; \
+	  { test $$status -eq 0 && grep -q "^SDC PASS $$mode" $(VIEWS_DIR)/check_sdc_$$mode.log; } \
+	    || { grep -q '^SDC FAIL' $(VIEWS_DIR)/check_sdc_$$mode.log || echo "SDC FAIL $$mode: exit $$status"; failed=1; }; \
+	done; exit $$failed
