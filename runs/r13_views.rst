@@ -42,9 +42,36 @@ Readers
      - ``scripts/check_spef.py`` against the routed DEF
      - ``SPEF PASS``, 108,737 D_NETs in each file for 108,737 routed signal nets, none unknown,
        220 ports equal in name and direction
-   * - GDS, SDC
-     - none (copies)
-     -
+   * - GDS
+     - klayout Python module, ``scripts/check_gds.py``
+     - ``GDS PASS``, top ``valance_irt`` alone at 2,766.72 x 1,980.72 um as the DEF die and the
+       LEF size, 568,605 cells for 568,605 components, 220 of 220 signal pins and VDD, VSS
+       labelled inside their pins, nothing on TopMetal2
+   * - SDC, func and shift
+     - sta, ``scripts/check_sdc.tcl``
+     - ``SDC PASS func`` and ``SDC PASS shift``, read without a message, the six clocks with
+       their periods, propagated, and only the twelve expected setup items of func
+
+The GDS and SDC read-backs came later than this run and were run on the release block's views
+(routed DEF sha256 prefix 73a39c3a61a20ef2). The GDS check took about 10 s. Its layer numbers come from
+the kit's own layer map, and the top holds 1,517,565 instances: 948,960 vias and one cell per DEF
+component, of which 460,457 are fillers and 3 antenna diodes (the flow places no tap cells). Eight
+bit-cell placeholders of the SRAMs are empty, as they are in the kit's own macro GDS. The SDC
+check read each mode on the netlist view with the slow libraries, func first, in 2 min 21 s for
+both. In func, ``check_setup`` lists the six reset pins without an input delay, ``host_irq``
+without an output delay and the five ``u_*_clear_sync.meta_q`` stages that sample a reset pin.
+Each is bounded by its ``set_max_delay`` instead, which the check also confirms for the five
+stages. Shift lists nothing. The bad cases failed: the GDS without the label of ``rx_dv0`` or
+with its top renamed (``bad_gds.py``), and the func SDC with ``rx_err0`` for ``rx_er0``
+(``bad_sdc_port.py``).
+
+.. code-block:: text
+
+   GDS FAIL: pins without a label inside them: rx_dv0
+   GDS FAIL: top cells valance_irt_old, not valance_irt alone
+   read: Warning 366: func.sdc line 43, port 'rx_err0' not found.
+   unexpected: set_input_delay rx_er0
+   SDC FAIL func
 
 Each Liberty was written in a session of its own. Its log shows the reads of that corner's
 standard-cell library and two SRAM libraries, the database, that corner's SPEF and the model
