@@ -38,7 +38,7 @@ VIEWS_MODEL_SDC := $(VIEWS_DIR)/model_sdc/func.sdc
 .PHONY: views views-check views-check-abstract views-check-netlist views-check-spef views-check-gds views-check-sdc
 .NOTPARALLEL: views
 
-views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_V) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_LIBS) views-check
+views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_V) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_LIBS) views-check top-trial
 
 $(VIEWS_GDS): $(VIEWS_LAYOUT)/6_final.gds
 	mkdir -p $(@D)
