@@ -693,8 +693,12 @@ Hand-off views
 ``make views`` writes the views below and reads each one back. The LEF is read in
 OpenROAD and each Liberty view in OpenSTA, the netlist is proved equal to the
 RTL by the equivalence checker, and each SPEF is compared with the routed DEF's
-nets and pins (runs record R13). The GDS and the SDC files are copies of the
-layout's results and of the constraints.
+nets and pins (runs record R13). The GDS is read with the klayout module against
+the routed DEF, the LEF and the pin order, and each mode's SDC is read in OpenSTA
+on the netlist view. Last, the abstract is placed in a top die and every signal
+pin is routed to a top pin in OpenROAD (R16). The router reached every pin
+through its edge on the boundary, so a top needs no change to the abstract unless
+it lands vias on the pins.
 
 .. list-table::
    :header-rows: 1

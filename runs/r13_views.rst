@@ -144,8 +144,8 @@ A missing DEF and a truncated SPEF also failed, with ``SPEF FAIL`` and the reaso
 Unchecked
 ---------
 
-* The GDS and the three SDC files are copies and were not read back here. Only the functional
-  SDC was read, by the model sessions. The shift SDC was not.
+* The GDS and the three SDC files are copies and were not read back in this run. Only the
+  functional SDC was read, by the model sessions. Their read-backs came later (section Readers).
 * The LEF check counts pins and layers but does not compare the pin shapes with the DEF's.
 * The typical SPEF is the slow extraction with its capacitance unit set back to 1 pF, not an
   extraction of its own, and the check cannot tell the two apart.

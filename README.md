@@ -61,8 +61,10 @@ rule. The release run R15 caught all eleven (212 s).
 
 Hand-off: `make views` writes GDS, LEF, Liberty at three corners (each from a single-corner
 session), the netlist, SPEF per corner and the SDC by mode, and reads each back (R13): the LEF
-against the pin order in OpenROAD, the models in OpenSTA, the netlist by the equivalence checker
-and each SPEF against the routed DEF. `make pin-order` regenerates the full pin order from the
+against the pin order in OpenROAD, the models in OpenSTA, the netlist by the equivalence checker,
+each SPEF against the routed DEF, the GDS with the klayout module against the DEF, the LEF and
+the pin order, and each mode's SDC in OpenSTA on the netlist view. It ends with the top trial,
+which routes every signal pin of the abstract to a top die (R16). `make pin-order` regenerates the full pin order from the
 routed DEF, `make recovery-report` writes the recovery and removal report per domain, mode and
 corner (R12), `make cell-growth` counts the cells that the layout adds by class, and `make
 clockstop` sweeps the clock stops (R09). The integration notes give the top the pin order by
@@ -90,7 +92,9 @@ What was left out, not met or found weak, and why:
 - The model writer drops path exceptions with `-to`, so the Liberty views keep setup and hold
   arcs on the six reset pins and a plain arc on `host_irq`; the integration notes say how the
   top treats them. The typical SPEF is the slow extraction at nominal capacitance, not an
-  extraction of its own. The GDS and SDC views are copies and are not read back.
+  extraction of its own. The GDS view is checked for its top cell, size, cells, pin labels
+  and an empty TopMetal2, not for the pin shapes on the pin purpose. An emptied crossings SDC
+  would pass the SDC read-back, which only fails on a missing one.
 - Four H-tree tap buffers drive nothing. The clock-gate copies (2,554), the scan-enable
   repeaters (3,800) and the SRAM-input hold cells (1,701) are larger than their function needs;
   the specification's Sizes and margins section says what would reduce them.
@@ -138,7 +142,7 @@ RTL. `make ci` runs what continuous integration runs. Other targets:
 | `make recovery-report` | recovery and removal per domain, mode and corner, written to the recovery and removal report |
 | `make pin-order` | the pin order regenerated from the routed DEF and compared with the committed list |
 | `make cell-growth` | the cells that the layout adds to the synthesized netlist, by class |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, each read back |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, each read back, then the top trial |
 | `make top-trial` | the abstract LEF placed in a top die and every signal pin routed to a top pin |
 | `make picture` | the layout picture above |
 
