@@ -91,13 +91,7 @@ set die_width [expr {$block_width + 2 * $margin}]
 set die_height [expr {$block_height + 2 * $margin}]
 set die_um [lmap value [list 0 0 $die_width $die_height] { expr {$value / double($dbu)} }]
 initialize_floorplan -die_area $die_um -core_area $die_um -site CoreSite
-make_tracks Metal1 -x_offset 0.48 -x_pitch 0.48 -y_offset 0.42 -y_pitch 0.42
-make_tracks Metal2 -x_offset 0.48 -x_pitch 0.48 -y_offset 0.42 -y_pitch 0.42
-make_tracks Metal3 -x_offset 0.48 -x_pitch 0.48 -y_offset 0.42 -y_pitch 0.42
-make_tracks Metal4 -x_offset 0.48 -x_pitch 0.48 -y_offset 0.42 -y_pitch 0.42
-make_tracks Metal5 -x_offset 0.48 -x_pitch 0.48 -y_offset 0.42 -y_pitch 0.42
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+source flow/tracks.tcl
 
 set margin_um [expr {$margin / double($dbu)}]
 place_inst -name u_block -origin [list $margin_um $margin_um] -orientation R0 -status FIRM
