@@ -138,3 +138,11 @@ second, against which every later run is compared.
      - 0
      - 0 (220 top nets)
      - TOP TRIAL PASS, LEF unchanged
+   * - R17 release 1.0, commit 91e41c8
+     - sign-off at the release bars, own checks, views, top trial
+     - +0.472 (func slow)
+     - 0
+     - +0.108 fast
+     - n/a
+     - 0 (all decks of the main run)
+     - SIGNOFF PASS, faults 11 of 11, 108,136 cells

@@ -12,14 +12,16 @@ notes are in `doc/`.
 
 ## Targets and results
 
-The block is signed off at release 1.0, commit 89206fc. From a clean checkout with an empty
+The block is signed off at release 1.0, commit 91e41c8. From a clean checkout with an empty
 build folder, `make signoff` rebuilt every stage to GDS and the sign-off command's whole run at
 the release bars gave SIGNOFF PASS, in func and shift at the slow, typical and fast corners, with
-all eleven own checks caught as faults and every own check passing after it (record R15). `make
-views` from the same checkout passed every read-back. The routed DEF is the one that R07 signed
-off, byte for byte, so the figures below are R15's and R07's alike. The kit's extra DRC decks
-ran clean on the same GDS (R08). An earlier cut, commit bcd7ac0 (R14), failed on the faults
-group alone, because the arbitration check read only the last line of its log.
+all eleven own checks caught as faults and every own check passing after it (record R17). `make
+views` from the same checkout passed every read-back and the top trial. The routed DEF is the
+one that R07 signed off, byte for byte, so the figures below are R17's and R07's alike. The
+kit's extra DRC decks ran clean on the same GDS (R08). Commit 89206fc passed in the same way
+before the bench's host run and the views' read-backs changed (R15). An earlier cut, commit
+bcd7ac0 (R14), failed on the faults group alone, because the arbitration check read only the
+last line of its log.
 Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 
 | Target (from the specification) | Limit | Measured | Margin | Status |
@@ -37,7 +39,7 @@ Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 | Signals on Metal1 to Metal5, TopMetal2 empty | | router and floorplan check | | met |
 | Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles (bench workload) | 7 cycles | met |
 | Commit of a 1,440-byte frame | 200 cycles | 11 cycles (bench workload) | 189 cycles | met |
-| Bench time, all runs together | 40 s | about 30 to 34 s, with the machine's load | about 6 s, thin | met |
+| Bench time, all runs together | 40 s | 35.0 s alone; 44.0 s in the R17 run beside other groups, 25.1 s in R15 | 5 s alone, none under load | met alone, thin |
 | Clock stop at any point of the bus cycle | no RT_CLASS_3 loss on the other port, no slip | 241 points on the RTL and on the routed netlist: 235 pass, 6 listed misses (R09) | | open (6 misses) |
 | Placed cells | about 108,000 (planned size) | 108,136 and 9 SRAMs, with CONTEXT_ENTRIES = 48 (sign-off counts 108,139 with 3 antenna diodes); synthesis 80,262 | | reported |
 | Power, typical corner, workload activity | | 125.9 mW | | reported |
@@ -57,7 +59,7 @@ The project's own checks are entered as sign-off faults, each planting its bad i
 `tests/cases/` in the run's copy: scan shift (a cut chain and a wrong stitch), unknown outputs
 after reset, recovery and removal, the clock-tree report, the placed and routed floorplan
 checks, routed equivalence, the pin order, the cell growth count and the provider arbitration
-rule. The release run R15 caught all eleven (212 s).
+rule. The release run R17 caught all eleven (225 s).
 
 Hand-off: `make views` writes GDS, LEF, Liberty at three corners (each from a single-corner
 session), the netlist, SPEF per corner and the SDC by mode, and reads each back (R13): the LEF
@@ -98,7 +100,8 @@ What was left out, not met or found weak, and why:
 - Four H-tree tap buffers drive nothing. The clock-gate copies (2,554), the scan-enable
   repeaters (3,800) and the SRAM-input hold cells (1,701) are larger than their function needs;
   the specification's Sizes and margins section says what would reduce them.
-- The clock-pin slew margin is 6.5 ps and the bench's time margin about 6 s.
+- The clock-pin slew margin is 6.5 ps. The bench's runs take 35.0 s alone against 40 s, but
+  44.0 s inside the R17 run, where sign-off notes the excess and passes.
 - Our own recovery check reads the layout's extraction, which has no via resistance, and is up
   to 0.38 ns more optimistic on core_clk than sign-off's, whose figures bind.
 - The grid's one-end feed would exceed the block's IR share; the top must feed every stripe at
