@@ -10,6 +10,9 @@ notes are in `doc/`.
 
 ![Routed layout](doc/images/layout.png)
 
+The routed block of release 1.0 (`make picture`), drawn from the routed DEF that R07 signed off
+and R17 rebuilt byte for byte.
+
 ## Targets and results
 
 The block is signed off at release 1.0, commit 91e41c8. From a clean checkout with an empty
