@@ -24,8 +24,7 @@ one that R07 signed off, byte for byte, so the figures below are R17's and R07's
 kit's extra DRC decks ran clean on the same GDS (R08). Commit 89206fc passed in the same way
 before the bench's host run and the views' read-backs changed (R15). An earlier cut, commit
 bcd7ac0 (R14), failed on the faults group alone, because the arbitration check read only the
-last line of its log.
-Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
+last line of its log. Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 
 | Target (from the specification) | Limit | Measured | Margin | Status |
 |---|---|---|---|---|
@@ -69,10 +68,10 @@ session), the netlist, SPEF per corner and the SDC by mode, and reads each back 
 against the pin order in OpenROAD, the models in OpenSTA, the netlist by the equivalence checker,
 each SPEF against the routed DEF, the GDS with the klayout module against the DEF, the LEF and
 the pin order, and each mode's SDC in OpenSTA on the netlist view. It ends with the top trial,
-which routes every signal pin of the abstract to a top die (R16). `make pin-order` regenerates the full pin order from the
-routed DEF, `make recovery-report` writes the recovery and removal report per domain, mode and
-corner (R12), `make cell-growth` counts the cells that the layout adds by class, and `make
-clockstop` sweeps the clock stops (R09). The integration notes give the top the pin order by
+which routes every signal pin of the abstract to a top die (R16). `make pin-order` regenerates
+the full pin order from the routed DEF, `make recovery-report` writes the recovery and removal
+report per domain, mode and corner (R12), `make cell-growth` counts the cells that the layout
+adds by class, and `make clockstop` sweeps the clock stops (R09). The integration notes give the top the pin order by
 interface, port budgets, insertion per corner, reset lengths, scan hook-up and the supply feed.
 
 What was left out, not met or found weak, and why:
@@ -80,13 +79,18 @@ What was left out, not met or found weak, and why:
 - Clock stop: six of 241 points fail on the frozen RTL and stay in as listed misses. A frame
   whose first nibble is sampled while a receive reset is still low is accepted, forwarded and
   committed, where the specification says it is discarded whole. The sweep ran on the RTL and
-  on the routed netlist (without delays), with the same verdict at every point. Transmit-clock
-  stops are not covered, since the requirements do not stop those clocks.
+  on the routed netlist (without delays), with the same verdict at every point. The frame
+  arrives intact, so nothing is corrupted. The fix, a receive hunt state that waits for an idle
+  word after a clear, needs an RTL change and a new layout, and is not made in the frozen
+  block. Transmit-clock stops are not covered, since the requirements do not stop those clocks.
 - Mutant 13 (the provider arbiter's turn flag stuck at 1) still survives sign-off's mutant
   check. It is caught by `make check-arbiter`, which binds a checker into each arbiter, but
   sign-off builds its mutants from the RTL without assertions, its bench may not reach inside
   the design, and the mutant changes no pin in any run: the loser of a conflict waits one
   cycle, and each word is fetched at least 32 cycles before it is sent (R10).
+- The send pointers read their list heads at every cycle start, enabled or not, so a host that
+  writes the lists after the first bus cycle can see a send miss counted from the SRAM's
+  power-up contents. The integration notes ask for the heads within the first bus cycle.
 - The kit's density rules are not part of a block's DRC. The power stripes cover about 8% of
   TopMetal1, below its 25% minimum, so the top's fill must cover the block.
 - The abstract LEF blocks Metal1 to TopMetal1 over the whole die, pins included, as the
