@@ -58,6 +58,7 @@ eco-route: eco-cones
 	  $(LAYOUT_DIR)/objects/ihp-sg13g2/valance_irt/$(ECO_LAYOUT_VARIANT)
 	mkdir -p $(ECO_LAYOUT)
 	cp -p $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(ECO_LAYOUT)/
+	cp -p $(LAYOUT_SDC) $(ECO_LAYOUT)/1_2_yosys.sdc
 	$(ECO_LAYOUT_FLOW) run ECO_SOURCE_DB=$(ECO_START_DB) CONSTRAINTS_SDC=$(LAYOUT_SDC) \
 	  ECO_SCRIPTS=$(LAYOUT_ROOT)/eco ECO_CONES=$(abspath $(ECO_CONES)) \
 	  RUN_SCRIPT=$(LAYOUT_ROOT)/eco/apply.tcl RUN_LOG_NAME_STEM=6_0_eco
