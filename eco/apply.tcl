@@ -593,9 +593,27 @@ proc snapshot {} {
   return $cells
 }
 
+# Repair of the change alone
+# Every release cell is held as it is, so the repair may buffer a net that the change loads and
+# size the new cells, but never resizes a release cell. Without this it took the shift-mode delay
+# cell after a reset pin for a slow buffer and swapped it, which cost shift removal 0.18 ns.
+proc repair_change {reference} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $reference [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -verbose
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Design rules and setup on the new nets, hold, then the first route
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -verbose
+repair_change $routed_cells
 pad_hold
 place_changed $routed_cells
 set_propagated_clock [all_clocks]
@@ -610,8 +628,7 @@ incr misses [sta::max_capacitance_violation_count]
 if {$misses} {
   set routed [snapshot]
   global_route -start_incremental
-  repair_design -slew_margin 10
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -verbose
+  repair_change $routed_cells
   pad_hold
   place_changed $routed
   route_changed $routed {} second
