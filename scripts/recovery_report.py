@@ -104,6 +104,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--title", default="Valance-IRT recovery and removal report")
     args = parser.parse_args()
 
     runs = {(mode, corner): read_log(os.path.join(args.logs, f"recovery_{mode}_{corner}.log"), mode, corner)
@@ -139,8 +140,8 @@ def main():
         f".. Written by scripts/recovery_report.py (make recovery-report) from the routed block in "
         f"{os.path.abspath(args.layout)} (6_final.odb sha256 {digest}), sources at commit {commit}.",
         "",
-        "Valance-IRT recovery and removal report",
-        "=======================================",
+        args.title,
+        "=" * len(args.title),
         "",
         "Every flip-flop of Valance-IRT has an asynchronous active-low reset. In the functional mode",
         "each reset is released by the release flip-flops of a ``reset_sync`` on the flip-flop's own",
