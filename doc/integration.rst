@@ -603,7 +603,9 @@ them still outside test.
 
 The layout stitched 17,261 flip-flops, and the scan shift check of the routed
 netlist shifts exactly these lengths. The longest chain takes 1,549 shift cycles,
-62 us at 25 MHz.
+62 us at 25 MHz. Release 1.1 adds the two receive idle flip-flops to chain 4,
+each right after its port's ``state_q[0]``, so chain 4 holds 1,551 flip-flops,
+the longest chain takes 1,551 shift cycles and the block 17,263 scan flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -618,6 +620,9 @@ netlist shifts exactly these lengths. The longest chain takes 1,549 shift cycles
    * - 1 to 4, 6 to 10
      - core_clk
      - 1,549
+   * - 4 in release 1.1
+     - core_clk
+     - 1,551
    * - 11
      - rx_clk0
      - 56

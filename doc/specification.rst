@@ -146,11 +146,56 @@ when no word arrives for 16 core cycles inside the frame. The last rule keeps a
 stopped rx_clk from stalling the other port. A forwarded RT frame whose receive
 ends errored leaves with an inverted FCS, so the next station drops it.
 
-After a clear of the receive side, ``port_rx`` accepts a frame only if it has
-seen RX_DV low since the clear ended. A frame that is already in progress when
-the port comes out of reset is discarded whole, and the next complete frame is
-accepted. While CONTROL.portN_enable is 0, frames that start on port N are
-ignored and not counted.
+While CONTROL.portN_enable is 0, frames that start on port N are ignored and not
+counted.
+
+
+Receive after a clear
+---------------------
+
+After a receive clear, and after power-up, a port takes a preamble only after it
+has read at least one word with RX_DV low since the clear ended. Until then it
+drains every word with RX_DV high. A frame that is in progress when the clear
+ends is therefore discarded whole: it is not counted, forwarded or consumed, and
+the next frame after an idle word is received as usual. ``port_rx`` keeps this
+as one flip-flop per port (``idle_seen_q``), which the clear resets and the
+first idle word sets. Release 1.0 lacks it and takes any 0x5 nibble after the
+clear as a preamble, so there a frame whose preamble is still arriving at the
+release is accepted.
+
+The clear ends two to three core cycles after ``rx_rstN_n`` rises. The write
+side of the receive FIFO is released through its ``reset_sync`` in rx_clkN, and
+the first word that it writes is the one sampled at the third rising edge after
+edge S, where S is the first rising edge of rx_clkN that samples the pin high.
+That word reaches the port long after its clear has ended. With the first nibble
+of a frame counted as its first word with RX_DV high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - First nibble of the frame sampled at
+     - Outcome
+   * - before edge S (the frame is in progress at the release)
+     - discarded whole, and the port drains to the frame's end word
+   * - edge S to edge S+3
+     - discarded whole
+   * - edge S+4 or later
+     - accepted, because the word of edge S+3 has RX_DV low
+   * - a link that comes up with RX_DV already high
+     - drained until the first word with RX_DV low, then the next frame is
+       accepted
+
+Where the pin rises close to an rx_clkN edge, the first synchronizer stage may
+resolve late and S is the following edge, so a frame starting at S+4 can be
+discarded in silicon. A frame starting at S+5 or later is always accepted.
+
+The reference model predicts a frame's outcome from its content, the table and
+the schedule, and knows nothing of reset timing. A bench that drives a frame
+across a receive release therefore decides the frame's outcome by the table
+above and drives a discarded frame past the model, as the stop-point and
+receive-release runs do. A model that follows such frames itself needs the edge
+S of every release, this rule, and the clear of the port's receive counters.
 
 
 Context table and search
@@ -672,11 +717,11 @@ counters, so what they counted for the cut frame is gone after the release.
      - sent in full, in fragments where the phase schedule asks for them, as if
        the clock had not stopped
 
-A frame that starts around the restart is judged by its first nibble. If the
-receive reset pin is still low when that nibble is sampled, the frame was already
-in progress and is discarded whole: it is not counted, forwarded or consumed. If
-the nibble comes after the domain's release and after the port has seen RX_DV low,
-the frame is accepted. In between either outcome is allowed.
+A frame that starts around the restart is judged by its first nibble, as the
+section Receive after a clear gives. In the bench's stop-point run the reset pin
+rises at the falling edge after the fourth rising edge of the restarted clock, so
+edge S is the fifth, a frame starting at edges 1 to 8 is discarded and one
+starting at edge 9 or later is accepted.
 
 A host access that the reg_clk stop cuts is dropped by the host together with
 ``host_req`` when it asserts ``reg_rst_n``. A write then takes effect once or not
@@ -1378,7 +1423,8 @@ Verification
 
 The self-checking testbench and its reference model were written from this
 document and the Valance-IRT interface description by an author other than the
-RTL's. Its eleven runs take under 40 s together in the sign-off simulator, and
+RTL's. Release 1.0's bench has the eleven runs below, and release 1.1 adds the
+twelfth, rxrelease. Together they take under 40 s in the sign-off simulator, and
 about a minute with the build.
 
 .. list-table::
@@ -1433,6 +1479,12 @@ about a minute with the build.
      - rx_clk0, rx_clk1 and reg_clk each stopped for 10 us at a random point of
        the bus cycle and restarted through their reset, with the other port's
        frames and the time base's cycles checked
+   * - rxrelease
+     - on each port with traffic on the other, a receive reset released inside a
+       frame's preamble and inside its payload, each followed by a frame that must
+       be accepted, and the first nibble of a frame swept from edge S-2 to S+6
+       around the release, each checked against the rule of Receive after a clear
+       (release 1.1)
 
 The project's own scripts check the placed design against the floorplan and scan
 targets and report the insertion and skew of every clock domain and the
