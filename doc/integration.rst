@@ -585,6 +585,12 @@ synchronizer stages that are bounded by a maximum delay instead.
   ``core_rst_n`` rises. A head read before that holds whatever the SRAM powered up
   with and can count a send miss, so take SEND_MISSES as a base only after the
   lists are written.
+* From release 1.1 a port takes a frame only after it has seen RX_DV low once
+  after its reset, so a PHY that comes out of reset in mid-frame, or holds RX_DV
+  high while the port's reset ends, loses that frame and none after it. A frame
+  whose first nibble comes four or more rx_clkN edges after the first edge that
+  samples ``rx_rstN_n`` high is received (section Receive after a clear of the
+  specification).
 
 
 Scan hook-up
@@ -695,7 +701,9 @@ gaps between them.
 Hand-off views
 --------------
 
-``make views`` writes the views below and reads each one back. The LEF is read in
+``make views`` writes the views below and reads each one back, and ``make
+eco-views`` writes release 1.1's in ``build/eco/views``. Release 1.1 keeps
+release 1.0's pins, pin order, outline and abstract. The LEF is read in
 OpenROAD and each Liberty view in OpenSTA, the netlist is proved equal to the
 RTL by the equivalence checker, and each SPEF is compared with the routed DEF's
 nets and pins (runs record R13). The GDS is read with the klayout module against

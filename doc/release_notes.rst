@@ -1,3 +1,56 @@
+Valance-IRT release 1.1
+=======================
+
+Release 1.1 is release 1.0's routed block with one functional ECO: each receive port now takes
+a preamble only after it has read a word with RX_DV low since its clear, so a frame that is in
+progress when a receive reset ends is discarded whole, as the specification's section Receive
+after a clear states. Release 1.0's RTL, testbench and layout scripts are unchanged, and
+``make`` still rebuilds and signs off release 1.0. The RTL and bench changes are patches in
+``eco/``, which ``make eco-src`` applies to a copy in the build folder, and the ECO is
+``eco/apply.tcl`` on release 1.0's ``6_final.odb`` (run R18).
+
+What changed
+------------
+
+- ``port_rx``: the flip-flop ``idle_seen_q`` per port and its gate on the hunt state
+  (``eco/rtl.patch``).
+- The bench: the run ``rxrelease`` (receive resets released in a preamble and in a payload on
+  each port, and a sweep of a frame's first nibble over the edges around the release), and exact
+  restart edges in the stop-point run (``eco/tb.patch``). There are now twelve runs.
+- The clock stop sweep: the six former misses pass, and twelve points at restart edges 5 to 10
+  join the 241 (``eco/clockstop_points.txt``).
+- The layout: 80 cells added (2 flip-flops, 70 gates, 8 buffers), 29 gates removed, no release
+  cell moved or resized, 213 nets routed again. Chain 4 holds 1,551 flip-flops.
+
+What it cost
+------------
+
+Setup, hold, insertion, skew, area and power stay within the figures of release 1.0, as the
+README's table gives them beside release 1.1's. Release 1.0's outline, pins, pin order and clock
+tree are kept, which sign-off's frozen check confirms.
+
+Sign-off
+--------
+
+From a clean checkout of commit a931e2b with an empty build folder, ``make eco-signoff``
+rebuilt release 1.0, applied the ECO and gave SIGNOFF PASS for release 1.1 at the release bars
+(32 groups, its nine own checks caught as faults, goals and record met), and every own check,
+the equivalence with the patched RTL and both clock stop sweeps passed after it. ``make
+signoff`` in the same checkout gave SIGNOFF PASS for release 1.0 again (R19).
+
+Unchecked and open
+------------------
+
+Release 1.0's six clock-stop misses stay listed for release 1.0, whose RTL is unchanged.
+Mutant 13 still survives sign-off's mutant check in both releases, within the bar. The kit's
+extra DRC decks on release 1.1's GDS are recorded in R19. The new cells follow the new
+synthesis, so the ECO adds 70 gates where a hand-made patch would need about a dozen; a gate
+of the block that computes the same function with another structure is not found. In
+silicon a frame whose first nibble comes exactly at edge S+4 can be discarded where the first
+synchronizer stage resolves late, which simulation does not model. The views' weaknesses are
+release 1.0's, listed in the README's status.
+
+
 Valance-IRT release 1.0
 =======================
 

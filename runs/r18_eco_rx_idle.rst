@@ -126,6 +126,10 @@ the span of all new cells and the area around each new flop, with the new cells 
 Checks on the ECO
 -----------------
 
+The sweep on the netlist, the clock report and the views ran on the block of the third try,
+which differs from the final one only in the two release cells that the repair resized there.
+R19 repeats every check on the released ECO.
+
 - The ECO's routed netlist is equivalent to the patched RTL (``make eco-equiv``, 39 s at four
   threads). Against release 1.0's RTL the same netlist is not proved equal: that check ran into
   its time-out with no answer, which fails it.

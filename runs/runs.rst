@@ -5,7 +5,9 @@ One line per run that decided something; the record of each is beside this table
 
 ``signoff.csv`` beside them is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``) and holds the main figures of the last recorded whole run, R07's
-second, against which every later run is compared.
+second, against which every later run is compared. Its rows named ``valance_irt-eco`` are
+release 1.1's, written by a sign-off run with ``--record`` on the ECO's block (R18), since a
+release run cannot record.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +148,19 @@ second, against which every later run is compared.
      - n/a
      - 0 (all decks of the main run)
      - SIGNOFF PASS, faults 11 of 11, 108,136 cells
+   * - R18 receive-idle ECO on release 1.0's routed block
+     - ECO routed, sign-off's frozen, goals and faults groups, own checks, views
+     - +0.466 (func slow)
+     - 0
+     - +0.108 fast
+     - n/a
+     - 0
+     - 80 cells added, 29 removed, 0 moved, 213 nets rerouted
+   * - R19 release 1.1, commit a931e2b
+     - release 1.0 rebuilt, ECO, sign-off of both at the release bars, own checks, sweeps, views
+     - +0.466 (func slow, 1.1); +0.472 (1.0)
+     - 0
+     - +0.108 fast
+     - n/a
+     - 0 (all decks of the main run)
+     - SIGNOFF PASS for both, faults 9 of 9 and 11 of 11, 108,190 cells

@@ -11,78 +11,97 @@ notes are in `doc/`.
 ![Routed layout](doc/images/layout.png)
 
 The routed block of release 1.0 (`make picture`), drawn from the routed DEF that R07 signed off
-and R17 rebuilt byte for byte.
+and R17 rebuilt byte for byte. Release 1.1 changes 109 cells of it, which the pictures of the
+changed area show (`make eco-picture`, run R18).
 
 ## Targets and results
 
-The block is signed off at release 1.0, commit 91e41c8. From a clean checkout with an empty
-build folder, `make signoff` rebuilt every stage to GDS and the sign-off command's whole run at
-the release bars gave SIGNOFF PASS, in func and shift at the slow, typical and fast corners, with
-all eleven own checks caught as faults and every own check passing after it (record R17). `make
-views` from the same checkout passed every read-back and the top trial. The routed DEF is the
-one that R07 signed off, byte for byte, so the figures below are R17's and R07's alike. The
-kit's extra DRC decks ran clean on the same GDS (R08). Commit 89206fc passed in the same way
-before the bench's host run and the views' read-backs changed (R15). An earlier cut, commit
-bcd7ac0 (R14), failed on the faults group alone, because the arbitration check read only the
-last line of its log. Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
+Release 1.1 is commit a931e2b: release 1.0's routed block with one functional ECO, after
+which no receive port takes a frame that began during its reset (the specification's section
+Receive after a clear). From a clean checkout with an empty build folder, `make eco-signoff`
+rebuilt release 1.0's database, applied the ECO and gave SIGNOFF PASS at the release bars, with
+its nine own checks caught as faults, and every own check, the equivalence of the ECO's netlist
+with the patched RTL and the clock stop sweep on the patched RTL and the ECO's netlist passed
+after it. `make signoff` in the same checkout gave SIGNOFF PASS for release 1.0 again (record
+R19). Release 1.0 is commit 91e41c8 (R17). Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
 
-| Target (from the specification) | Limit | Measured | Margin | Status |
+| Target (from the specification) | Limit | Release 1.0 (91e41c8, R17) | Release 1.1 (a931e2b, R19) | Status |
 |---|---|---|---|---|
-| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.472 ns, output setup +0.711 ns | 0.472 ns (5.9%) | met |
-| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.108 ns (fast), shift +0.108 ns | 0.108 ns | met |
-| core_clk insertion | 2.7 ns | 2.221 ns worst, 1.944 ns mean (slow) | 0.479 ns | met |
-| Skew in every domain | 0.6 ns | core_clk 0.453 ns (own report), 0.450 ns (sign-off); others 0.028 ns or less | 0.147 ns | met |
-| Recovery and removal on every asynchronous reset, all corners | 0 ns | func: recovery +4.58 ns (core_clk, sign-off), removal +0.266 ns; shift removal +0.274 ns; synchronizer first stages +3.089 ns under their 8 ns maximum delay (recovery and removal report, R12) | 0.266 ns | met |
-| Core reset release within one 8 ns cycle | 8 ns | recovery slack 5.14 ns slow from every release flop, trees 1.17 to 1.83 ns (own check) | 5.14 ns | met |
-| Clock-pin slew at typical | 150 ps | 143.5 ps at the worst register clock pin, behind an entry clock gate | 6.5 ps (4.3%), thin | met |
-| Static IR drop per rail | 3% | 0.07% (VDD 0.80 mV, VSS 0.89 mV), fed along the TopMetal1 pins | 2.93 points | met |
-| Utilization on a 1.4:1 rectangle | 62% | 61.9% routed, core 2,741.28 x 1,958.04 um (own floorplan check) | within a point | met |
-| Outline (locked goal) | die at most 5,481,000 um2 | die 2,766.72 x 1,980.72 um, 5,480,097.6 um2 | 902 um2 | met |
-| Signals on Metal1 to Metal5, TopMetal2 empty | | router and floorplan check | | met |
-| Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles (bench workload) | 7 cycles | met |
-| Commit of a 1,440-byte frame | 200 cycles | 11 cycles (bench workload) | 189 cycles | met |
-| Bench time, all runs together | 40 s | 35.0 s alone; 44.0 s in the R17 run beside other groups, 25.1 s in R15 | 5 s alone, none under load | met alone, thin |
-| Clock stop at any point of the bus cycle | no RT_CLASS_3 loss on the other port, no slip | 241 points on the RTL and on the routed netlist: 235 pass, 6 listed misses (R09) | | open (6 misses) |
-| Placed cells | about 108,000 (planned size) | 108,136 and 9 SRAMs, with CONTEXT_ENTRIES = 48 (sign-off counts 108,139 with 3 antenna diodes); synthesis 80,262 | | reported |
-| Power, typical corner, workload activity | | 125.9 mW | | reported |
-| Router DRC, antennas, LVS | 0 | 0, 0, clean | | met |
-| Kit DRC, main deck | 0 | 0 (R07 and R08) | | met |
-| Kit DRC, extra decks 0 to 5 (incl. latch-up LU.a, LU.c, LU.c1, LU.d, LU.d1 and the filler rules) | 0 | 0 in every deck, run to completion on the frozen GDS in 2 h 47 min (R08) | | met |
+| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.472 ns, output setup +0.711 ns | setup WNS +0.466 ns, output setup +0.711 ns | met |
+| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.108 ns (fast), shift +0.108 ns | +0.108 ns (fast), shift +0.108 ns | met |
+| core_clk insertion | 2.7 ns | 2.221 ns worst, 1.944 ns mean (slow) | 2.221 ns worst, 1.945 ns mean (slow) | met |
+| Skew in every domain | 0.6 ns | core_clk 0.453 ns (own report), 0.450 ns (sign-off); others 0.028 ns or less | core_clk 0.453 ns (own report), 0.450 ns (sign-off); others 0.028 ns or less | met |
+| Recovery and removal on every asynchronous reset, all corners | 0 ns | func removal +0.266 ns; shift removal +0.274 ns (R12) | func removal +0.266 ns; shift removal +0.293 ns (sign-off, R19); release 1.1 recovery and removal report | met |
+| Core reset release within one 8 ns cycle | 8 ns | recovery slack 5.14 ns slow from every release flop | 5.14 ns | met |
+| Clock-pin slew at typical | 150 ps | 143.5 ps | 143.5 ps (sign-off) | met, thin |
+| Static IR drop per rail | 3% | 0.07% (VDD 0.80 mV, VSS 0.89 mV) | 0.07% (VDD 0.80 mV, VSS 0.89 mV) | met |
+| Utilization on a 1.4:1 rectangle | 62% | 61.9% routed, core 2,741.28 x 1,958.04 um | 61.96%, same core | met |
+| Outline (locked goal) | die at most 5,481,000 um2 | 5,480,097.6 um2 | 5,480,097.6 um2 (unchanged, frozen check) | met |
+| Signals on Metal1 to Metal5, TopMetal2 empty |  | router and floorplan check | router and floorplan check | met |
+| Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles | 5 cycles | met |
+| Commit of a 1,440-byte frame | 200 cycles | 11 cycles | 11 cycles | met |
+| Bench time, all runs together | 40 s | 35.0 s alone (11 runs); 44.0 s in R17 | 33.9 s for 12 runs in the R19 run beside other groups | met, thin |
+| Clock stop at any point of the bus cycle | no RT_CLASS_3 loss on the other port, no slip, next frame accepted | 241 points: 235 pass, 6 listed misses (R09) | 253 points (R09's 241 and 12 restart edges) pass on the patched RTL and on the ECO's routed netlist; release 1.0's RTL fails at exactly its 6 (R18, R19) | release 1.1 met |
+| Placed cells | about 108,000 (planned size) | 108,139 with 3 antenna diodes, CONTEXT_ENTRIES = 48; synthesis 80,262 | 108,190 (80 added, 29 removed); synthesis of the patched RTL 80,202 | reported |
+| ECO targets (own estimate) | cells added 100, removed 40, resized 10, moved 0, nets rerouted 300 |  | 80, 29, 0, 0, 213 | met |
+| Power, typical corner, workload activity |  | 125.9 mW | 125.9 mW | reported |
+| Router DRC, antennas, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
+| Kit DRC, main deck | 0 | 0 (R07 and R08) | 0 (R19) | met |
+| Kit DRC, extra decks 0 to 5 | 0 | 0 in every deck (R08) | 0 in every deck on the GDS of R18's third try (862 rules, 3 h 3 min); on the released GDS decks 1 and 2 clean, the rest not finished (R19) | open for the released GDS |
 
 ## Status
 
-Closed: the full-size RTL with 48 context entries passes its bench, coverage (97.6% of lines,
-94.8% of branches) and the mutant check (29 of 30, control 20 of 20). The routed block meets
-setup, hold, recovery and removal in func and shift at every corner, with the clock, reset and
-power figures above. Equivalence, crossings, structure, antennas, grid, IR drop, routing, LVS
-and every DRC deck of the kit pass. `signoff/pending` lists nothing.
+Closed in release 1.1: the receive rule after a clear. The six clock-stop points that release 1.0
+fails now pass on the patched RTL and on the ECO's routed netlist, with the twelve restart edges
+that release 1.0's bench does not offer, and release 1.0's RTL swept with no listed miss fails at
+exactly those six (R18, R19). The ECO keeps release 1.0's ports, pins, pin order, outline, clock
+tree and placement (sign-off's frozen check, with the two new flops and the 29 removed gates
+listed), and its netlist is proved equal to the patched RTL. `signoff/pending` lists nothing for
+either release.
+
+Closed since release 1.0: the full-size RTL with 48 context entries passes its bench, coverage
+(97.6% of lines, 94.8% of branches) and the mutant check (29 of 30, control 20 of 20). The routed
+block meets setup, hold, recovery and removal in func and shift at every corner, with the clock,
+reset and power figures above. Equivalence, crossings, structure, antennas, grid, IR drop,
+routing, LVS and every DRC deck of the kit pass.
 
 The project's own checks are entered as sign-off faults, each planting its bad input from
 `tests/cases/` in the run's copy: scan shift (a cut chain and a wrong stitch), unknown outputs
 after reset, recovery and removal, the clock-tree report, the placed and routed floorplan
 checks, routed equivalence, the pin order, the cell growth count and the provider arbitration
-rule. The release run R17 caught all eleven (225 s).
+rule. Release 1.0's configuration has eleven, and release 1.1's has nine on the ECO's block,
+the clock stop sweep on release 1.0's receive port among them.
 
 Hand-off: `make views` writes GDS, LEF, Liberty at three corners (each from a single-corner
 session), the netlist, SPEF per corner and the SDC by mode, and reads each back (R13): the LEF
 against the pin order in OpenROAD, the models in OpenSTA, the netlist by the equivalence checker,
 each SPEF against the routed DEF, the GDS with the klayout module against the DEF, the LEF and
 the pin order, and each mode's SDC in OpenSTA on the netlist view. It ends with the top trial,
-which routes every signal pin of the abstract to a top die (R16). `make pin-order` regenerates
-the full pin order from the routed DEF, `make recovery-report` writes the recovery and removal
-report per domain, mode and corner (R12), `make cell-growth` counts the cells that the layout
-adds by class, and `make clockstop` sweeps the clock stops (R09). The integration notes give the top the pin order by
-interface, port budgets, insertion per corner, reset lengths, scan hook-up and the supply feed.
+which routes every signal pin of the abstract to a top die (R16). `make eco-views` does the same
+for release 1.1's block, with the netlist read back against the patched RTL. `make pin-order`
+regenerates the full pin order from the routed DEF, `make recovery-report` and `make
+eco-recovery-report` write the recovery and removal report per domain, mode and corner of each
+release, `make cell-growth` counts the cells that the layout adds by class, and `make clockstop`
+and `make eco-clockstop` sweep the clock stops (R09, R18). The integration notes give the top the
+pin order by interface, port budgets, insertion per corner, reset lengths, scan hook-up and the
+supply feed.
 
 What was left out, not met or found weak, and why:
 
-- Clock stop: six of 241 points fail on the frozen RTL and stay in as listed misses. A frame
-  whose first nibble is sampled while a receive reset is still low is accepted, forwarded and
-  committed, where the specification says it is discarded whole. The sweep ran on the RTL and
-  on the routed netlist (without delays), with the same verdict at every point. The frame
-  arrives intact, so nothing is corrupted. The fix, a receive hunt state that waits for an idle
-  word after a clear, needs an RTL change and a new layout, and is not made in the frozen
-  block. Transmit-clock stops are not covered, since the requirements do not stop those clocks.
+- Release 1.0 keeps its six clock-stop misses, listed in `tests/clockstop_misses.txt`, since
+  its RTL stays as it was. A frame whose first nibble is sampled while a receive reset is still
+  low is accepted there, forwarded and committed. Release 1.1 fixes it. Transmit-clock stops are
+  not covered, since the requirements do not stop those clocks. In silicon the edge that first
+  samples a released reset pin can be one later than in simulation, so a frame starting four
+  edges after it may be discarded; the specification says so.
+- The ECO's cells follow the new synthesis, which builds the state's next value from other
+  shared terms than release 1.0's, so only 40 of the cone's gates were found in the block and
+  70 were added. A gate that computes an equal function with another structure is not found.
+  The ECO's equivalence proof against release 1.0's RTL ran to its time-out with no answer,
+  which fails as it should, but gives no counterexample.
+- The kit's extra DRC decks ran to completion, clean, on the GDS of the ECO's third try, which
+  differs from release 1.1's in two release cells that its repair had resized and their routes.
+  On release 1.1's own GDS only decks 1 and 2 had finished, clean, when it was cut (R19).
 - Mutant 13 (the provider arbiter's turn flag stuck at 1) still survives sign-off's mutant
   check. It is caught by `make check-arbiter`, which binds a checker into each arbiter, but
   sign-off builds its mutants from the RTL without assertions, its bench may not reach inside
@@ -125,12 +144,17 @@ The RTL is frozen. Its last change is commit 0024463, and the outline was then f
 measured routed cell area of 2.1785 mm2: a core of 2,741.28 by 1,958.04 um (62% at 1.4:1) in
 a die of 2,766.72 by 1,980.72 um, as the specification derives it under Sizes and margins.
 A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. `rtl/` and `tb/` hold release 1.0 as it was released, and release 1.1's RTL and bench
+changes are the patches in `eco/`, which `make eco-src` applies to a copy in `build/eco/src`.
 
 ## Building and testing
 
 The test command is `make test`: the sign-off command's lock, design and bench checks on the
-RTL. `make ci` runs what continuous integration runs. Other targets:
+RTL. `make ci` runs what continuous integration runs, which since release 1.1 also holds the
+patched design's bench (`make eco-test`), the ECO on the routed block (`make eco-route`) and the
+equivalence of its netlist with the patched RTL (`make eco-equiv`); `.ci/run` on a clean clone of
+a931e2b with an empty HOME passed in 33 min 18 s. The ECO's sign-off, its own checks and the
+clock stop sweeps run in `make eco-signoff` only. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -155,6 +179,15 @@ RTL. `make ci` runs what continuous integration runs. Other targets:
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, each read back, then the top trial |
 | `make top-trial` | the abstract LEF placed in a top die and every signal pin routed to a top pin |
 | `make picture` | the layout picture above |
+| `make eco-src` | `rtl/` and `tb/` with the patches of `eco/`, in `build/eco/src` |
+| `make eco-test` | lock, design and bench checks of the patched design (twelve runs) |
+| `make eco-route` | the ECO on release 1.0's routed database: database, DEF, GDS and SPEF per corner |
+| `make eco-equiv` | the ECO's routed netlist proved equal to the patched RTL |
+| `make eco-checks` | scan shift, unknown outputs after reset, recovery and removal on the ECO's block |
+| `make eco-clockstop` | the clock stop sweep on the patched RTL, or on a netlist with `CLOCKSTOP_NETLIST` |
+| `make eco-signoff` | release 1.0 rebuilt, the ECO, its whole sign-off at the release bars and every own check on it |
+| `make eco-views` | hand-off views of the ECO's block, each read back, and the top trial |
+| `make eco-picture` | pictures of the ECO's changed area with the new cells highlighted |
 
 Required tools: the sign-off command `signoff` (only SIGNOFF PASS is signed off), the flow
 tools described in `tools/README.rst` (synthesis, place and route, simulation, equivalence),
@@ -167,10 +200,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and the IHP SG13G2 ki
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, package `irt_pkg` with `CONTEXT_ENTRIES` |
 | `tb/` | self-checking testbench and reference model |
+| `eco/` | release 1.1: RTL and bench patches, the cone and ECO scripts, the patched design's file list |
 | `constraints/` | SDC for the func and shift modes, crossings |
 | `flow/` | layout settings and hooks: floorplan, macros, pins, grid, scan, clock and reset trees, routing |
 | `scripts/` | the project's own checks (floorplan and scan targets, clock and reset trees) and the picture |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of release 1.0 and 1.1, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, design review, integration notes |
 | `tools/` | everything that names the flow tools |
