@@ -43,7 +43,9 @@ Unchecked and open
 
 Release 1.0's six clock-stop misses stay listed for release 1.0, whose RTL is unchanged.
 Mutant 13 still survives sign-off's mutant check in both releases, within the bar. The kit's
-extra DRC decks on release 1.1's GDS are recorded in R19. The new cells follow the new
+extra DRC decks ran clean to the end on the GDS of the ECO's third try, which differs from
+release 1.1's in two resized cells; on release 1.1's own GDS decks 1, 2, 3 and 5 are clean and
+decks 0 and 4 did not finish before the release was cut (R19). The new cells follow the new
 synthesis, so the ECO adds 70 gates where a hand-made patch would need about a dozen; a gate
 of the block that computes the same function with another structure is not found. In
 silicon a frame whose first nibble comes exactly at edge S+4 can be discarded where the first

@@ -133,9 +133,10 @@ existed, and ran to completion there in 3 h 3 min:
 That GDS differs from the released one in two release cells, which the third try's repair had
 resized (``shift_delay31610`` and ``load_slew7053``), and in the routes of their nets; the other
 78 new cells and their routes are the same. The same run on the released GDS of this build was
-started after the release run and had not finished when this record was written: decks 1 and 2
-had ended with no error (1,245 s and 1,714 s), and decks 0, 3, 4 and 5 were still running. The
-released GDS therefore has no complete verdict of the extra decks.
+started after the release run and had not finished when this record was written: decks 1, 2, 3
+and 5 had ended with no error (1,245 s, 1,714 s, 1,619 s and 848 s by their logs), and decks 0
+and 4, the two that took over two and a half hours in R08, were still running. The released GDS
+therefore has no complete verdict of the extra decks.
 
 Not run
 -------

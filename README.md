@@ -47,7 +47,7 @@ R19). Release 1.0 is commit 91e41c8 (R17). Slow corner is 1.08 V, 125 C; fast is
 | Power, typical corner, workload activity |  | 125.9 mW | 125.9 mW | reported |
 | Router DRC, antennas, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
 | Kit DRC, main deck | 0 | 0 (R07 and R08) | 0 (R19) | met |
-| Kit DRC, extra decks 0 to 5 | 0 | 0 in every deck (R08) | 0 in every deck on the GDS of R18's third try (862 rules, 3 h 3 min); on the released GDS decks 1 and 2 clean, the rest not finished (R19) | open for the released GDS |
+| Kit DRC, extra decks 0 to 5 | 0 | 0 in every deck (R08) | 0 in every deck on the GDS of R18's third try (862 rules, 3 h 3 min); on the released GDS decks 1, 2, 3 and 5 clean, 0 and 4 not finished (R19) | open for the released GDS |
 
 ## Status
 
@@ -101,7 +101,8 @@ What was left out, not met or found weak, and why:
   which fails as it should, but gives no counterexample.
 - The kit's extra DRC decks ran to completion, clean, on the GDS of the ECO's third try, which
   differs from release 1.1's in two release cells that its repair had resized and their routes.
-  On release 1.1's own GDS only decks 1 and 2 had finished, clean, when it was cut (R19).
+  On release 1.1's own GDS decks 1, 2, 3 and 5 had finished, clean, and the two long decks 0
+  and 4 had not when it was cut (R19).
 - Mutant 13 (the provider arbiter's turn flag stuck at 1) still survives sign-off's mutant
   check. It is caught by `make check-arbiter`, which binds a checker into each arbiter, but
   sign-off builds its mutants from the RTL without assertions, its bench may not reach inside
