@@ -7,12 +7,14 @@
 #   make equiv-routed  the ECO stage's netlist proved equal to the RTL
 #   make check-arbiter  the provider arbitration rule through the bench, in the RTL
 #   make ci          everything CI runs
-#   make signoff     the whole sign-off run at the release bars and the project's own scripts
+#   make signoff     the whole sign-off run at the release bars, the project's own scripts and the
+#                    clock stop sweep on the RTL and the routed netlist
 #   make checks      scan shift, reset and recovery checks of the routed block
 #   make views       hand-off views of the routed block in build/views
 #   make pin-order   the committed pin order checked against the routed DEF [PIN_ORDER_DEF=...]
 #   make top-trial   the abstract LEF routed to in a top die [TOP_TRIAL_LEF=...]
 #   make clockstop   rx_clk0, rx_clk1 and reg_clk stopped and restarted at every listed point, on the RTL
+#                    or on a netlist
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
@@ -29,7 +31,6 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/clockstop.mk
-include tools/eco.mk
 
 .PHONY: pin-order top-trial picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report routed-spef layout-signoff ci signoff clean
 
@@ -71,8 +72,7 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks pin-order cell-growth \
-  eco-test eco-route eco-equiv
+ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks pin-order cell-growth
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
@@ -115,7 +115,8 @@ top-trial:
 	  grep -q '^TOP TRIAL' $(TOP_TRIAL_DIR)/trial.log || echo "TOP TRIAL FAIL: the trial stopped (exit $$status)"; \
 	  test $$status -eq 0 && grep -q '^TOP TRIAL PASS' $(TOP_TRIAL_DIR)/trial.log
 
-# The release run: every stage rebuilt, the release bars and the project's own checks as faults.
+# The release run: every stage rebuilt, the release bars and the project's own checks as faults,
+# then the own checks and the clock stop sweep on the RTL and on the routed netlist.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: routed-spef
 	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
@@ -125,6 +126,8 @@ signoff: routed-spef
 	$(MAKE) layout-check LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
 	$(MAKE) pin-order
 	$(MAKE) cell-growth
+	$(MAKE) clockstop
+	$(MAKE) clockstop CLOCKSTOP_NETLIST=$(ROUTED_RESULTS)/6_final.v CLOCKSTOP_JOBS=6 CLOCKSTOP_DIR=build/clockstop_netlist
 
 clean:
 	rm -rf build/*
@@ -249,7 +252,7 @@ cell-growth:
 # design, so the binding lives here. ARBITER_RTL puts a stand-in arbiter in place of the RTL's, as the
 # bad case in tests/cases.
 ARBITER_RTL ?= rtl/prov_arbiter.sv
-ARBITER_RUNS ?= workload forward sync search host watchdog sendlist resets allresets clockstop nonrt
+ARBITER_RUNS ?= workload forward sync search host watchdog sendlist resets allresets clockstop nonrt rxrelease
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 check-arbiter:
@@ -295,7 +298,7 @@ CLOCKSTOP_DESIGN = $(if $(CLOCKSTOP_NETLIST),$(CLOCKSTOP_DIR)/cells.v rtl/irt_pk
 .PHONY: clockstop
 
 clockstop:
-	@$(call need,$(SRAM_MODELS) $(CLOCKSTOP_POINTS) $(CLOCKSTOP_FAULT) $(CLOCKSTOP_NETLIST))
+	@$(call need,$(SRAM_MODELS) $(CLOCKSTOP_POINTS) $(CLOCKSTOP_MISSES) $(CLOCKSTOP_FAULT) $(CLOCKSTOP_NETLIST))
 	rm -rf $(CLOCKSTOP_DIR)
 	mkdir -p $(CLOCKSTOP_DIR)
 	$(if $(CLOCKSTOP_FAULT),cp -r rtl $(CLOCKSTOP_DIR)/rtl && patch -s -d $(CLOCKSTOP_DIR) -p1 < $(CLOCKSTOP_FAULT))
@@ -307,89 +310,3 @@ clockstop:
 	  --only '$(CLOCKSTOP_ONLY)' --args '$(CLOCKSTOP_ARGS)' \
 	  -- $(call CLOCKSTOP_SIM,$(CLOCKSTOP_DIR)/files.f,$(abspath $(CLOCKSTOP_DIR))/cache) \
 	  2>&1 | tee $(CLOCKSTOP_DIR)/summary.txt; test $${PIPESTATUS[0]} -eq 0
-
-# Release 1.1: the receive-idle ECO on release 1.0's routed block
-#
-#   make eco-test       the patched design's lock, design and bench checks
-#   make eco-route      the ECO's database, DEF, GDS and SPEF per corner (tools/eco.mk)
-#   make eco-equiv      the ECO's routed netlist proved equal to the patched RTL
-#   make eco-checks     scan shift, reset unknowns and recovery and removal on the ECO's block
-#   make eco-recovery-report  recovery and removal per domain of the ECO's block, in its own report
-#   make eco-clockstop  the clock stop sweep on the patched RTL [CLOCKSTOP_NETLIST=...]
-#   make eco-signoff    release 1.0 rebuilt, the ECO applied, its sign-off at the release bars and
-#                       every own check on it
-#   make eco-views      hand-off views of the ECO's block in build/eco/views
-
-ECO_SIGNOFF_CONFIG := signoff/valance_irt_eco.toml
-
-# The patched design's lock, design and bench checks, as make test for release 1.0
-eco-test: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_test
-
-ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
-ECO_LOG := build/layout/logs/ihp-sg13g2/valance_irt/$(ECO_LAYOUT_VARIANT)/6_0_eco.log
-ECO_CHECK_VARS = CHECK_LAYOUT=$(ECO_LAYOUT) CHECK_DIR=$(ECO_DIR)/checks \
-  CHECK_STITCH_LOG="$(CHECK_STITCH_LOG) $(ECO_LOG)" RESET_X_DESIGN="$(ECO_DESIGN_FILES)"
-
-.PHONY: eco-test eco-picture layout-eco-image eco-checks eco-check-scan eco-check-reset-x eco-check-recovery-slow eco-recovery-report \
-  eco-clock-report eco-check-floorplan eco-pin-order eco-clockstop eco-signoff eco-views
-
-eco-checks eco-check-scan eco-check-reset-x eco-check-recovery-slow: eco-%:
-	@$(call need,$(ECO_DESIGN_FILES))
-	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
-
-eco-recovery-report:
-	$(MAKE) --no-print-directory recovery-report $(ECO_CHECK_VARS) RECOVERY_REPORT=doc/recovery_removal_1_1.rst \
-	  RECOVERY_TITLE="Valance-IRT release 1.1 recovery and removal report"
-
-eco-clock-report:
-	$(MAKE) --no-print-directory layout-clock-report LAYOUT_VARIANT=$(ECO_LAYOUT_VARIANT) CLOCK_REPORT_STAGE=6_final \
-	  CLOCK_REPORT_DB=$(abspath $(ECO_LAYOUT))/6_final.odb CLOCK_REPORT_SPEF=$(abspath $(ECO_LAYOUT))/6_final.spef
-
-eco-check-floorplan:
-	$(MAKE) --no-print-directory layout-check LAYOUT_VARIANT=$(ECO_LAYOUT_VARIANT) LAYOUT_STAGE=6_final
-
-eco-pin-order:
-	$(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=$(ECO_LAYOUT)/6_final.def
-
-# The ECO's checks read the patched copy as make eco-src left it, so that a bad case planted in it
-# stays. The sweep's points are release 1.0's and the restart edges that its bench does not offer,
-# and on the patched design none may fail, so the list of points that must fail is empty.
-eco-clockstop:
-	@$(call need,$(ECO_DESIGN_FILES) $(ECO_BENCH_FILES))
-	mkdir -p $(ECO_DIR)
-	cat tests/clockstop_points.txt eco/clockstop_points.txt > $(ECO_DIR)/clockstop_points.txt
-	$(MAKE) --no-print-directory clockstop CLOCKSTOP_DIR=$(ECO_DIR)/clockstop$(if $(CLOCKSTOP_NETLIST),_netlist) \
-	  CLOCKSTOP_POINTS=$(ECO_DIR)/clockstop_points.txt CLOCKSTOP_MISSES=/dev/null \
-	  CLOCKSTOP_RTL_FILES="$(ECO_DESIGN_FILES)" CLOCKSTOP_BENCH_FILES="$(ECO_BENCH_FILES)" \
-	  CLOCKSTOP_INCLUDE=$(ECO_SRC)/tb
-
-eco-signoff: route eco-route
-	signoff run $(ECO_SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
-	$(MAKE) eco-checks
-	$(MAKE) eco-clock-report
-	$(MAKE) eco-check-floorplan
-	$(MAKE) eco-pin-order
-	$(MAKE) eco-equiv
-	$(MAKE) eco-clockstop
-	$(MAKE) eco-clockstop CLOCKSTOP_NETLIST=$(ECO_LAYOUT)/6_final.v CLOCKSTOP_JOBS=6
-
-# Pictures of the changed area, new cells highlighted, 800 pixels wide: the span of all new cells
-# and the area around each port's new flop
-eco-picture:
-	$(MAKE) --no-print-directory layout-eco-image LAYOUT_VARIANT=$(ECO_LAYOUT_VARIANT) LAYOUT_STAGE=6_final
-	for area in all port0 port1; do \
-	  convert build/layout/reports/ihp-sg13g2/valance_irt/$(ECO_LAYOUT_VARIANT)/eco_area_$$area.png \
-	    -resize 800x doc/images/eco_area_$$area.png || exit 1; \
-	done
-
-layout-eco-image:
-	$(OPEN_FLOW) run QT_QPA_PLATFORM=offscreen START_DEF=$(abspath $(ECO_START_DB:.odb=.def)) \
-	  ECO_IMAGE_STEM=$(LAYOUT_REPORTS)/eco_area RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/eco_area_image.tcl \
-	  RUN_LOG_NAME_STEM=eco_area_image
-
-# The views' netlist is read back against the patched RTL.
-eco-views:
-	$(MAKE) --no-print-directory views VIEWS_LAYOUT=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views \
-	  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" TOP_TRIAL_DIR=$(ECO_DIR)/top_trial

@@ -124,7 +124,8 @@
    "+test=resets",
    "+test=allresets",
    "+test=clockstop",
-   "+test=nonrt"
+   "+test=nonrt",
+   "+test=rxrelease"
   ]
  },
  "spec": "doc/specification.rst",

@@ -701,9 +701,10 @@ gaps between them.
 Hand-off views
 --------------
 
-``make views`` writes the views below and reads each one back, and ``make
-eco-views`` writes release 1.1's in ``build/eco/views``. Release 1.1 keeps
-release 1.0's pins, pin order, outline and abstract. The LEF is read in
+``make views`` writes the views below from the routed block of the design in
+``rtl/`` and reads each one back. Release 1.1's views were written the same way
+from its ECO block at commit a931e2b, and they keep release 1.0's pins, pin order,
+outline and abstract. The LEF is read in
 OpenROAD and each Liberty view in OpenSTA, the netlist is proved equal to the
 RTL by the equivalence checker, and each SPEF is compared with the routed DEF's
 nets and pins (runs record R13). The GDS is read with the klayout module against

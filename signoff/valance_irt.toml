@@ -157,3 +157,11 @@ name = "arbiter_turn_stuck"
 build = "cp tests/cases/prov_arbiter_turn_stuck.sv rtl/prov_arbiter_stuck.sv && mv rtl/prov_arbiter_stuck.sv rtl/prov_arbiter.sv"
 command = "make check-arbiter"
 says = "ARBITER FAIL: run search"
+
+# Sign-off applies the patch to its copy of rtl/ itself, since a command that names the patch would
+# also fail on the clean copy that the check runs first.
+[[fault]]
+name = "clockstop_rx_without_idle_rule"
+patch = "tests/cases/rx_without_idle_rule.patch"
+command = "make clockstop CLOCKSTOP_ONLY='^rx0_r0[124]'"
+says = "CLOCKSTOP FAIL: 3 of 3 points"

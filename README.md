@@ -12,18 +12,29 @@ notes are in `doc/`.
 
 The routed block of release 1.0 (`make picture`), drawn from the routed DEF that R07 signed off
 and R17 rebuilt byte for byte. Release 1.1 changes 109 cells of it, which the pictures of the
-changed area show (`make eco-picture`, run R18).
+changed area in `doc/images/` show (run R18, drawn at commit a931e2b).
 
 ## Targets and results
 
-Release 1.1 is commit a931e2b: release 1.0's routed block with one functional ECO, after
-which no receive port takes a frame that began during its reset (the specification's section
-Receive after a clear). From a clean checkout with an empty build folder, `make eco-signoff`
-rebuilt release 1.0's database, applied the ECO and gave SIGNOFF PASS at the release bars, with
-its nine own checks caught as faults, and every own check, the equivalence of the ECO's netlist
-with the patched RTL and the clock stop sweep on the patched RTL and the ECO's netlist passed
-after it. `make signoff` in the same checkout gave SIGNOFF PASS for release 1.0 again (record
-R19). Release 1.0 is commit 91e41c8 (R17). Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
+The head builds its own design. `rtl/` holds the receive rule after a clear (the
+specification's section Receive after a clear), so no receive port takes a frame that began
+during its reset, and `tb/` holds the bench run rxrelease and the exact restart edges that go
+with it. `make signoff` synthesizes, lays out and signs off that design with
+`signoff/valance_irt.toml`. The head's design has not been signed off yet, so the table below
+gives the figures of the two releases.
+
+Release 1.0 is commit 91e41c8 (R17). Release 1.1 is commit a931e2b: release 1.0's routed block
+with the receive rule applied as one functional ECO. From a clean checkout with an empty build
+folder, `make eco-signoff` rebuilt release 1.0's database, applied the ECO and gave SIGNOFF PASS
+at the release bars, with its nine own checks caught as faults, and every own check, the
+equivalence of the ECO's netlist with the patched RTL and the clock stop sweep on the patched
+RTL and the ECO's netlist passed after it. `make signoff` in the same checkout gave SIGNOFF PASS
+for release 1.0 again (record R19). Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
+
+A release is rebuilt from its own commit: release 1.0 from 91e41c8 with `make signoff`, and
+release 1.1 from a931e2b with `make eco-signoff`. Such a rebuild compares its `tb/` with today's
+lock, which holds the head's bench, so its lock item fails there. R17 and R19 stay the sign-off
+records of those releases.
 
 | Target (from the specification) | Limit | Release 1.0 (91e41c8, R17) | Release 1.1 (a931e2b, R19) | Status |
 |---|---|---|---|---|
@@ -68,30 +79,29 @@ routing, LVS and every DRC deck of the kit pass.
 The project's own checks are entered as sign-off faults, each planting its bad input from
 `tests/cases/` in the run's copy: scan shift (a cut chain and a wrong stitch), unknown outputs
 after reset, recovery and removal, the clock-tree report, the placed and routed floorplan
-checks, routed equivalence, the pin order, the cell growth count and the provider arbitration
-rule. Release 1.0's configuration has eleven, and release 1.1's has nine on the ECO's block,
-the clock stop sweep on release 1.0's receive port among them.
+checks, routed equivalence, the pin order, the cell growth count, the provider arbitration rule
+and the clock stop sweep, which must fail on a receive port without the idle rule. The head's
+configuration has these twelve. Release 1.0's had eleven, and release 1.1's had nine on the
+ECO's block.
 
 Hand-off: `make views` writes GDS, LEF, Liberty at three corners (each from a single-corner
 session), the netlist, SPEF per corner and the SDC by mode, and reads each back (R13): the LEF
 against the pin order in OpenROAD, the models in OpenSTA, the netlist by the equivalence checker,
 each SPEF against the routed DEF, the GDS with the klayout module against the DEF, the LEF and
 the pin order, and each mode's SDC in OpenSTA on the netlist view. It ends with the top trial,
-which routes every signal pin of the abstract to a top die (R16). `make eco-views` does the same
-for release 1.1's block, with the netlist read back against the patched RTL. `make pin-order`
-regenerates the full pin order from the routed DEF, `make recovery-report` and `make
-eco-recovery-report` write the recovery and removal report per domain, mode and corner of each
-release, `make cell-growth` counts the cells that the layout adds by class, and `make clockstop`
-and `make eco-clockstop` sweep the clock stops (R09, R18). The integration notes give the top the
-pin order by interface, port budgets, insertion per corner, reset lengths, scan hook-up and the
-supply feed.
+which routes every signal pin of the abstract to a top die (R16). `make pin-order` regenerates
+the full pin order from the routed DEF, `make recovery-report` writes the recovery and removal
+report per domain, mode and corner, `make cell-growth` counts the cells that the layout adds by
+class, and `make clockstop` sweeps the clock stops (R09, R18). The integration notes give the
+top the pin order by interface, port budgets, insertion per corner, reset lengths, scan hook-up
+and the supply feed.
 
 What was left out, not met or found weak, and why:
 
-- Release 1.0 keeps its six clock-stop misses, listed in `tests/clockstop_misses.txt`, since
-  its RTL stays as it was. A frame whose first nibble is sampled while a receive reset is still
-  low is accepted there, forwarded and committed. Release 1.1 fixes it. Transmit-clock stops are
-  not covered, since the requirements do not stop those clocks. In silicon the edge that first
+- Release 1.0 has six clock-stop misses. A frame whose first nibble is sampled while a receive
+  reset is still low is accepted there, forwarded and committed. Release 1.1 and the head fix
+  it, so the head's list of points that must fail is empty. Transmit-clock stops are not
+  covered, since the requirements do not stop those clocks. In silicon the edge that first
   samples a released reset pin can be one later than in simulation, so a frame starting four
   edges after it may be discarded; the specification says so.
 - The ECO's cells follow the new synthesis, which builds the state's next value from other
@@ -141,21 +151,19 @@ every reset net after a synchronizer has its recovery and removal checks.
 
 ## RTL freeze
 
-The RTL is frozen. Its last change is commit 0024463, and the outline was then fixed from the
-measured routed cell area of 2.1785 mm2: a core of 2,741.28 by 1,958.04 um (62% at 1.4:1) in
-a die of 2,766.72 by 1,980.72 um, as the specification derives it under Sizes and margins.
-A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its
-commit. `rtl/` and `tb/` hold release 1.0 as it was released, and release 1.1's RTL and bench
-changes are the patches in `eco/`, which `make eco-src` applies to a copy in `build/eco/src`.
+The RTL is frozen. Its last change before release 1.0 is commit 0024463, and the outline was
+then fixed from the measured routed cell area of 2.1785 mm2: a core of 2,741.28 by 1,958.04 um
+(62% at 1.4:1) in a die of 2,766.72 by 1,980.72 um, as the specification derives it under Sizes
+and margins. Since then `port_rx` has taken the receive rule after a clear, for the six
+clock-stop misses of R09, which release 1.1 had applied as an ECO. A later change to `rtl/`
+needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Building and testing
 
 The test command is `make test`: the sign-off command's lock, design and bench checks on the
-RTL. `make ci` runs what continuous integration runs, which since release 1.1 also holds the
-patched design's bench (`make eco-test`), the ECO on the routed block (`make eco-route`) and the
-equivalence of its netlist with the patched RTL (`make eco-equiv`); `.ci/run` on a clean clone of
-a931e2b with an empty HOME passed in 33 min 18 s. The ECO's sign-off, its own checks and the
-clock stop sweeps run in `make eco-signoff` only. Other targets:
+RTL, with the bench's twelve runs. `make ci` runs what continuous integration runs, from the
+bench to the routed block's own checks. The whole sign-off at the release bars and the clock
+stop sweeps on the RTL and on the routed netlist run in `make signoff` only. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -171,24 +179,15 @@ clock stop sweeps run in `make eco-signoff` only. Other targets:
 | `make check-routed-floorplan` | the routed design held to the same targets, utilization within a point of 62% |
 | `make clock-report` | insertion and skew per clock and reset-tree insertion at the slow corner |
 | `make checks` | scan shift through every chain, unknown outputs after reset, recovery and removal per domain |
-| `make signoff` | every stage rebuilt, the whole sign-off run at the release bars with the own checks as faults, then the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make check-arbiter` | the provider macros' arbitration rule checked cycle by cycle through all eleven bench runs |
-| `make clockstop` | rx_clk0, rx_clk1 and reg_clk stopped and restarted at each of 241 points of the bus cycle |
+| `make signoff` | every stage rebuilt, the whole sign-off run at the release bars with the own checks as faults, then the own checks and the clock stop sweep on the RTL and the routed netlist (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make check-arbiter` | the provider macros' arbitration rule checked cycle by cycle through all twelve bench runs |
+| `make clockstop` | rx_clk0, rx_clk1 and reg_clk stopped and restarted at each of 253 points of the bus cycle, on the RTL or on a netlist given in `CLOCKSTOP_NETLIST` |
 | `make recovery-report` | recovery and removal per domain, mode and corner, written to the recovery and removal report |
 | `make pin-order` | the pin order regenerated from the routed DEF and compared with the committed list |
 | `make cell-growth` | the cells that the layout adds to the synthesized netlist, by class |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, each read back, then the top trial |
 | `make top-trial` | the abstract LEF placed in a top die and every signal pin routed to a top pin |
 | `make picture` | the layout picture above |
-| `make eco-src` | `rtl/` and `tb/` with the patches of `eco/`, in `build/eco/src` |
-| `make eco-test` | lock, design and bench checks of the patched design (twelve runs) |
-| `make eco-route` | the ECO on release 1.0's routed database: database, DEF, GDS and SPEF per corner |
-| `make eco-equiv` | the ECO's routed netlist proved equal to the patched RTL |
-| `make eco-checks` | scan shift, unknown outputs after reset, recovery and removal on the ECO's block |
-| `make eco-clockstop` | the clock stop sweep on the patched RTL, or on a netlist with `CLOCKSTOP_NETLIST` |
-| `make eco-signoff` | release 1.0 rebuilt, the ECO, its whole sign-off at the release bars and every own check on it |
-| `make eco-views` | hand-off views of the ECO's block, each read back, and the top trial |
-| `make eco-picture` | pictures of the ECO's changed area with the new cells highlighted |
 
 Required tools: the sign-off command `signoff` (only SIGNOFF PASS is signed off), the flow
 tools described in `tools/README.rst` (synthesis, place and route, simulation, equivalence),
@@ -201,11 +200,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and the IHP SG13G2 ki
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, package `irt_pkg` with `CONTEXT_ENTRIES` |
 | `tb/` | self-checking testbench and reference model |
-| `eco/` | release 1.1: RTL and bench patches, the cone and ECO scripts, the patched design's file list |
 | `constraints/` | SDC for the func and shift modes, crossings |
 | `flow/` | layout settings and hooks: floorplan, macros, pins, grid, scan, clock and reset trees, routing |
 | `scripts/` | the project's own checks (floorplan and scan targets, clock and reset trees) and the picture |
-| `signoff/` | sign-off configurations of release 1.0 and 1.1, locked limits, open items |
+| `signoff/` | sign-off configuration, the configuration for the kit's extra DRC decks, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, design review, integration notes |
 | `tools/` | everything that names the flow tools |
