@@ -31,6 +31,7 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/clockstop.mk
+include tools/power.mk
 
 .PHONY: pin-order top-trial picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report routed-spef layout-signoff ci signoff clean
 
