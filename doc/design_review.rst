@@ -183,3 +183,109 @@ records R01 to R07.
      - The load waits while a search is in S1, and an update with a stale
        generation is ignored.
      - search
+
+
+Release 1.2: power recovery
+---------------------------
+
+The clock-gating change of release 1.2 changes the clocking, so it was reviewed the
+same way before it was frozen, on the specification's sections Clock tree and
+Power and on routed trials of the change. P1 to P3 came from the review of the
+plan, P4 to P10 from the review of the first built trials. The run records named
+are those of runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - P1
+     - Copies grown towards six flip-flops turn release 1.1's 39 six-flip-flop
+       gate nets into several hundred. Its worst is 143.5 ps against 150 ps on
+       143 um of wire, at about 0.4 ps per um, and sg13g2_slgcp_1 has no larger
+       size.
+     - high
+     - At most five flip-flops per copy, in a 60 by 60 um box (P9). A gate net
+       over 140 ps at typical on the placed or routed block would be split
+       again; none is.
+     - Sign-off clock-pin slew at typical in both modes, the project's clock
+       report, and the gate nets by flip-flop count with their worst slew in R21
+   * - P2
+     - A copy on its flip-flops' leaf adds its delay below it. A receive port's
+       word registers at 2.217 ns would arrive at about 2.52 ns against the
+       earliest sink at 1.768 ns, a skew of 0.75 ns against 0.6 ns.
+     - high
+     - Each copy takes the place of a cluster buffer: cluster buffers and copies
+       are the units of a tap, driven through two branch levels from the tap.
+     - The clock report's insertion and skew per domain at the slow corner,
+       gated and plain sinks apart (R21)
+   * - P3
+     - At 61.96% only about 51,500 um2 can go before the 61% floor, and the
+       table's regrouping, a ``scan_en`` tree and 2,000 gated flip-flops already
+       remove about 58,000 um2. A new outline would move every pin and stripe
+       that the top has placed.
+     - medium
+     - Outline and pins stay, area-only changes leave this release. The floor is
+       not reached, see P5.
+     - The power analysis and the floorplan check on every routed layout (R20,
+       R21)
+   * - P4
+     - The balance rounds put one sg13g2_buf_2 in front of up to seven
+       sg13g2_inv_16 cluster drivers under one parent (about 0.27 pF): 0.88 ns
+       of delay and 1.09 ns of slew at the slow corner, over the 1.0 ns limit,
+       and 890 more buffers in later rounds, one branch still early at the end.
+     - high
+     - The delay cell is sized to the drivers behind it (sg13g2_buf_2, 4 or 8),
+       the step stops with an error if leaves are still early after six
+       rounds, and the tree of the release needs no round at all.
+     - Sign-off slack and electrical at the slow corner; the layout log of
+       every run (R21)
+   * - P5
+     - The area model of the analysis (6.8 um2 a gated bit) leaves out the
+       cluster buffers that gating removes and the branch buffers it adds.
+       Routed, all candidates removed 128,000 um2 (59.7%), and the builder's
+       clusters with copies on separate taps 97,000 um2 (60.1%).
+     - high
+     - The routed figures replace the model. The floor cannot be held: the
+       mandated copies and balance changes alone take the block to about
+       60.8%. Listed as open with its figures.
+     - R20 (three routed attempts), the floorplan check on the routed block
+   * - P6
+     - Copies of the builder's clusters on a separate gated tap arrive 0.2 to
+       0.4 ns early, 3,084 of 4,001 copies sat behind a balance buffer, and the
+       clock buffers drew 38.8 mW against 25.1 mW on the scripts' own tree.
+     - medium
+     - The layout scripts build the clusters and the copy branches themselves,
+       at one depth everywhere.
+     - Sign-off power and the clock report (R20, R21)
+   * - P7
+     - Gates of one enable that synthesis split (266 enables, up to 22 ways) and
+       that placement buffered apart were copied apart, about 150 copies too
+       many.
+     - low
+     - Gates are grouped by the enable's source traced back through buffers,
+       and each copy takes its pins from the gate that held most of its
+       flip-flops.
+     - The layout log's count of enables and copies (R21)
+   * - P8
+     - Every inferred gate's test enable had its own tie cell, left without a
+       load when it joined ``scan_en``: 1,053 cells, 7,642 um2.
+     - low
+     - The floorplan hook removes a tie cell whose net has lost its last load.
+     - The layout log's count; cell growth on the routed block
+   * - P9
+     - Groups bounded by 60 um of Manhattan distance from their seed admit five
+       flip-flops on about 180 um of Steiner wire, about 162 ps at typical.
+     - medium
+     - Groups must fit a 60 by 60 um box.
+     - Sign-off clock-pin slew at typical (R21)
+   * - P10
+     - The Power section names a power goal in the sign-off configuration, but
+       none stood there, so no run judged the release's purpose.
+     - low
+     - The sign-off configuration has a ``power_mw`` goal of at most 60 mW.
+     - Sign-off goals (R21)

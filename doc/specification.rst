@@ -827,16 +827,27 @@ trunk and H-tree nets are routed at double width and spacing. Each SRAM and its
 read registers hang on the one tap nearest the SRAM's clock pin, so the read path
 shares its clock branch.
 
-The 48 entry clock gates each feed about 110 flip-flops spread over a millimetre
-or more of the table, and any tree behind one gate would add about 1 ns. The gate
-is therefore copied for every group of at most 6 of its flip-flops within 60 um,
-and each copy is placed at the centre of its group and joins the tree like the
-flip-flops around it. Below the taps the tree builder makes clusters of at most 8
-sinks, which is the fanout limit of the IHP cells. The router's balancing step
-then evens out the 64 trees, and a few rounds put a buffer in front of any leaf
-net that still arrives more than 0.4 ns early. The clock network is kept out of
-the timing repair that follows, because that repair would resize its cells. The
-other five clocks get the builder's own trees from their pins.
+Below each tap the layout scripts build the tree too, at the same depth
+everywhere. The flip-flops behind the gates of one enable are taken in groups of
+at most 5, each grown from the flip-flop farthest from the rest towards its
+nearest neighbours while the group fits a 60 by 60 um box, and every group gets
+its own copy of the gate at its centre. Gates that synthesis split, or whose
+enable placement buffered apart, count as one enable, and each copy takes its
+enable and test enable from the gate that held most of its flip-flops. The plain
+sinks of a tap are cut into clusters of at most 8 (the fanout limit of the IHP
+cells), each behind an sg13g2_buf_4 at its centre. Cluster buffers and gate
+copies are the units of a tap, and two levels of sg13g2_buf_8 branch buffers, at
+most 8 loads each, join them to the tap. A copy thus takes the place of a cluster
+buffer and is driven from the level above the clusters, so its flip-flops arrive
+with the plain ones and not one gate delay after them. A tap with no sink is
+removed with its buffer.
+
+The router's balancing step then evens out the trees below the taps. Leaves that
+still arrive more than 0.4 ns early would be delayed, the early cluster buffers
+and copies of one branch together behind one buffer sized to them, but on this
+tree none is early. The clock network is kept out of the timing repair that
+follows, because that repair would resize its cells. The other five clocks get
+the builder's own trees from their pins.
 
 Sign-off bounds the slew at every register clock pin to 150 ps at the typical
 corner, and the routed block of R07 reaches 143.5 ps, which leaves 6.5 ps. The slew
@@ -896,6 +907,99 @@ Each of the ten release flip-flops of ``u_core_reset`` is placed at the centre o
 its group of sinks and drives a balanced fanout-8 tree of sg13g2_buf_16 branches
 and sg13g2_buf_4 leaves. The release nets are kept out of the timing repairs. The
 insertion, skew and reset-tree figures are under Sizes and margins.
+
+
+Power
+-----
+
+Power is sign-off's figure at the typical corner, on the activity of a gate-level
+run of the testbench's workload on the routed netlist. Release 1.1 draws 125.9 mW
+there, and nearly all of it is core_clk reaching its flip-flops in every cycle
+while the data toggles little.
+
+.. list-table:: Release 1.1 power and area by class (the power analysis)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - mW
+     - um2
+     - cells
+   * - flip-flops
+     - 59.16
+     - 1,200,463
+     - 17,440
+   * - cluster buffers below the taps
+     - 46.85
+     - 89,493
+     - 3,670
+   * - balance buffers
+     - 9.56
+     - 16,393
+     - 1,807
+   * - clock gates and copies (context table)
+     - 4.90
+     - 80,258
+     - 2,602
+   * - root, trunk and H-tree
+     - 4.08
+     - 5,806
+     - 128
+   * - data logic, hold cells, reset and scan-enable repeaters
+     - 1.22
+     - 774,346
+     - 81,363
+   * - SRAMs
+     - 0.14
+     - 1,149,694
+     - 9
+
+A plain flip-flop thus costs about 3.4 uW at its clock pin and as much again for
+its share of the tree, whatever its data does.
+
+Release 1.2 gates the clocks of core_clk registers whose load enable is low in
+most cycles. Synthesis infers the gates from the RTL's load enables, one
+sg13g2_slgcp_1 for up to 8 flip-flops of an enable, and the gated flip-flops drop
+their hold multiplexers. We let synthesis infer them rather than instantiate
+``clock_gate`` in the RTL, because the enables already stand in the RTL as
+written. The RTL therefore stays release 1.1's, the equivalence check proves each
+gate as the load enable of its flip-flops, and which groups are gated is one list
+in the synthesis settings. Every gate's test enable is joined to ``scan_en`` after
+the floorplan, so gated flip-flops shift. The layout copies each gate as described
+under Clock tree.
+
+Not gated, whatever their enables:
+
+* the rx_clk, tx_clk and reg_clk domains, since only core_clk is gated,
+* synchronizers, ``reset_sync`` and the four FIFOs, whose storage is read across
+  a clock domain,
+* the SRAM wrappers' read registers, which load in every cycle after a read,
+* the registers that drive or sample block pins (``app_*``, ``host_irq``), which
+  stay on plain clusters near the mean arrival that the port budgets count from,
+* the groups whose enable is high in most cycles. In the workload these are the
+  context table's alarm registers, the receive ports' idle counters and the time
+  base's fraction register, whose enables are high at every edge.
+
+The power analysis measured every candidate's enable on the gated netlist in the
+workload run. Of 7,467 candidate bits behind 1,039 gates, the enables are high at
+0.4% of the edges on average, and 238 groups load at under 0.1% of the edges.
+Ranking them by power saved per um2 removed therefore hardly orders them, because
+nearly every group saves the same per bit. So all candidates are gated, and the
+analysis's estimate is about 50 mW saved.
+
+The outline and the pins stay those of release 1.1, since the top has placed the
+abstract and feeds every TopMetal1 stripe at both ends. The specification asks
+for 62% utilization within a point, and release 1.1 is at 61.96%, so only about
+51,500 um2 of cells can go before the 61% floor. That floor is not held. Routed
+trials (R20) show that the changes that the clock tree needs in any case remove
+more than the whole allowance. The copies of at most five flip-flops, the removal
+of the early-leaf buffers and the smaller cluster level that gated flip-flops
+leave behind take the block to about 60.8% with no new gate at all, and each
+gated bit removes about 5 um2 more. With every candidate gated the block is at
+59.2% and draws about 55 mW, against 60.1% and 71 mW on the builder's clusters.
+No padding is added to raise the figure.
+
+The release's goal stands in the sign-off configuration: at most 60 mW.
 
 
 Power grid
