@@ -38,7 +38,7 @@ equiv: $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/inputs/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
 	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --findings $(EQUIV_DIR)/inputs/findings.txt \
 	    -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
 	sed -e 's|@SLOW_LIBS@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' -e 's/^threads: .*/threads: $(EQUIV_THREADS)/' \
@@ -59,7 +59,7 @@ equiv-routed: $(SYNTH_NETLIST)
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(EQUIV_ROUTED_NETLIST) \
 	    > $(EQUIV_ROUTED_DIR)/inputs/netlist.v
 	grep -q '^ wire \[15:0\] scan_out;$$' $(EQUIV_ROUTED_DIR)/inputs/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_ROUTED_DIR)/inputs/stages
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_ROUTED_DIR)/inputs/hints
 	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	    --findings $(EQUIV_ROUTED_DIR)/inputs/findings.txt -o $(EQUIV_ROUTED_DIR)/inputs/reference.v $(RTL_FILES) \
 	    > $(EQUIV_ROUTED_DIR)/reference.log 2>&1
