@@ -88,19 +88,22 @@ set_max_delay 8.0 -ignore_clock_latency -to [get_ports host_irq]
 set_false_path -hold -to [get_ports host_irq]
 
 # Raw reset pins
-set raw_resets [get_ports {core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n}]
-set reset_sync_stages {}
-foreach release [get_cells *.release_q*] {
-    set sync_unit [regsub {\.release_q.*$} [get_full_name $release] {}]
-    lappend reset_sync_stages {*}[get_pins $sync_unit.sync_q*/RESET_B] [get_pins $sync_unit.release_q*/RESET_B]
+# Synthesis reads them as core_clk inputs, at the end of this file.
+if {![info exists ::env(SYNTHESIS_CLOCK_GATING)]} {
+    set raw_resets [get_ports {core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n}]
+    set reset_sync_stages {}
+    foreach release [get_cells *.release_q*] {
+        set sync_unit [regsub {\.release_q.*$} [get_full_name $release] {}]
+        lappend reset_sync_stages {*}[get_pins $sync_unit.sync_q*/RESET_B] [get_pins $sync_unit.release_q*/RESET_B]
+    }
+    set reset_samplers [get_pins {u_rx0_clear_sync.meta_q*/D u_rx1_clear_sync.meta_q*/D u_tx0_clear_sync.meta_q*/D
+        u_tx1_clear_sync.meta_q*/D u_reg_clear_sync.meta_q*/D}]
+    # The reset pins are asynchronous to every clock. They clear the reset_sync stages at once and reach
+    # the core as levels through bit_sync, so only their spread across the die is bounded.
+    set_max_delay 8.0 -ignore_clock_latency -from $raw_resets -to [concat $reset_sync_stages $reset_samplers]
+    # Release is resolved by the synchronizer stages, so removal at these first stages is not a timing relation.
+    set_false_path -hold -from $raw_resets -to [concat $reset_sync_stages $reset_samplers]
 }
-set reset_samplers [get_pins {u_rx0_clear_sync.meta_q*/D u_rx1_clear_sync.meta_q*/D u_tx0_clear_sync.meta_q*/D
-    u_tx1_clear_sync.meta_q*/D u_reg_clear_sync.meta_q*/D}]
-# The reset pins are asynchronous to every clock. They clear the reset_sync stages at once and reach
-# the core as levels through bit_sync, so only their spread across the die is bounded.
-set_max_delay 8.0 -ignore_clock_latency -from $raw_resets -to [concat $reset_sync_stages $reset_samplers]
-# Release is resolved by the synchronizer stages, so removal at these first stages is not a timing relation.
-set_false_path -hold -from $raw_resets -to [concat $reset_sync_stages $reset_samplers]
 
 # Scan ports
 # The layout flow stitches chains 0 to 10 on core_clk and chains 11 to 15 on rx_clk0, rx_clk1,
@@ -126,3 +129,11 @@ foreach {clock chains} $scan_chain_clocks {
 
 # Crossings between the clock domains
 source [file join [file dirname [info script]] crossings.sdc]
+
+# Reset pins and test controls in synthesis
+# Synthesis turns an enable into a clock gate only where the registers' clear is timed to their
+# clock. The reset pins assert at once and release through the reset_sync stages, and the test
+# controls are static in func, so synthesis takes them as core_clk inputs.
+if {[info exists ::env(SYNTHESIS_CLOCK_GATING)]} {
+    set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n test_mode scan_en}]
+}

@@ -38,8 +38,13 @@ proc collect_sinks {net} {
   return $sinks
 }
 
+# A macro's pin stands at the pin itself, other cells' pins at the cell's centre
 proc iterm_point {iterm} {
-  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 

@@ -1,9 +1,11 @@
-# core_clk trunk and H-tree, before the tree builder
+# core_clk trunk, H-tree, tap trees and clock gate copies, before the tree builder
 
 # The builder's own tree from the south pin reached 4.9 ns of insertion with 3.2 ns of skew, over
 # the 2.7 ns cap. So a root buffer at the pin drives a trunk straight north to the core centre,
-# an H-tree of six levels spreads it to 64 taps, and every core_clk sink goes to its nearest tap.
-# The builder then makes the clusters below each tap.
+# and an H-tree of six levels spreads it to 64 taps. Below each tap the sinks are built here too,
+# at the same depth everywhere: a tap buffer drives branch buffers, and each branch drives up to
+# eight cluster buffers and clock gate copies, which drive the flops. A copy thus takes the place of
+# a cluster buffer, and its flops arrive with the plain ones.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -14,6 +16,8 @@ set core_uy [$core yMax]
 set ::tree_master [[ord::get_db] findMaster sg13g2_buf_16]
 set clock_port [$block findBTerm core_clk]
 set root_net [$clock_port getNet]
+
+source [file join [file dirname [info script]] buffer_tree.tcl]
 
 # Trunk and H-tree nets run at double width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -33,43 +37,145 @@ proc htree_buffer {name x y input_net} {
 }
 
 # Clock gate copies
-# The flops behind one clock gate spread over a millimetre or more of the table, and a tree from
-# the gate adds about 1 ns. So each gate is copied for every group of up to 6 of its flops within
-# 60 um, each copy sits at the centre of its group, and the copies' clock pins join the tree like
-# the flops around them.
-source [file join [file dirname [info script]] buffer_tree.tcl]
-set gate_copy_sinks 6
+# The flops behind one enable spread over up to a millimetre, and a tree behind a gate would add
+# its delay below the plain leaves. So the flops of each enable, over all gates that share it, are
+# taken in groups of at most five, each grown from the flop farthest from the rest towards its
+# nearest neighbours while the group fits a 60 um box. Each group gets its own copy of the gate at
+# its centre. Five flops in that box keep a copy's output under 140 ps of slew at the typical corner.
+set gate_copy_sinks 5
 set gate_copy_span [expr {60 * $dbu}]
-set gate_copies 0
+
+proc grown_groups {sinks max_count max_span} {
+  set points [lmap sink $sinks {list {*}[iterm_point $sink] $sink}]
+  set groups {}
+  while {[llength $points] > 0} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set center_x [expr {$sum_x / [llength $points]}]
+    set center_y [expr {$sum_y / [llength $points]}]
+    set ranked [lmap point $points {
+      list [expr {abs([lindex $point 0] - $center_x) + abs([lindex $point 1] - $center_y)}] $point
+    }]
+    lassign [lindex [lsort -integer -decreasing -index 0 $ranked] 0 1] seed_x seed_y
+    set near [lsort -integer -index 0 [lmap point $points {
+      list [expr {abs([lindex $point 0] - $seed_x) + abs([lindex $point 1] - $seed_y)}] $point
+    }]]
+    set group {}
+    set rest {}
+    set low_x $seed_x
+    set high_x $seed_x
+    set low_y $seed_y
+    set high_y $seed_y
+    foreach item $near {
+      lassign [lindex $item 1] x y sink
+      set box_x [expr {max($high_x, $x) - min($low_x, $x)}]
+      set box_y [expr {max($high_y, $y) - min($low_y, $y)}]
+      if {[llength $group] < $max_count && $box_x <= $max_span && $box_y <= $max_span} {
+        lappend group $sink
+        set low_x [expr {min($low_x, $x)}]
+        set high_x [expr {max($high_x, $x)}]
+        set low_y [expr {min($low_y, $y)}]
+        set high_y [expr {max($high_y, $y)}]
+      } else {
+        lappend rest [lindex $item 1]
+      }
+    }
+    lappend groups $group
+    set points $rest
+  }
+  return $groups
+}
+
+# Net behind the buffers that placement put on an enable
+proc enable_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Gates are grouped by the source of their enable, so that the gates of one enable that synthesis
+# split and placement buffered apart are copied as one. Each copy takes its enable and test enable
+# pins from the gate that held most of its flops, which keeps the repeater nets' loads as they were.
+set enables [dict create]
 foreach gate [$block getInsts] {
   if {![string match {*lgcp*} [[$gate getMaster] getName]]} {
     continue
   }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set gated_sinks [lsearch -all -inline -not [$gated_net getITerms] [$gate findITerm GCLK]]
-  set groups [compact_groups $gated_sinks $gate_copy_sinks $gate_copy_span]
+  set key [list [enable_source [[$gate findITerm GATE] getNet]] [[$gate findITerm CLK] getNet]]
+  dict lappend enables $key $gate
+}
+
+set gate_copies 0
+set gates_merged 0
+set empty_enables 0
+set gate_groups [dict create]
+dict for {key gates} $enables {
+  set sinks {}
+  set origin [dict create]
+  foreach gate $gates {
+    set inputs [list [[$gate findITerm GATE] getNet] [[$gate findITerm SCE] getNet]]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+        dict set origin $iterm $inputs
+      }
+    }
+  }
+  set first [lindex $gates 0]
+  set master [$first getMaster]
+  set stem [$first getName]
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated_net
+  }
+  if {[llength $sinks] == 0} {
+    incr empty_enables
+    incr gates_merged [llength $gates]
+    continue
+  }
+  incr gates_merged [expr {[llength $gates] - 1}]
+  set clock_net [lindex $key 1]
   set index 0
-  foreach group $groups {
-    if {$index == 0} {
-      set copy $gate
-      set copy_net $gated_net
-    } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set copy_net [odb::dbNet_create $block "clock_gate_${gate_copies}_net"]
-      $copy_net setSigType CLOCK
-      [$copy findITerm GCLK] connect $copy_net
-      foreach sink $group {
-        $sink disconnect
-        $sink connect $copy_net
-      }
-      incr gate_copies
+  foreach group [grown_groups $sinks $gate_copy_sinks $gate_copy_span] {
+    set votes [dict create]
+    foreach sink $group {
+      dict incr votes [dict get $origin $sink]
+    }
+    set inputs [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+    lassign $inputs enable test_enable
+    set name [expr {$index == 0 ? $stem : "${stem}_copy_$index"}]
+    set copy [odb::dbInst_create $block $master $name]
+    [$copy findITerm CLK] connect $clock_net
+    [$copy findITerm GATE] connect $enable
+    [$copy findITerm SCE] connect $test_enable
+    set copy_net [odb::dbNet_create $block "clock_gate_${gate_copies}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $copy_net
     }
     lassign [centroid $group] x y
-    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] $y
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] $y
     $copy setPlacementStatus PLACED
+    dict incr gate_groups [llength $group]
+    incr gate_copies
     incr index
   }
 }
@@ -134,11 +240,6 @@ proc nearest_tap {x y} {
   return $best
 }
 
-proc iterm_center {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Each SRAM and its read registers hang on the tap nearest the SRAM's clock pin, so the read
 # path from A_CLK to the registers shares one branch.
 set assigned [dict create]
@@ -162,16 +263,88 @@ foreach sink $sinks {
   }
 }
 
+set tap_sinks [dict create]
 foreach sink $sinks {
   set name [[$sink getInst] getName]
   if {[dict exists $assigned $name]} {
     set tap [dict get $assigned $name]
   } else {
-    set tap [nearest_tap {*}[iterm_center $sink]]
+    set tap [nearest_tap {*}[iterm_point $sink]]
   }
-  $sink disconnect
-  $sink connect $tap
+  dict lappend tap_sinks [$tap getName] $sink
 }
+
+# Tap trees
+# The plain sinks of a tap are cut into clusters of at most eight, each behind a cluster buffer at
+# its centre. Cluster buffers and gate copies together are the units of the tap, and levels of
+# branch buffers, each for up to eight, join them to the tap. Every tap gets as many branch levels
+# as the fullest one needs, so that all units sit at the same depth.
+set cluster_master [[ord::get_db] findMaster sg13g2_buf_4]
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+set cluster_count 0
+set dead_taps 0
+set tap_units [dict create]
+foreach tap $::level_nets {
+  set tap_net [lindex $tap 0]
+  set tap_name [$tap_net getName]
+  set stem [regsub {_net$} $tap_name {}]
+  if {![dict exists $tap_sinks $tap_name]} {
+    # A tap over an SRAM or past the last row has no sink, so its buffer goes.
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $tap_net
+    set ::clock_tree_nets [lsearch -all -inline -not $::clock_tree_nets $tap_name]
+    incr dead_taps
+    continue
+  }
+  set plain {}
+  set units {}
+  foreach sink [dict get $tap_sinks $tap_name] {
+    $sink disconnect
+    if {[string match {*lgcp*} [[[$sink getInst] getMaster] getName]]} {
+      lappend units $sink
+    } else {
+      lappend plain $sink
+    }
+  }
+  set clusters [expr {([llength $plain] + 7) / 8}]
+  set index 0
+  foreach part [expr {$clusters > 0 ? [split_sinks $plain $clusters] : {}}] {
+    set buffer [odb::dbInst_create $block $cluster_master "${stem}_cluster_$index"]
+    lassign [centroid $part] x y
+    $buffer setLocation [expr {$x - [$cluster_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    set cluster_net [odb::dbNet_create $block "${stem}_cluster_${index}_net"]
+    $cluster_net setSigType CLOCK
+    [$buffer findITerm X] connect $cluster_net
+    foreach sink $part {
+      $sink connect $cluster_net
+    }
+    lappend units [$buffer findITerm A]
+    incr cluster_count
+    incr index
+  }
+  dict set tap_units $stem [list $tap_net $units]
+}
+
+set branch_depth 1
+dict for {stem entry} $tap_units {
+  set branch_depth [expr {max($branch_depth, [tree_depth [llength [lindex $entry 1]]])}]
+}
+set ::buffer_tree_count 0
+dict for {stem entry} $tap_units {
+  lassign $entry tap_net units
+  build_level $units $branch_depth $tap_net "${stem}_branch" $branch_master $branch_master
+}
+foreach net [$block getNets] {
+  if {[string match {clock_tap_*_branch*} [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+set branch_count $::buffer_tree_count
 
 foreach net $::clock_tree_nets {
   if {![string match {clock_tap_*} $net]} {
@@ -179,13 +352,16 @@ foreach net $::clock_tree_nets {
   }
 }
 
-# Legal places for the new buffers before the builder reads them
+# Legal places for the new buffers and copies before the builder runs
 detailed_placement
 
-# The builder makes the trees below the taps and those of the port clocks, and nothing above.
-set builder_nets [lsearch -all -inline $::clock_tree_nets clock_tap_*]
+# The builder makes only the trees of the port clocks.
+set builder_nets {}
 foreach clock {rx_clk0 rx_clk1 tx_clk0 tx_clk1 reg_clk} {
   lappend builder_nets [[[$block findBTerm $clock] getNet] getName]
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $builder_nets]]
-utl::info FLW 961 "core_clk H-tree: [llength $::clock_tree_nets] nets, [llength $sinks] sinks on [llength $::level_nets] taps, $gate_copies clock gate copies"
+set group_sizes [lmap size [lsort -integer [dict keys $gate_groups]] {string cat "$size:[dict get $gate_groups $size]"}]
+set copies_added [expr {$gate_copies - ([dict size $enables] - $empty_enables)}]
+utl::info FLW 961 "core_clk H-tree: [llength $::clock_tree_nets] buffers, [expr {[llength $::level_nets] - $dead_taps}] taps with sinks ($dead_taps removed), [expr {$branch_count + $cluster_count}] branch and cluster buffers in $branch_depth branch levels, [llength $sinks] sinks"
+utl::info FLW 962 "core_clk gate copies: $copies_added added, $gate_copies in all for [dict size $enables] enables, $gates_merged gates merged, flops per copy $group_sizes"

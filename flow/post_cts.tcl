@@ -1,17 +1,35 @@
 # Timing repair on the built tree
 
-# Even out the builder's trees below the 64 taps, which it builds one at a time, where the
-# router has a step for it
+# Even out the trees below the taps, where the router has a step for it
 estimate_parasitics -placement
 if {[info exists ::env(CLOCK_TREE_REPAIR_TCL)]} {
   source $::env(CLOCK_TREE_REPAIR_TCL)
 }
 
 # Early leaves
-# Leaf nets of small taps and of the evened trees still reach their registers up to 0.9 ns before
-# the latest ones. Each round puts a buffer in front of those more than 0.4 ns early, which leaves
-# room for the spread that routing adds (about 0.1 ns).
+# Leaves that reach their registers well before the latest ones are delayed, with room left for
+# the spread that routing adds (about 0.1 ns). The early cluster buffers and gate copies of one
+# branch share a single delay buffer in front of them, rather than one each.
+proc clock_driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      foreach pin {A CLK} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          return $input
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
+source [file join [file dirname [info script]] buffer_tree.tcl]
 set skew_aim 0.4
+set block [ord::get_db_block]
+set delay_count 0
+set balanced 0
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set arrivals {}
@@ -22,17 +40,48 @@ for {set round 0} {$round < 6} {incr round} {
   set early [dict create]
   foreach item $arrivals {
     lassign $item pin arrival
-    if {$arrival < $latest - $skew_aim} {
-      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    if {$arrival >= $latest - $skew_aim} {
+      continue
+    }
+    set path [string map {\\ {}} [get_full_name $pin]]
+    set separator [string last / $path]
+    set inst [$block findInst [string range $path 0 [expr {$separator - 1}]]]
+    set input [clock_driver_input [[$inst findITerm [string range $path [expr {$separator + 1}] end]] getNet]]
+    if {$input eq "NULL"} {
+      continue
+    }
+    set parent [[$input getNet] getName]
+    if {![dict exists $early $parent] || $input ni [dict get $early $parent]} {
+      dict lappend early $parent $input
     }
   }
-  utl::info FLW 971 "Clock balance round $round: [dict size $early] early leaf nets below [format %.3f [expr {$latest - $skew_aim}]] ns"
+  utl::info FLW 971 "Clock balance round $round: [dict size $early] branches with early leaves below [format %.3f [expr {$latest - $skew_aim}]] ns"
   if {[dict size $early] == 0} {
+    set balanced 1
     break
   }
-  dict for {net pins} $early {
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name clock_delay -net_name clock_delay
+  # The delay cell grows with the drivers behind it, so that its own slew stays short.
+  dict for {parent inputs} $early {
+    set size [expr {[llength $inputs] <= 2 ? 2 : ([llength $inputs] <= 4 ? 4 : 8)}]
+    set delay_master [[ord::get_db] findMaster sg13g2_buf_$size]
+    set buffer [odb::dbInst_create $block $delay_master "clock_delay_$delay_count"]
+    lassign [centroid $inputs] x y
+    $buffer setLocation [expr {$x - [$delay_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block "clock_delay_${delay_count}_net"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $parent]
+    [$buffer findITerm X] connect $delayed
+    foreach input $inputs {
+      $input disconnect
+      $input connect $delayed
+    }
+    incr delay_count
   }
+  detailed_placement
+}
+if {!$balanced} {
+  utl::error FLW 972 "Clock balance: leaves still arrive more than $skew_aim ns early after six rounds"
 }
 
 # The repair sizes all cells for area and removes buffers, so the clock network is kept out of

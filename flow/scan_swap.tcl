@@ -52,3 +52,49 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 922 "Scan swap: $swapped flops to [$scan_master getName], $kept synchronizer flops kept"
+
+# Test enable of the clock gates
+# Synthesis ties the test enable of the gates that it infers low. It joins scan_en here, so that
+# the flops behind every gate shift.
+# A tie cell left with no load goes.
+set gates_joined 0
+set tied_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set tied [$test_enable getNet]
+  if {$tied eq $scan_en} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en
+  if {$tied ne "NULL"} {
+    dict set tied_nets [$tied getName] $tied
+  }
+  incr gates_joined
+}
+set ties_removed 0
+dict for {name net} $tied_nets {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } else {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach driver $drivers {
+    if {[string match {sg13g2_tie*} [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      incr ties_removed
+    }
+  }
+  odb::dbNet_destroy $net
+}
+utl::info FLW 923 "Clock gates: $gates_joined test enables joined to scan_en, $ties_removed tie cells left without load removed"

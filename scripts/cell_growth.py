@@ -207,9 +207,10 @@ class Netlist:
 # Classes in the order of the table. Each has a heading, a row label and what the row holds.
 ROWS = [
     ("Clock tree", "core_clk root, trunk and H-tree", "clock_root, clock_center, clock_h*, clock_tap_*"),
-    ("Clock tree", "core_clk clusters below the taps", "clkbuf_*_clock_tap_*_net"),
-    ("Clock tree", "core_clk balance buffers", "clock_delay*"),
+    ("Clock tree", "core_clk branches and clusters", "clock_tap_*_branch*, clock_tap_*_cluster_*"),
+    ("Clock tree", "core_clk balance buffers", "clock_delay_*"),
     ("Clock tree", "clock gate copies", "*_copy_* (clock gate)"),
+    ("Clock tree", "clock gates merged into copies", "removed clock gates"),
     ("Clock tree", "trees of the five port clocks", "clkbuf_*_rx_clk*, *_tx_clk*, *_reg_clk"),
     ("Reset", "core reset trees", "reset_tree_*"),
     ("Reset", "other reset nets", "repeaters on reset pins and reset_sync outputs"),
@@ -277,11 +278,11 @@ def classify_added(netlist, name, master):
         return "one per tied pin"
     if re.fullmatch(r"clock_(root|center|h\d+_\d+|tap_\d+)", name):
         return "core_clk root, trunk and H-tree"
-    if re.fullmatch(r"clkbuf_\w*_clock_tap_\d+_net", name):
-        return "core_clk clusters below the taps"
+    if re.fullmatch(r"clock_tap_\d+_(branch(_\d+)+|cluster_\d+)", name):
+        return "core_clk branches and clusters"
     if re.fullmatch(r"clkbuf_\w*_((rx|tx)_clk\d|reg_clk)", name):
         return "trees of the five port clocks"
-    if re.fullmatch(r"clock_delay\d*", name):
+    if re.fullmatch(r"clock_delay_\d+", name):
         return "core_clk balance buffers"
     if re.fullmatch(r".+_copy_\d+", base) and "lgcp" in master:
         return "clock gate copies"
@@ -316,6 +317,8 @@ def classify_added(netlist, name, master):
 
 
 def classify_removed(master):
+    if "lgcp" in master:
+        return "clock gates merged into copies"
     if master.startswith("sg13g2_tie"):
         return "synthesized tie cells"
     if re.match(r"sg13g2_buf_", master):
@@ -339,13 +342,15 @@ def log_checks(logs, cells):
     last = lambda values: values[-1]
     expected = [
         ("removed before placement", -log_figure(f"{logs}/2_1_floorplan.log", r"RSZ-0026\] Removed (\d+) buffers")),
-        ("core_clk root, trunk and H-tree", log_figure(f"{logs}/4_1_cts.log", r"FLW-0961\] core_clk H-tree: (\d+) nets", last)),
-        ("clock gate copies", log_figure(f"{logs}/4_1_cts.log", r"FLW-0961\] .* (\d+) clock gate copies", last)),
-        ("core_clk balance buffers", log_figure(f"{logs}/4_1_cts.log", r"FLW-0971\] Clock balance round \d+: (\d+) early")),
+        ("core_clk root, trunk and H-tree", log_figure(f"{logs}/4_1_cts.log", r"FLW-0961\] core_clk H-tree: (\d+) buffers", last)),
+        ("core_clk branches and clusters", log_figure(f"{logs}/4_1_cts.log", r"FLW-0961\] .*, (\d+) branch and cluster buffers", last)),
+        ("clock gate copies", log_figure(f"{logs}/4_1_cts.log", r"FLW-0962\] core_clk gate copies: (\d+) added", last)),
+        ("clock gates merged into copies", -log_figure(f"{logs}/4_1_cts.log", r"FLW-0962\] .*, (\d+) gates merged", last)),
+        ("core_clk balance buffers", log_figure(f"{logs}/4_1_cts.log", r"FLW-0971\] Clock balance round \d+: (\d+) branches")),
         ("core reset trees", log_figure(f"{logs}/3_3_place_gp.log", r"FLW-0954\] Reset trees: (\d+) buffers")),
     ]
     builder = log_figure(f"{logs}/4_1_cts.log", r"CTS-0018\]\s+Created (\d+) clock buffers")
-    counted_builder = cells["core_clk clusters below the taps"] + cells["trees of the five port clocks"]
+    counted_builder = cells["trees of the five port clocks"]
     expected = [(row, value, cells[row]) for row, value in expected]
     expected.append(("tree builder, all clocks", builder, counted_builder))
     return expected

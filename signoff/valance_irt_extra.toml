@@ -136,7 +136,7 @@ name = "inverted_host_irq"
 build = "python3 tests/cases/invert_host_irq.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v build/invert_host_irq.v && mv build/invert_host_irq.v build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"
 command = "make -o build/synth/valance_irt.v equiv-routed"
 says = "EQUIV ROUTED FAIL: no proof that the routed netlist equals the RTL (exit 1)"
-needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v", "build/synth/stages/*"]
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v", "build/synth/hints/*"]
 
 [[fault]]
 name = "pin_order_swapped"
