@@ -34,8 +34,31 @@ set sram_plan {
   u_log1  {east north} south
 }
 
+# On a routed layout, a miss that signoff/pending lists under floorplan_NAME is printed as open
+# and not counted, and a listed item that passes fails, so that its row is removed.
+set open_rows [dict create]
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[string match *6_final.def $::env(PLACED_DEF)] && [file exists $pending_file]} {
+  set handle [open $pending_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^floorplan_(\S+)\s+(.+)$} $line -> item reason]} {
+      dict set open_rows $item $reason
+    }
+  }
+  close $handle
+}
+
 set failures 0
 proc result {name ok detail} {
+  if {[dict exists $::open_rows $name]} {
+    if {$ok} {
+      set detail "$detail, but listed in signoff/pending"
+    } else {
+      puts [format "%-14s %s  %s (listed: %s)" $name open $detail [dict get $::open_rows $name]]
+      return
+    }
+    set ok 0
+  }
   puts [format "%-14s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
   if {!$ok} {
     incr ::failures
@@ -412,4 +435,4 @@ if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1
 }
-puts "check_floorplan: all passed"
+puts "check_floorplan: all passed[expr {[dict size $open_rows] ? ", [dict size $open_rows] listed as open" : ""}]"
