@@ -82,17 +82,35 @@ proc split_sinks {sinks parts} {
   return [concat [split_sinks $low $low_parts] [split_sinks $high [expr {$parts - $low_parts}]]]
 }
 
-proc tree_buffer {master name sinks input_net} {
+# Buffer at the centre of its sinks, its input on input_net where one is given
+proc placed_buffer {master name sinks input_net} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
   lassign [centroid $sinks] x y
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block "${name}_net"]
-  [$buffer findITerm X] connect $output_net
+  if {$input_net ne ""} {
+    [$buffer findITerm A] connect $input_net
+  }
+  [$buffer findITerm X] connect [odb::dbNet_create $block "${name}_net"]
+  return $buffer
+}
+
+proc tree_buffer {master name sinks input_net} {
   incr ::buffer_tree_count
-  return $output_net
+  return [[[placed_buffer $master $name $sinks $input_net] findITerm X] getNet]
+}
+
+# Clock buffer whose sinks move to its output net
+proc clock_buffer {master name sinks input_net} {
+  set buffer [placed_buffer $master $name $sinks $input_net]
+  set output_net [[$buffer findITerm X] getNet]
+  $output_net setSigType CLOCK
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output_net
+  }
+  return $buffer
 }
 
 # Buffer levels below a net: with depth levels below it, a net serves fanout_limit^(depth + 1) sinks

@@ -313,16 +313,7 @@ foreach tap $::level_nets {
   set clusters [expr {([llength $plain] + 7) / 8}]
   set index 0
   foreach part [expr {$clusters > 0 ? [split_sinks $plain $clusters] : {}}] {
-    set buffer [odb::dbInst_create $block $cluster_master "${stem}_cluster_$index"]
-    lassign [centroid $part] x y
-    $buffer setLocation [expr {$x - [$cluster_master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
-    set cluster_net [odb::dbNet_create $block "${stem}_cluster_${index}_net"]
-    $cluster_net setSigType CLOCK
-    [$buffer findITerm X] connect $cluster_net
-    foreach sink $part {
-      $sink connect $cluster_net
-    }
+    set buffer [clock_buffer $cluster_master "${stem}_cluster_$index" $part ""]
     lappend units [$buffer findITerm A]
     incr cluster_count
     incr index

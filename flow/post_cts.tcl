@@ -64,18 +64,7 @@ for {set round 0} {$round < 6} {incr round} {
   dict for {parent inputs} $early {
     set size [expr {[llength $inputs] <= 2 ? 2 : ([llength $inputs] <= 4 ? 4 : 8)}]
     set delay_master [[ord::get_db] findMaster sg13g2_buf_$size]
-    set buffer [odb::dbInst_create $block $delay_master "clock_delay_$delay_count"]
-    lassign [centroid $inputs] x y
-    $buffer setLocation [expr {$x - [$delay_master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block "clock_delay_${delay_count}_net"]
-    $delayed setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $parent]
-    [$buffer findITerm X] connect $delayed
-    foreach input $inputs {
-      $input disconnect
-      $input connect $delayed
-    }
+    clock_buffer $delay_master "clock_delay_$delay_count" $inputs [$block findNet $parent]
     incr delay_count
   }
   detailed_placement
