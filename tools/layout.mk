@@ -7,6 +7,7 @@
 #   make -f tools/layout.mk layout-final       fill, final report and GDS
 #   make -f tools/layout.mk layout-route-def   routed DEF for sign-off
 #   make -f tools/layout.mk layout-clock-report [CLOCK_REPORT_STAGE=4_cts]
+#   make -f tools/layout.mk layout-gate-slew GATE_SLEW_DB=... GATE_SLEW_SPEF=... GATE_SLEW_LIBS=...
 #   make -f tools/layout.mk layout-def layout-image layout-check [LAYOUT_STAGE=3_place]
 #   make -f tools/layout.mk layout-spef layout-timing [TIMING_STAGE=6_final] [TIMING_CORNER=slow]
 #   make -f tools/layout.mk layout-eco             repair on the routed block, variant eco
@@ -46,7 +47,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-inputs layout-clean layout-floorplan layout-gp layout-place layout-def layout-image layout-check \
-  layout-cts layout-grt layout-route layout-final layout-route-def layout-clock-report layout-spef layout-timing \
+  layout-cts layout-grt layout-route layout-final layout-route-def layout-clock-report layout-gate-slew layout-spef layout-timing \
   layout-eco layout-bad-floorplan layout-bad-clock-tree
 
 # A new netlist, new constraints or changed layout settings start the variant afresh, since -o
@@ -106,6 +107,13 @@ layout-clock-report:
 	$(ORFS_RUN) run CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
 	  CLOCK_REPORT_SDC=$(LAYOUT_RESULTS)/1_2_yosys.sdc \
 	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_REPORT_STAGE)
+
+# Slew behind every clock gate and copy at the typical corner, on the routed layout's nominal
+# parasitics; it fails over 140 ps.
+layout-gate-slew:
+	$(ORFS_RUN) run GATE_SLEW_DB=$(GATE_SLEW_DB) GATE_SLEW_SPEF=$(GATE_SLEW_SPEF) GATE_SLEW_LIBS="$(GATE_SLEW_LIBS)" \
+	  GATE_SLEW_SDC=$(LAYOUT_RESULTS)/1_2_yosys.sdc \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/gate_slew.tcl RUN_LOG_NAME_STEM=gate_slew
 
 layout-def:
 	echo 'read_db $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb; write_def $(PLACED_DEF)' > $(LAYOUT_RESULTS)/write_def.tcl
