@@ -33,7 +33,7 @@ include tools/views.mk
 include tools/clockstop.mk
 include tools/power.mk
 
-.PHONY: pin-order top-trial picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report routed-spef layout-signoff ci signoff clean
+.PHONY: pin-order top-trial picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report gate-slew routed-spef layout-signoff ci signoff clean
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
@@ -64,6 +64,11 @@ clock-report: route
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
 	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
 
+# Slew behind the clock gates at the typical corner on the routed block
+gate-slew: route
+	$(MAKE) layout-gate-slew GATE_SLEW_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
+	  GATE_SLEW_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef GATE_SLEW_LIBS="$(CORNER_LIBS_typical)"
+
 # One extraction per corner for the recovery and removal check
 routed-spef: route
 	$(MAKE) layout-spef TIMING_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb
@@ -73,7 +78,7 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report layout-signoff routed-spef checks pin-order cell-growth
+ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-order cell-growth
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
@@ -124,6 +129,7 @@ signoff: routed-spef
 	$(MAKE) checks
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
 	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
+	$(MAKE) -o route gate-slew
 	$(MAKE) layout-check LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
 	$(MAKE) pin-order
 	$(MAKE) cell-growth

@@ -40,12 +40,15 @@ proc htree_buffer {name x y input_net} {
 # The flops behind one enable spread over up to a millimetre, and a tree behind a gate would add
 # its delay below the plain leaves. So the flops of each enable, over all gates that share it, are
 # taken in groups of at most five, each grown from the flop farthest from the rest towards its
-# nearest neighbours while the group fits a 60 um box. Each group gets its own copy of the gate at
-# its centre. Five flops in that box keep a copy's output under 140 ps of slew at the typical corner.
+# nearest neighbours while the group's box is at most 60 um either way and 70 um in width and
+# height together. Each group gets its own copy of the gate at its centre. On the first routed
+# trial five flops in a 60 um box reached 155 ps of slew at the typical corner, over the 140 ps
+# that the copies are held to, and those within 70 um of half perimeter stayed under 131 ps.
 set gate_copy_sinks 5
 set gate_copy_span [expr {60 * $dbu}]
+set gate_copy_perimeter [expr {70 * $dbu}]
 
-proc grown_groups {sinks max_count max_span} {
+proc grown_groups {sinks max_count max_span max_perimeter} {
   set points [lmap sink $sinks {list {*}[iterm_point $sink] $sink}]
   set groups {}
   while {[llength $points] > 0} {
@@ -74,7 +77,8 @@ proc grown_groups {sinks max_count max_span} {
       lassign [lindex $item 1] x y sink
       set box_x [expr {max($high_x, $x) - min($low_x, $x)}]
       set box_y [expr {max($high_y, $y) - min($low_y, $y)}]
-      if {[llength $group] < $max_count && $box_x <= $max_span && $box_y <= $max_span} {
+      if {[llength $group] < $max_count && $box_x <= $max_span && $box_y <= $max_span
+          && $box_x + $box_y <= $max_perimeter} {
         lappend group $sink
         set low_x [expr {min($low_x, $x)}]
         set high_x [expr {max($high_x, $x)}]
@@ -152,7 +156,7 @@ dict for {key gates} $enables {
   incr gates_merged [expr {[llength $gates] - 1}]
   set clock_net [lindex $key 1]
   set index 0
-  foreach group [grown_groups $sinks $gate_copy_sinks $gate_copy_span] {
+  foreach group [grown_groups $sinks $gate_copy_sinks $gate_copy_span $gate_copy_perimeter] {
     set votes [dict create]
     foreach sink $group {
       dict incr votes [dict get $origin $sink]
