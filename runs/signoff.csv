@@ -1,31 +1,16 @@
 name,figure,value
 valance_irt,bench_bridge_cycles,5
 valance_irt,bench_commit_cycles,11
-valance_irt,cell_area_um2,2.17537e+06
+valance_irt,cell_area_um2,2.03845e+06
 valance_irt,core_area_um2,5.36754e+06
 valance_irt,die_area_um2,5.4801e+06
 valance_irt,excepted_endpoints,762
 valance_irt,exceptions,20
-valance_irt,hold_slack_ns,0.107541
+valance_irt,hold_slack_ns,0.108157
 valance_irt,max_delays_ns,8
 valance_irt,period_ns,8
-valance_irt,power_mw,125.882
-valance_irt,setup_slack_ns,0.471892
-valance_irt,synth_cells,80262
-valance_irt,timed_endpoints,111948
-valance_irt,wire_length_um,8.12457e+06
-valance_irt-eco,bench_bridge_cycles,5
-valance_irt-eco,bench_commit_cycles,11
-valance_irt-eco,cell_area_um2,2.17596e+06
-valance_irt-eco,core_area_um2,5.36754e+06
-valance_irt-eco,die_area_um2,5.4801e+06
-valance_irt-eco,excepted_endpoints,762
-valance_irt-eco,exceptions,20
-valance_irt-eco,hold_slack_ns,0.107541
-valance_irt-eco,max_delays_ns,8
-valance_irt-eco,period_ns,8
-valance_irt-eco,power_mw,125.909
-valance_irt-eco,setup_slack_ns,0.466065
-valance_irt-eco,synth_cells,80202
-valance_irt-eco,timed_endpoints,111960
-valance_irt-eco,wire_length_um,8.13587e+06
+valance_irt,power_mw,56.864
+valance_irt,setup_slack_ns,0.530046
+valance_irt,synth_cells,69819
+valance_irt,timed_endpoints,114082
+valance_irt,wire_length_um,7.70951e+06

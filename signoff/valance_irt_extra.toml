@@ -92,7 +92,7 @@ needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
 
 [[fault]]
 name = "scan_stitch_wrong"
-build = "cp tests/cases/scan_stitch_wrong.log build/scan_stitch_wrong.log && mv build/scan_stitch_wrong.log build/layout/logs/ihp-sg13g2/valance_irt/base/3_3_place_gp.log"
+build = "python3 tests/cases/wrong_stitch.py build/layout/logs/ihp-sg13g2/valance_irt/base/3_3_place_gp.log build/wrong_stitch.log && mv build/wrong_stitch.log build/layout/logs/ihp-sg13g2/valance_irt/base/3_3_place_gp.log"
 command = "make check-scan"
 says = "SCAN FAIL: 2 problems"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
