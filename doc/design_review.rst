@@ -209,9 +209,9 @@ are those of runs/.
        143 um of wire, at about 0.4 ps per um, and sg13g2_slgcp_1 has no larger
        size.
      - high
-     - At most five flip-flops per copy, in a 60 by 60 um box (P9). A gate net
-       over 140 ps at typical on the placed or routed block would be split
-       again; none is.
+     - At most five flip-flops per copy, in a box of at most 60 um either way
+       and 70 um of half perimeter (P9). The routed block is checked for any gate
+       net over 140 ps at typical (make gate-slew), which would be split again.
      - Sign-off clock-pin slew at typical in both modes, the project's clock
        report, and the gate nets by flip-flop count with their worst slew in R21
    * - P2
@@ -281,8 +281,11 @@ are those of runs/.
      - Groups bounded by 60 um of Manhattan distance from their seed admit five
        flip-flops on about 180 um of Steiner wire, about 162 ps at typical.
      - medium
-     - Groups must fit a 60 by 60 um box.
-     - Sign-off clock-pin slew at typical (R21)
+     - Groups must fit a 60 by 60 um box, and on the first full sign-off run
+       (151.8 ps, 13 nets over 140 ps) also keep width and height within 70 um
+       together.
+     - make gate-slew at typical (failed at 159.0 ps on the first layout,
+       passes in R21) and sign-off's clock-pin slew
    * - P10
      - The Power section names a power goal in the sign-off configuration, but
        none stood there, so no run judged the release's purpose.

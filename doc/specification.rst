@@ -830,7 +830,8 @@ shares its clock branch.
 Below each tap the layout scripts build the tree too, at the same depth
 everywhere. The flip-flops behind the gates of one enable are taken in groups of
 at most 5, each grown from the flip-flop farthest from the rest towards its
-nearest neighbours while the group fits a 60 by 60 um box, and every group gets
+nearest neighbours while the group's box stays within 60 um either way and 70 um
+in width and height together, and every group gets
 its own copy of the gate at its centre. Gates that synthesis split, or whose
 enable placement buffered apart, count as one enable, and each copy takes its
 enable and test enable from the gate that held most of its flip-flops. The plain
@@ -850,58 +851,49 @@ follows, because that repair would resize its cells. The other five clocks get
 the builder's own trees from their pins.
 
 Sign-off bounds the slew at every register clock pin to 150 ps at the typical
-corner, and the routed block of R07 reaches 143.5 ps, which leaves 6.5 ps. The slew
-at a pin is set by the cell that drives its leaf net, the number of pins on that
-net and the wire between them. The slew at the driver's own clock input matters
-less (at most 93 ps over all leaf drivers, and 29 ps at the gate behind the
-worst pin). Three kinds of cell drive the core_clk leaf nets.
+corner. The slew at a pin is set by the cell that drives its leaf net, the number
+of pins on that net and the wire between them. Two kinds of cell drive the
+core_clk leaf nets: the sg13g2_buf_4 cluster buffers, with at most 8 sinks close
+together, and the gate copies. sg13g2_slgcp_1 is the only size of gate, so the
+copies are the weak drivers. On release 1.1's block a six-flip-flop copy net with
+143 um of wire reached 143.5 ps, and the slew grew by about 0.5 ps per um of wire
+and 11 ps per flip-flop. The copies therefore take at most five flip-flops in a
+box of at most 70 um of half perimeter, and ``make gate-slew`` times every gate
+net on the routed block at the typical corner and fails one over 140 ps, which
+would then be split again.
 
-.. list-table:: core_clk leaf drivers at the typical corner (R07)
+.. list-table:: Gate nets at the typical corner, routed (R21, the router's timer)
    :header-rows: 1
-   :widths: 16 22 32 10 10 10
+   :widths: 25 25 25 25
 
-   * - Leaf driver
-     - Cells
-     - Held by
-     - Sinks at most
-     - Wire at most
+   * - Flip-flops
+     - Copies
+     - Mean slew
      - Worst slew
-   * - cluster leaves of the tree builder
-     - sg13g2_buf_4 to sg13g2_buf_16, sg13g2_inv_8 and sg13g2_inv_16
-     - clusters of at most 8 sinks, a buffer every 151.2 um (the builder's rounding
-       of the 150 um setting), leaves aimed at 83.6 ps
-     - 8
-     - 470 um
-     - 53.7 ps
-   * - balance buffers
-     - sg13g2_buf_2
-     - one per early leaf net. The ECO stage moves a driver up one size while a pin
-       behind it sees more than 0.2 ns at the slow corner, about 125 ps typical
-     - 8
-     - 221 um
-     - 119.8 ps
-   * - clock gates and their copies
-     - sg13g2_slgcp_1, the only size
-     - at most 6 flip-flops within 60 um
-     - 6
-     - 143 um
-     - 143.5 ps
+   * - 1
+     - 608
+     - 31.9 ps
+     - 43.5 ps
+   * - 2
+     - 596
+     - 60.0 ps
+     - 91.2 ps
+   * - 3
+     - 680
+     - 77.8 ps
+     - 100.5 ps
+   * - 4
+     - 471
+     - 94.3 ps
+     - 114.5 ps
+   * - 5
+     - 1,395
+     - 107.0 ps
+     - 131.8 ps
 
-The worst pins all sit behind the clock gates of context-table entries. The worst
-is ``u_context_table.g_quadrant[1].g_entry[8].u_entry.window_start[2]``, one of six
-flip-flops on 143 um of routed wire behind that entry's own gate. On the 39 gate
-nets with six flip-flops the slew grows by about 0.4 ps per um of wire, and one
-more flip-flop on a net adds about 13 ps. Sixteen gate nets are over 120 ps and
-six over 130 ps. The ECO stage cannot upsize these gates, since the library has
-no larger one.
-
-The 6.5 ps are thus about 17 um more wire on the worst net, or half a flip-flop.
-The first change to eat them would be one to the copies' limits of 6 flip-flops
-within 60 um, for example wider groups to save copies, which would then need a
-buffer behind every copy. Next come changes that lengthen these leaf nets, such as
-a denser table or more detours around the congested centre. The balance buffers
-keep about 30 ps and the cluster leaves about 96 ps. The figures are the timer's
-on R07 with sign-off's typical parasitics, where the worst pin matches sign-off.
+The router's timer reads a few ps more than sign-off's own typical extraction (on
+the first gated layout 159.0 ps against 151.8 ps on the same net), so the 140 ps
+bar keeps the copies clear of the 150 ps limit.
 
 Each of the ten release flip-flops of ``u_core_reset`` is placed at the centre of
 its group of sinks and drives a balanced fanout-8 tree of sg13g2_buf_16 branches
@@ -996,7 +988,7 @@ more than the whole allowance. The copies of at most five flip-flops, the remova
 of the early-leaf buffers and the smaller cluster level that gated flip-flops
 leave behind take the block to about 60.8% with no new gate at all, and each
 gated bit removes about 5 um2 more. With every candidate gated the block is at
-59.2% and draws about 55 mW, against 60.1% and 71 mW on the builder's clusters.
+59.4% (R21), against 60.1% and 71 mW on the builder's clusters (R20).
 No padding is added to raise the figure.
 
 The release's goal stands in the sign-off configuration: at most 60 mW.
