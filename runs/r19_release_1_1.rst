@@ -135,12 +135,27 @@ resized (``shift_delay31610`` and ``load_slew7053``), and in the routes of their
 78 new cells and their routes are the same. The same run on the released GDS of this build was
 started after the release run and had not finished when this record was written: decks 1, 2, 3
 and 5 had ended with no error (1,245 s, 1,714 s, 1,619 s and 848 s by their logs), and decks 0
-and 4, the two that took over two and a half hours in R08, were still running. The released GDS
-therefore has no complete verdict of the extra decks.
+and 4, the two that took over two and a half hours in R08, were still running when this record
+was first written.
+
+The configuration then ran once more, to the end, on the released GDS of that clean build
+(``6_final.gds`` of the ECO's variant, sha256 prefix fc98ffa8db7464f2, from the routed DEF
+929408a2d1f40988), from a checkout of commit a931e2b with its own output folder
+(``--only drc --out build/signoff/rel11_extra_decks``), in the background:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10592 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules; markers in .../signoff/rel11_extra_decks/drc
+   figures: drc_violations=0
+
+Release 1.1's own GDS is thus clean in every deck of the kit, the extra ones included.
 
 Not run
 -------
 
 Transmit-clock stops are not swept. Each clock stop point runs with one seed, and the netlist
-sweep has no delays. The extra DRC decks did not complete on the released GDS, as the section
-above says.
+sweep has no delays. The extra DRC decks completed on the released GDS only after the release
+was cut, as the section above says.
