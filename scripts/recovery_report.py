@@ -116,8 +116,8 @@ def main():
 
     # Bound and reasons as the constraints give them
     lines = open(args.sdc, encoding="utf-8").read().splitlines()
-    bound_line, bound_reason = comment_above(lines, r"^set_max_delay .*-from \$raw_resets")
-    _, hold_reason = comment_above(lines, r"^set_false_path -hold .*-from \$raw_resets")
+    bound_line, bound_reason = comment_above(lines, r"^\s*set_max_delay .*-from \$raw_resets")
+    _, hold_reason = comment_above(lines, r"^\s*set_false_path -hold .*-from \$raw_resets")
     sdc_bound = float(bound_line.split()[1])
     stage_names = sorted(runs["func", "slow"]["stages"])
     if not stage_names:
