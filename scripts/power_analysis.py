@@ -22,7 +22,7 @@ CLASSES = [
     ("flops", "flip-flops"),
     ("gates", "clock gates and copies"),
     ("tree", "clock tree (root, trunk, H-tree, taps)"),
-    ("cluster", "cluster buffers under the taps"),
+    ("cluster", "cluster and branch buffers under the taps"),
     ("balance", "balance buffers"),
     ("scan", "scan-enable repeaters"),
     ("reset", "reset repeaters"),
@@ -463,10 +463,10 @@ def classify(name, cell_name, library, reset_only, scan_only):
         return "gates"
     if cell["flop"]:
         return "flops"
+    if re.match(r"clock_tap_\d+_(branch|cluster)", name) or name.startswith("clkbuf_"):
+        return "cluster"
     if re.match(r"clock_(root|center|h\d+_|tap_)", name):
         return "tree"
-    if name.startswith("clkbuf_"):
-        return "cluster"
     if name.startswith("clock_delay"):
         return "balance"
     if re.match(r"(hold|shift_delay)\d", name) or cell_name.startswith("sg13g2_dlygate"):
