@@ -1,4 +1,4 @@
-.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /var/cache/valance_irt/snap_r08 (6_final.odb sha256 0cd30d30d5f5), sources at commit 631628e.
+.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/rel12/build/layout/results/ihp-sg13g2/valance_irt/eco (6_final.odb sha256 3074d24b460b), sources at commit 6149985 with local changes.
 
 Valance-IRT recovery and removal report
 =======================================
@@ -57,53 +57,53 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Removal typical (ns)
      - Removal fast (ns)
    * - ``core_clk``
-     - 17153
-     - +4.953
-     - +5.950
-     - +6.510
-     - +0.795
-     - +0.464
-     - +0.282
+     - 17155
+     - +5.008
+     - +6.073
+     - +6.685
+     - +1.155
+     - +0.688
+     - +0.426
    * - ``reg_clk``
      - 88
-     - +16.498
-     - +17.785
-     - +18.509
-     - +1.461
-     - +0.865
-     - +0.535
+     - +14.996
+     - +16.862
+     - +17.912
+     - +0.713
+     - +0.412
+     - +0.250
    * - ``rx_clk0``
      - 64
-     - +37.267
-     - +38.221
-     - +38.768
-     - +0.855
-     - +0.494
-     - +0.295
+     - +38.293
+     - +38.871
+     - +39.191
+     - +0.793
+     - +0.460
+     - +0.280
    * - ``rx_clk1``
      - 64
-     - +38.209
-     - +38.798
-     - +39.145
-     - +0.810
-     - +0.466
-     - +0.276
+     - +38.045
+     - +38.713
+     - +39.090
+     - +0.957
+     - +0.557
+     - +0.336
    * - ``tx_clk0``
      - 21
-     - +37.611
-     - +38.431
-     - +38.908
-     - +0.786
-     - +0.454
-     - +0.273
+     - +37.992
+     - +38.663
+     - +39.051
+     - +0.723
+     - +0.419
+     - +0.255
    * - ``tx_clk1``
      - 21
-     - +37.083
-     - +38.139
-     - +38.733
-     - +0.764
-     - +0.441
-     - +0.266
+     - +38.072
+     - +38.713
+     - +39.086
+     - +1.003
+     - +0.582
+     - +0.352
 
 .. list-table:: Worst recovery ends, func
    :header-rows: 1
@@ -116,93 +116,93 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +4.953
-     - ``u_buffer_manager.u_cons0_arbiter.mem_we$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
+     - +5.008
+     - ``u_time_base.app_sync[1]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - typical
-     - +5.950
-     - ``u_buffer_manager.u_cons0_arbiter.mem_wdata[53]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
+     - +6.073
+     - ``u_time_base.app_sync[1]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - fast
-     - +6.510
-     - ``u_buffer_manager.u_cons0_arbiter.mem_wdata[53]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
+     - +6.685
+     - ``u_time_base.app_sync[1]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +16.498
-     - ``u_host_port.released_q$_DFFE_PP0P_/RESET_B``
+     - +14.996
+     - ``u_host_port.host_rdata[6]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - typical
-     - +17.785
-     - ``u_host_port.released_q$_DFFE_PP0P_/RESET_B``
+     - +16.862
+     - ``u_host_port.host_rdata[6]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - fast
-     - +18.509
-     - ``u_host_port.released_q$_DFFE_PP0P_/RESET_B``
+     - +17.912
+     - ``u_host_port.host_rdata[8]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +37.267
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +38.293
+     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +38.221
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +38.871
+     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +38.768
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +39.191
+     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +38.209
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +38.045
+     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +38.798
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +38.713
+     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +39.145
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +39.090
+     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +37.611
-     - ``u_tx_fifo0.rd_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +37.992
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +38.431
-     - ``u_tx_fifo0.rd_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +38.663
+     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
-     - +38.908
-     - ``u_tx_fifo0.rd_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +39.051
+     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +37.083
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
+     - +38.072
+     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +38.139
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
+     - +38.713
+     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +38.733
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
+     - +39.086
+     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
 .. list-table:: Worst removal ends, func
@@ -216,93 +216,93 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +0.795
-     - ``u_context_table.g_quadrant[1].g_entry[8].u_entry.window_end[7]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[3]$_DFF_PN0_`` (``core_rst_n``)
+     - +1.155
+     - ``u_context_table.g_quadrant[2].g_entry[10].u_entry.ratio_exp[3]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[5]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - typical
-     - +0.464
-     - ``u_context_table.g_quadrant[1].g_entry[8].u_entry.window_start[15]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[3]$_DFF_PN0_`` (``core_rst_n``)
+     - +0.688
+     - ``u_context_table.g_quadrant[0].g_entry[8].u_entry.io_offset[6]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[1]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - fast
-     - +0.282
-     - ``u_context_table.g_quadrant[1].g_entry[8].u_entry.window_start[15]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[3]$_DFF_PN0_`` (``core_rst_n``)
+     - +0.426
+     - ``u_context_table.g_quadrant[0].g_entry[0].u_entry.io_length[7]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[0]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +1.461
-     - ``u_host_port.req_addr[15]$_DFFE_PP0P_/RESET_B``
+     - +0.713
+     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - typical
-     - +0.865
-     - ``u_host_port.req_addr[15]$_DFFE_PP0P_/RESET_B``
+     - +0.412
+     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - fast
-     - +0.535
-     - ``u_host_port.req_addr[15]$_DFFE_PP0P_/RESET_B``
+     - +0.250
+     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +0.855
-     - ``u_rx_fifo0.storage_q[0][1]$_DFFE_PP0P_/RESET_B``
+     - +0.793
+     - ``u_rx_fifo0.storage_q[0][3]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +0.494
-     - ``u_rx_fifo0.storage_q[0][1]$_DFFE_PP0P_/RESET_B``
+     - +0.460
+     - ``u_rx_fifo0.storage_q[0][3]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +0.295
-     - ``u_rx_fifo0.storage_q[0][1]$_DFFE_PP0P_/RESET_B``
+     - +0.280
+     - ``u_rx_fifo0.storage_q[0][3]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +0.810
-     - ``u_rx_fifo1.wr_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +0.957
+     - ``u_rx_fifo1.wr_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +0.466
-     - ``u_rx_fifo1.wr_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +0.557
+     - ``u_rx_fifo1.wr_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +0.276
-     - ``u_rx_fifo1.wr_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +0.336
+     - ``u_rx_fifo1.wr_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +0.786
-     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
+     - +0.723
+     - ``u_tx_fifo0.rd_bin_q[1]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +0.454
-     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
+     - +0.419
+     - ``u_tx_fifo0.rd_bin_q[1]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
-     - +0.273
-     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
+     - +0.255
+     - ``u_tx_fifo0.rd_bin_q[1]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +0.764
-     - ``u_mii_tx1.txd[3]$_DFF_PP0_/RESET_B``
+     - +1.003
+     - ``u_tx_fifo1.rd_gray_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +0.441
-     - ``u_mii_tx1.txd[3]$_DFF_PP0_/RESET_B``
+     - +0.582
+     - ``u_tx_fifo1.rd_gray_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +0.266
-     - ``u_mii_tx1.txd[3]$_DFF_PP0_/RESET_B``
+     - +0.352
+     - ``u_tx_fifo1.rd_gray_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
 Shift mode
@@ -323,53 +323,53 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Removal typical (ns)
      - Removal fast (ns)
    * - ``core_clk``
-     - 17165
-     - +22.976
-     - +25.579
-     - +27.021
-     - +0.866
-     - +0.525
-     - +0.341
+     - 17167
+     - +23.396
+     - +25.859
+     - +27.219
+     - +0.936
+     - +0.551
+     - +0.357
    * - ``reg_clk``
      - 91
-     - +21.995
-     - +25.008
-     - +26.663
-     - +2.399
-     - +1.458
-     - +0.949
+     - +20.838
+     - +24.312
+     - +26.244
+     - +1.885
+     - +1.121
+     - +0.710
    * - ``rx_clk0``
      - 67
-     - +23.971
-     - +26.176
-     - +27.389
-     - +1.025
-     - +0.616
-     - +0.398
+     - +24.691
+     - +26.635
+     - +27.697
+     - +1.456
+     - +0.883
+     - +0.582
    * - ``rx_clk1``
      - 67
-     - +24.542
-     - +26.519
-     - +27.606
-     - +1.484
-     - +0.908
-     - +0.597
+     - +24.215
+     - +26.326
+     - +27.494
+     - +1.596
+     - +0.976
+     - +0.645
    * - ``tx_clk0``
      - 24
-     - +23.323
-     - +25.770
-     - +27.116
-     - +1.672
-     - +1.019
-     - +0.666
+     - +23.857
+     - +26.088
+     - +27.330
+     - +1.697
+     - +1.033
+     - +0.675
    * - ``tx_clk1``
      - 24
-     - +23.129
-     - +25.685
-     - +27.083
-     - +1.260
-     - +0.754
-     - +0.478
+     - +24.548
+     - +26.523
+     - +27.628
+     - +1.700
+     - +1.035
+     - +0.675
 
 .. list-table:: Worst recovery ends, shift
    :header-rows: 1
@@ -382,93 +382,93 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +22.976
-     - ``u_context_table.g_quadrant[2].g_entry[8].u_entry.action[0]$_DFF_PP0_/RESET_B``
+     - +23.396
+     - ``u_context_table.g_quadrant[1].g_entry[11].u_entry.ds_value[7]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +25.579
-     - ``u_context_table.g_quadrant[2].g_entry[8].u_entry.action[0]$_DFF_PP0_/RESET_B``
+     - +25.859
+     - ``u_context_table.g_quadrant[1].g_entry[11].u_entry.ds_value[7]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +27.021
-     - ``u_context_table.g_quadrant[2].g_entry[8].u_entry.action[0]$_DFF_PP0_/RESET_B``
+     - +27.219
+     - ``u_context_table.g_quadrant[1].g_entry[11].u_entry.send$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +21.995
-     - ``u_host_port.req_wdata[12]$_DFFE_PP0P_/RESET_B``
-     - ``core_rst_n``
+     - +20.838
+     - ``u_host_port.host_rdata[6]$_DFFE_PP0P_/RESET_B``
+     - ``reg_rst_n``
    * - ``reg_clk``
      - typical
-     - +25.008
-     - ``u_host_port.u_ack_sync.sync_q$_DFF_PP0_/RESET_B``
-     - ``core_rst_n``
+     - +24.312
+     - ``u_host_port.host_rdata[6]$_DFFE_PP0P_/RESET_B``
+     - ``reg_rst_n``
    * - ``reg_clk``
      - fast
-     - +26.663
-     - ``u_host_port.req_wdata[0]$_DFFE_PP0P_/RESET_B``
-     - ``core_rst_n``
+     - +26.244
+     - ``u_host_port.host_rdata[8]$_DFFE_PP0P_/RESET_B``
+     - ``reg_rst_n``
    * - ``rx_clk0``
      - slow
-     - +23.971
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +24.691
+     - ``u_rx_fifo0.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk0``
      - typical
-     - +26.176
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +26.635
+     - ``u_rx_fifo0.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk0``
      - fast
-     - +27.389
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +27.697
+     - ``u_rx_fifo0.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk1``
      - slow
-     - +24.542
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +24.215
+     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``rx_clk1``
      - typical
-     - +26.519
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +26.326
+     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``rx_clk1``
      - fast
-     - +27.606
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +27.494
+     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``tx_clk0``
      - slow
-     - +23.323
-     - ``u_tx_fifo0.rd_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +23.857
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk0``
      - typical
-     - +25.770
-     - ``u_tx_fifo0.rd_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +26.088
+     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk0``
      - fast
-     - +27.116
-     - ``u_tx_fifo0.rd_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +27.330
+     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk1``
      - slow
-     - +23.129
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
+     - +24.548
+     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
    * - ``tx_clk1``
      - typical
-     - +25.685
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
+     - +26.523
+     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
    * - ``tx_clk1``
      - fast
-     - +27.083
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
+     - +27.628
+     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
 
 .. list-table:: Worst removal ends, shift
@@ -482,93 +482,93 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +0.866
-     - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.936
+     - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +0.525
-     - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.551
+     - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +0.341
-     - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.357
+     - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +2.399
+     - +1.885
      - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``reg_rst_n``
+     - ``core_rst_n``
    * - ``reg_clk``
      - typical
-     - +1.458
+     - +1.121
      - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``reg_rst_n``
+     - ``core_rst_n``
    * - ``reg_clk``
      - fast
-     - +0.949
-     - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``reg_rst_n``
+     - +0.710
+     - ``u_reg_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
    * - ``rx_clk0``
      - slow
-     - +1.025
+     - +1.456
      - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
      - typical
-     - +0.616
+     - +0.883
      - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
      - fast
-     - +0.398
+     - +0.582
      - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - slow
-     - +1.484
-     - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +1.596
+     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - typical
-     - +0.908
-     - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.976
+     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - fast
-     - +0.597
-     - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.645
+     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk0``
      - slow
-     - +1.672
-     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
+     - +1.697
+     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk0``
      - typical
-     - +1.019
-     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
+     - +1.033
+     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk0``
      - fast
-     - +0.666
-     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
+     - +0.675
+     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk1``
      - slow
-     - +1.260
+     - +1.700
      - ``u_tx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk1``
      - typical
-     - +0.754
-     - ``u_tx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +1.035
+     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk1``
      - fast
-     - +0.478
-     - ``u_tx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.675
+     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
 
 First stages of the synchronizers
@@ -605,224 +605,224 @@ In the shift mode these pins have ordinary recovery and removal checks and are c
    * - ``u_core_reset.release_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.926
-     - +5.480
-     - +6.337
+     - +3.439
+     - +5.201
+     - +6.168
      - none
    * - ``u_core_reset.release_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.925
-     - +5.479
-     - +6.336
+     - +3.439
+     - +5.201
+     - +6.168
      - none
    * - ``u_core_reset.release_q[2]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.152
-     - +5.620
-     - +6.428
+     - +3.686
+     - +5.349
+     - +6.260
      - none
    * - ``u_core_reset.release_q[3]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.925
-     - +5.479
-     - +6.336
+     - +3.443
+     - +5.203
+     - +6.169
      - none
    * - ``u_core_reset.release_q[4]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.588
-     - +5.270
-     - +6.203
+     - +3.781
+     - +5.402
+     - +6.293
      - none
    * - ``u_core_reset.release_q[5]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.089
-     - +4.962
-     - +6.007
+     - +3.781
+     - +5.402
+     - +6.293
      - none
    * - ``u_core_reset.release_q[6]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.113
-     - +4.971
-     - +6.010
+     - +4.203
+     - +5.667
+     - +6.461
      - none
    * - ``u_core_reset.release_q[7]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.100
-     - +4.965
-     - +6.007
+     - +4.209
+     - +5.670
+     - +6.463
      - none
    * - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +5.044
-     - +6.162
-     - +6.778
+     - +4.965
+     - +6.132
+     - +6.761
      - none
    * - ``u_core_reset.release_q[9]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.611
-     - +5.894
-     - +6.601
+     - +4.765
+     - +6.007
+     - +6.679
      - none
    * - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +5.042
-     - +6.159
-     - +6.774
+     - +4.899
+     - +6.095
+     - +6.741
      - none
    * - ``u_core_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +5.040
-     - +6.158
-     - +6.777
+     - +4.899
+     - +6.095
+     - +6.741
      - none
    * - ``u_reg_clear_sync.meta_q$_DFF_PP0_/D``
      - ``reg_rst_n``
      - 8.0
-     - +5.126
-     - +6.215
-     - +6.813
+     - +5.336
+     - +6.356
+     - +6.907
      - none
    * - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.508
-     - +5.830
-     - +6.557
+     - +4.462
+     - +5.821
+     - +6.558
      - none
    * - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.508
-     - +5.830
-     - +6.557
+     - +4.462
+     - +5.821
+     - +6.556
      - none
    * - ``u_reg_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.508
-     - +5.829
-     - +6.557
+     - +4.462
+     - +5.821
+     - +6.556
      - none
    * - ``u_rx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst0_n``
      - 8.0
-     - +4.788
-     - +5.993
-     - +6.662
+     - +4.964
+     - +6.117
+     - +6.752
      - none
    * - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.458
-     - +6.420
-     - +6.936
+     - +5.515
+     - +6.456
+     - +6.960
      - none
    * - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.458
-     - +6.421
-     - +6.937
+     - +5.515
+     - +6.456
+     - +6.960
      - none
    * - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.458
-     - +6.420
-     - +6.936
+     - +5.515
+     - +6.456
+     - +6.960
      - none
    * - ``u_rx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst1_n``
      - 8.0
-     - +4.801
-     - +6.000
-     - +6.666
+     - +5.581
+     - +6.494
+     - +7.001
      - none
    * - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.542
-     - +6.466
-     - +6.962
+     - +5.514
+     - +6.448
+     - +6.952
      - none
    * - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.542
-     - +6.466
-     - +6.962
+     - +5.513
+     - +6.447
+     - +6.952
      - none
    * - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.542
-     - +6.466
-     - +6.962
+     - +5.512
+     - +6.447
+     - +6.952
      - none
    * - ``u_tx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst0_n``
      - 8.0
-     - +5.103
-     - +6.198
-     - +6.803
+     - +5.069
+     - +6.173
+     - +6.784
      - none
    * - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +4.918
-     - +6.080
-     - +6.701
+     - +4.905
+     - +6.067
+     - +6.689
      - none
    * - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +4.917
-     - +6.079
-     - +6.700
+     - +4.905
+     - +6.067
+     - +6.690
      - none
    * - ``u_tx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +4.917
-     - +6.080
-     - +6.701
+     - +4.905
+     - +6.067
+     - +6.689
      - none
    * - ``u_tx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst1_n``
      - 8.0
-     - +5.180
-     - +6.243
-     - +6.829
+     - +5.101
+     - +6.198
+     - +6.804
      - none
    * - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +4.946
-     - +6.090
-     - +6.705
+     - +5.482
+     - +6.433
+     - +6.945
      - none
    * - ``u_tx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +4.946
-     - +6.090
-     - +6.706
+     - +5.481
+     - +6.433
+     - +6.945
      - none
    * - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +4.946
-     - +6.090
-     - +6.705
+     - +5.482
+     - +6.433
+     - +6.945
      - none
