@@ -428,9 +428,10 @@ Insertion delay
 The top's clock trees should allow for the insertion that the timing views give.
 The table shows the early and late clock tree path of each clock pin in the Liberty
 view of each corner, for an ideal edge at the pin. A slower edge adds to it. At
-the pins' 1.0 ns transition limit, the late core_clk figure at the slow corner is
-2.451 ns. The rx and tx clocks need no balancing, but their insertion is listed for
-the top's own timing of the MII pins.
+the pins' 1.0 ns transition limit the late figures grow by about 0.3 ns (release 1.0
+read 2.451 ns at the slow corner against 2.158 ns for an ideal edge). The rx and tx
+clocks need no balancing, but their insertion is listed for the top's own timing of
+the MII pins. The figures are release 1.2's views (R21).
 
 .. list-table:: Insertion from the pin to the registers, early to late (ns)
    :header-rows: 1
@@ -441,32 +442,32 @@ the top's own timing of the MII pins.
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - ``core_clk``
-     - 1.623 to 2.158
-     - 1.020 to 1.341
-     - 0.679 to 0.883
+     - 1.536 to 1.891
+     - 0.949 to 1.176
+     - 0.630 to 0.772
    * - ``reg_clk``
-     - 0.492 to 0.579
-     - 0.319 to 0.374
-     - 0.223 to 0.257
+     - 0.740 to 0.921
+     - 0.475 to 0.588
+     - 0.329 to 0.402
    * - ``rx_clk0``
-     - 0.808 to 0.928
-     - 0.508 to 0.583
-     - 0.342 to 0.393
+     - 0.254 to 0.312
+     - 0.165 to 0.206
+     - 0.113 to 0.142
    * - ``rx_clk1``
-     - 0.310 to 0.363
-     - 0.203 to 0.235
-     - 0.143 to 0.164
+     - 0.208 to 0.255
+     - 0.136 to 0.165
+     - 0.096 to 0.117
    * - ``tx_clk0``
-     - 0.270 to 0.315
-     - 0.176 to 0.206
-     - 0.124 to 0.145
+     - 0.289 to 0.351
+     - 0.187 to 0.229
+     - 0.133 to 0.160
    * - ``tx_clk1``
-     - 0.550 to 0.641
-     - 0.360 to 0.418
-     - 0.255 to 0.293
+     - 0.321 to 0.372
+     - 0.204 to 0.241
+     - 0.139 to 0.166
 
 The mean arrival at the registers, which the core_clk and reg_clk budgets count
-from, is 1.884 ns for core_clk and 0.585 ns for reg_clk at the slow corner.
+from, is 1.867 ns for core_clk and 0.886 ns for reg_clk at the slow corner.
 ``scripts/compare_timing_models.py`` prints the table from the three views.
 
 
@@ -607,11 +608,13 @@ shift. ``scan_en`` has its own buffer tree inside the block. Each ``scan_in`` an
 period in shift. In func the block gives them only 2 ns, so the top must hold
 them still outside test.
 
-The layout stitched 17,261 flip-flops, and the scan shift check of the routed
+The layout stitches 17,263 flip-flops, and the scan shift check of the routed
 netlist shifts exactly these lengths. The longest chain takes 1,549 shift cycles,
-62 us at 25 MHz. Release 1.1 adds the two receive idle flip-flops to chain 4,
-each right after its port's ``state_q[0]``, so chain 4 holds 1,551 flip-flops,
-the longest chain takes 1,551 shift cycles and the block 17,263 scan flip-flops.
+62 us at 25 MHz. From release 1.2 most core_clk flip-flops sit behind clock gates
+whose test enable is ``scan_en``, so every gate is open while ``scan_en`` is high
+and the chains shift as before. In capture, with ``scan_en`` low, a gated
+flip-flop takes its clock only when its functional enable is high, as in func.
+Releases 1.0 and 1.1 had chains 0 and 5 at 1,548 and chain 15 at 85 or 86.
 
 .. list-table::
    :header-rows: 1
@@ -620,15 +623,9 @@ the longest chain takes 1,551 shift cycles and the block 17,263 scan flip-flops.
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0 and 5
-     - core_clk
-     - 1,548
-   * - 1 to 4, 6 to 10
+   * - 0 to 10
      - core_clk
      - 1,549
-   * - 4 in release 1.1
-     - core_clk
-     - 1,551
    * - 11
      - rx_clk0
      - 56
@@ -664,10 +661,12 @@ the stripes' own drop negligible. The straps may cross the block anywhere.
 
 The static drop limit of 3% at 1.08 V (32 mV) is shared between the block and the
 top, and the Valance-IRT specification derives the block's part in section Sizes
-and margins. Sign-off measured 125.9 mW at the typical corner from the workload
-run, which is 116.6 mA per rail at 1.08 V. Note that sign-off feeds the grid along
-every TopMetal1 pin, so its 0.80 mV holds only where the top's straps do the same.
-With the stripes fed at their ends the block needs 14.3 mV of its share.
+and margins. Release 1.1 drew 125.9 mW at the typical corner from the workload
+run, which is 116.6 mA per rail at 1.08 V, and the grid was derived for it. Release
+1.2 draws 56.9 mW (52.7 mA), so the drops below are upper bounds for it. Note that
+sign-off feeds the grid along every TopMetal1 pin, so its 0.80 mV (0.61 mV in
+release 1.2) holds only where the top's straps do the same. With the stripes fed at
+their ends the block needs 14.3 mV of its share at release 1.1's current.
 
 .. list-table::
    :header-rows: 1

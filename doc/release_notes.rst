@@ -1,3 +1,94 @@
+Valance-IRT release 1.2
+=======================
+
+Release 1.2 recovers power. The block draws 56.9 mW at the typical corner on the workload's
+activity, against 125.9 mW in release 1.1, with the same function, pins, pin order, outline and
+every locked limit. The RTL is release 1.1's: ``rtl/`` now holds the receive-idle change that
+release 1.1 applied as an ECO, and nothing else changed in it. The savings come from clock gates
+that synthesis infers from the RTL's load enables and from a clock tree that gives each gate
+copy the place of a cluster buffer (the specification's sections Power and Clock tree).
+
+What changed
+------------
+
+- Synthesis gates every core_clk register group whose load enable is not high in most cycles:
+  7,467 bits behind 1,039 gates (sg13g2_slgcp_1), on top of the 5,232 static-field bits that the
+  context entries gate themselves. The gated flip-flops lose their hold multiplexers. Not gated:
+  the other clock domains, synchronizers, ``reset_sync``, the FIFOs, the SRAM read registers, the
+  block-pin registers and seven groups whose enable is high at every edge of the workload.
+- The layout joins every gate's test enable to ``scan_en``, so gated flip-flops shift, and
+  removes the tie cells that this leaves without load.
+- Each enable's flip-flops are copied in groups of at most five, in a box of at most 60 um
+  either way and 70 um of half perimeter: 3,750 copies for 396 enables (release 1.1: 2,602 copies
+  of 48 gates, 1,191 of them for one flip-flop).
+- Below each tap the layout scripts build the tree themselves: clusters of at most eight plain
+  sinks behind sg13g2_buf_4, and the copies, are the units of two levels of sg13g2_buf_8
+  branches. No leaf arrives early, so the 1,807 balance buffers are gone, and the four taps
+  without sinks go with their buffers.
+- Every signal pin is placed from ``doc/pin_order.csv``, the pin order that the top uses.
+- New own check ``make gate-slew``: every gate net at the typical corner, at most 140 ps.
+
+What it saved and cost
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Power, typical (mW)
+     - 125.9
+     - 56.9
+   * - of it flip-flops / clock network
+     - 59.2 / 65.4
+     - 23.5 / 32.1
+   * - Setup (func, slow) and hold (fast)
+     - +0.466 / +0.108 ns
+     - +0.530 / +0.108 ns
+   * - core_clk insertion (mean) and skew, sign-off
+     - 1.945 / 0.450 ns
+     - 1.867 / 0.334 ns
+   * - Worst clock-pin slew, typical
+     - 143.5 ps
+     - 123.5 ps
+   * - Placed cells, synthesized cells
+     - 108,190 / 80,202
+     - 93,950 / 69,819
+   * - Cell area, utilization
+     - 2.176 mm2, 61.96%
+     - 2.038 mm2, 59.40%
+
+The cost is utilization. The specification asks for 62% within a point on the fixed outline,
+and the block is at 59.4%. The changes that the clock tree needs in any case (copies of at most
+five flip-flops, no balance buffers, smaller cluster levels) already take it under the 61%
+floor with no new gate at all (R20). The floor is listed open in ``signoff/pending``, and no cell
+was added to raise it.
+
+Sign-off
+--------
+
+Release 1.2 is commit 6149985. From a clean checkout with an empty build folder, ``make
+signoff`` rebuilt every stage and gave SIGNOFF PASS at the release bars (31 groups, the twelve
+own checks caught as faults, the power goal and the record met), and every own check passed
+after it: scan shift through all 16 chains, unknowns after reset, recovery and removal in func
+and shift at three corners, the clock report, the gate slew, the floorplan check with the
+utilization listed open, the pin order, the cell growth count and both clock stop sweeps of 253
+points (53 min 22 s). ``make views`` wrote and read back every view and passed the top trial
+(R21). Later commits change documents and the report scripts only.
+
+Unchecked and open
+------------------
+
+The utilization floor is open, as above. The kit's extra DRC decks ran in the background on
+a GDS of the same routed DEF (R21). The duty of the enables is that of the bench's
+workload; an application that writes the host registers or sends sync frames more often gates
+less and draws more. Mutant 13 still survives sign-off's mutant check within the bar. The
+``scan_en`` tree and the SRAM-input hold cells are still larger than their function needs,
+which this release leaves alone because they save no power in func.
+
+
 Valance-IRT release 1.1
 =======================
 
@@ -44,8 +135,9 @@ Unchecked and open
 Release 1.0's six clock-stop misses stay listed for release 1.0, whose RTL is unchanged.
 Mutant 13 still survives sign-off's mutant check in both releases, within the bar. The kit's
 extra DRC decks ran clean to the end on the GDS of the ECO's third try, which differs from
-release 1.1's in two resized cells; on release 1.1's own GDS decks 1, 2, 3 and 5 are clean and
-decks 0 and 4 did not finish before the release was cut (R19). The new cells follow the new
+release 1.1's in two resized cells. On release 1.1's own GDS, decks 0 and 4 had not finished
+when the release was cut; a later run of the whole extra-deck configuration on that GDS, from a
+checkout of the release commit, finished clean (862 rules, 2 h 57 min, R19). The new cells follow the new
 synthesis, so the ECO adds 70 gates where a hand-made patch would need about a dozen; a gate
 of the block that computes the same function with another structure is not found. In
 silicon a frame whose first nibble comes exactly at edge S+4 can be discarded where the first

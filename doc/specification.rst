@@ -1131,6 +1131,22 @@ routed block of the frozen RTL and outline.
      - 125.9 mW
      -
      - R07, workload activity
+   * - Power, typical corner, release 1.2
+     - 56.9 mW
+     - goal 60 mW (target 100 mW)
+     - R21, workload activity
+   * - Gated flip-flops, release 1.2
+     - 12,699 behind 3,750 gate copies of 396 enables
+     -
+     - R21
+   * - Placed cells and utilization, release 1.2
+     - 93,950 cells, 59.4%
+     - 62% within a point (open)
+     - R20, R21
+   * - core_clk skew and clock-pin slew, release 1.2
+     - 0.334 ns, 123.5 ps
+     - limits 0.6 ns, 150 ps
+     - R21
    * - Static drop in the block, both stripe ends fed
      - 14.3 mV
      - 16 mV share of 32 mV
@@ -1325,7 +1341,8 @@ frozen layout, and each item says what a smaller class would take.
   two limits would give about 1,630 copies in place of 2,450 on the routed
   positions, so about 800 fewer gates, fewer of the 506 buffers on the gate
   enables and fewer balance buffers, with no longer leaf net. Wider or larger
-  groups would eat the clock-slew margin (Clock tree).
+  groups would eat the clock-slew margin (Clock tree). Release 1.2 grows its
+  groups this way, at most five flip-flops each.
 * ``scan_en``. Its 3,800 repeaters serve 19,863 scan-enable pins (17,261 scan
   flip-flops and 2,602 gates), while a balanced fanout-8 tree needs 2,839. The
   repairs buffer it net by net, and the setup repair rebuffered 1,069 of them. A
@@ -1335,7 +1352,8 @@ frozen layout, and each item says what a smaller class would take.
 * Balance buffers. Each leaf net that arrives more than 0.4 ns early gets its own
   sg13g2_buf_2, and 510 of the 1,807 sit behind gate copies. Fewer and smaller
   copies would leave fewer early leaves, and a delay at the cluster buffer that
-  feeds several early leaves would take one cell for all of them.
+  feeds several early leaves would take one cell for all of them. Release 1.2's
+  tree has no early leaf and no balance buffer.
 * Hold at the SRAM inputs. The 1,701 delay cells follow from the macros' hold time
   (0.95 ns at the fast corner), the 0.1 ns margin of every hold repair and the
   0.2 ns of extra hold uncertainty that the repairs before routing add at the
@@ -1457,7 +1475,10 @@ with a skew of 0.45 ns at the slow corner, against the limits of 2.7 ns and
 0.6 ns. The other five clocks take 0.36 to 0.92 ns with a skew of at most
 0.03 ns. On the first 64-entry layout the tree builder's own tree from the south
 pin had reached 4.91 ns with 3.21 ns of skew, which is why the trunk, the H-tree
-and the gate copies are built by the layout scripts (R03).
+and the gate copies are built by the layout scripts (R03). Release 1.2's tree,
+with the copies as cluster-level units, reaches 1.956 ns with a skew of 0.319 ns
+(R21), and its gated flip-flops arrive between 1.702 and 1.956 ns, within the plain
+ones' 1.637 to 1.918 ns.
 
 Core reset release
 ~~~~~~~~~~~~~~~~~~

@@ -3,11 +3,11 @@ Runs
 
 One line per run that decided something; the record of each is beside this table.
 
-``signoff.csv`` beside them is written by the sign-off command (``make signoff
-SIGNOFF_FLAGS=--record``) and holds the main figures of the last recorded whole run, R07's
-second, against which every later run is compared. Its rows named ``valance_irt-eco`` are
-release 1.1's, written by a sign-off run with ``--record`` on the ECO's block (R18), since a
-release run cannot record.
+``signoff.csv`` beside them is written by the sign-off command (a whole run with ``--record``)
+and holds the main figures against which every later run is compared. Since release 1.2 it holds
+the gated block's figures, from a whole run with ``--record`` on the release's layout before the
+release run (R21), since a release run cannot record. Release 1.1's rows, named
+``valance_irt-eco``, stay in that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,19 @@ release run cannot record.
      - n/a
      - 0 (all decks of the main run)
      - SIGNOFF PASS for both, faults 9 of 9 and 11 of 11, 108,190 cells
+   * - R20 power analysis and gating trials
+     - release 1.1 analysed; four gated layouts routed, sign-off's timing, clocks and power groups
+     - +0.496 (A, func slow)
+     - 0 (A, D)
+     - +0.108 fast (A, D); B, routed without the repair stage, missed shift hold
+     - n/a
+     - 0
+     - 2.026 to 2.102 cells (59.2% to 60.6%), 55.5 to 71.3 mW
+   * - R21 release 1.2, commit 6149985
+     - every stage rebuilt from a clean checkout, sign-off at the release bars, own checks, sweeps, views
+     - +0.530 (func slow)
+     - 0
+     - +0.108 fast
+     - n/a
+     - 0 (main deck)
+     - 2.038 cells (59.4%), 56.9 mW, 93,950 cells

@@ -10,71 +10,70 @@ notes are in `doc/`.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed block of release 1.0 (`make picture`), drawn from the routed DEF that R07 signed off
-and R17 rebuilt byte for byte. Release 1.1 changes 109 cells of it, which the pictures of the
-changed area in `doc/images/` show (run R18, drawn at commit a931e2b).
+The routed block of release 1.2 (`make picture`, run R21). Most of the die is the context table
+in the centre and east, with the nine SRAMs along the west, north-east and south edges.
 
 ## Targets and results
 
-The head builds its own design. `rtl/` holds the receive rule after a clear (the
-specification's section Receive after a clear), so no receive port takes a frame that began
-during its reset, and `tb/` holds the bench run rxrelease and the exact restart edges that go
-with it. `make signoff` synthesizes, lays out and signs off that design with
-`signoff/valance_irt.toml`. The head's design has not been signed off yet, so the table below
-gives the figures of the two releases.
+Release 1.2 is commit 6149985: the block with clock gates that synthesis infers from the RTL's
+load enables, gate copies that take the place of cluster buffers, and the receive rule after a
+clear in `rtl/` (the specification's sections Power, Clock tree and Receive after a clear). It
+draws 56.9 mW at the typical corner on the workload's activity, against 125.9 mW in release 1.1.
+From a clean checkout with an empty build folder, `make signoff` rebuilt it and gave SIGNOFF PASS
+at the release bars, and every own check and both clock stop sweeps passed after it (R21). Its
+one open item is the utilization band, listed in `signoff/pending`: 59.4% against 62% within a
+point, since the fixed outline and the changes the gated clock tree needs take the block under
+the 61% floor (R20). By the project's rule a release with an open item is not fully signed off.
 
-Release 1.0 is commit 91e41c8 (R17). Release 1.1 is commit a931e2b: release 1.0's routed block
-with the receive rule applied as one functional ECO. From a clean checkout with an empty build
-folder, `make eco-signoff` rebuilt release 1.0's database, applied the ECO and gave SIGNOFF PASS
-at the release bars, with its nine own checks caught as faults, and every own check, the
-equivalence of the ECO's netlist with the patched RTL and the clock stop sweep on the patched
-RTL and the ECO's netlist passed after it. `make signoff` in the same checkout gave SIGNOFF PASS
-for release 1.0 again (record R19). Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C.
+Release 1.0 is commit 91e41c8 (R17), and release 1.1 is commit a931e2b (R19), release 1.0's
+routed block with the receive rule as one functional ECO. A release is rebuilt from its own
+commit: release 1.0 with `make signoff`, release 1.1 with `make eco-signoff`. Such a rebuild
+compares its `tb/` with today's lock, which holds the head's bench, so its lock item fails there,
+and R17 and R19 stay the sign-off records of those releases. Slow corner is 1.08 V, 125 C; fast
+is 1.32 V, -40 C; typical 1.20 V, 25 C.
 
-A release is rebuilt from its own commit: release 1.0 from 91e41c8 with `make signoff`, and
-release 1.1 from a931e2b with `make eco-signoff`. Such a rebuild compares its `tb/` with today's
-lock, which holds the head's bench, so its lock item fails there. R17 and R19 stay the sign-off
-records of those releases.
-
-| Target (from the specification) | Limit | Release 1.0 (91e41c8, R17) | Release 1.1 (a931e2b, R19) | Status |
-|---|---|---|---|---|
-| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.472 ns, output setup +0.711 ns | setup WNS +0.466 ns, output setup +0.711 ns | met |
-| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.108 ns (fast), shift +0.108 ns | +0.108 ns (fast), shift +0.108 ns | met |
-| core_clk insertion | 2.7 ns | 2.221 ns worst, 1.944 ns mean (slow) | 2.221 ns worst, 1.945 ns mean (slow) | met |
-| Skew in every domain | 0.6 ns | core_clk 0.453 ns (own report), 0.450 ns (sign-off); others 0.028 ns or less | core_clk 0.453 ns (own report), 0.450 ns (sign-off); others 0.028 ns or less | met |
-| Recovery and removal on every asynchronous reset, all corners | 0 ns | func removal +0.266 ns; shift removal +0.274 ns (R12) | func removal +0.266 ns; shift removal +0.293 ns (sign-off, R19); release 1.1 recovery and removal report | met |
-| Core reset release within one 8 ns cycle | 8 ns | recovery slack 5.14 ns slow from every release flop | 5.14 ns | met |
-| Clock-pin slew at typical | 150 ps | 143.5 ps | 143.5 ps (sign-off) | met, thin |
-| Static IR drop per rail | 3% | 0.07% (VDD 0.80 mV, VSS 0.89 mV) | 0.07% (VDD 0.80 mV, VSS 0.89 mV) | met |
-| Utilization on a 1.4:1 rectangle | 62% | 61.9% routed, core 2,741.28 x 1,958.04 um | 61.96%, same core | met |
-| Outline (locked goal) | die at most 5,481,000 um2 | 5,480,097.6 um2 | 5,480,097.6 um2 (unchanged, frozen check) | met |
-| Signals on Metal1 to Metal5, TopMetal2 empty |  | router and floorplan check | router and floorplan check | met |
-| Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles | 5 cycles | met |
-| Commit of a 1,440-byte frame | 200 cycles | 11 cycles | 11 cycles | met |
-| Bench time, all runs together | 40 s | 35.0 s alone (11 runs); 44.0 s in R17 | 33.9 s for 12 runs in the R19 run beside other groups | met, thin |
-| Clock stop at any point of the bus cycle | no RT_CLASS_3 loss on the other port, no slip, next frame accepted | 241 points: 235 pass, 6 listed misses (R09) | 253 points (R09's 241 and 12 restart edges) pass on the patched RTL and on the ECO's routed netlist; release 1.0's RTL fails at exactly its 6 (R18, R19) | release 1.1 met |
-| Placed cells | about 108,000 (planned size) | 108,139 with 3 antenna diodes, CONTEXT_ENTRIES = 48; synthesis 80,262 | 108,190 (80 added, 29 removed); synthesis of the patched RTL 80,202 | reported |
-| ECO targets (own estimate) | cells added 100, removed 40, resized 10, moved 0, nets rerouted 300 |  | 80, 29, 0, 0, 213 | met |
-| Power, typical corner, workload activity |  | 125.9 mW | 125.9 mW | reported |
-| Router DRC, antennas, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
-| Kit DRC, main deck | 0 | 0 (R07 and R08) | 0 (R19) | met |
-| Kit DRC, extra decks 0 to 5 | 0 | 0 in every deck (R08) | 0 in every deck on the GDS of R18's third try (862 rules, 3 h 3 min); on the released GDS decks 1, 2, 3 and 5 clean, 0 and 4 not finished (R19) | open for the released GDS |
+| Target (from the specification) | Limit | Release 1.0 (91e41c8, R17) | Release 1.1 (a931e2b, R19) | Release 1.2 (6149985, R21) | Status |
+|---|---|---|---|---|---|
+| Power, typical corner, workload activity | goal 60 mW (release 1.2) | 125.9 mW | 125.9 mW | 56.9 mW (clock network 32.1, flip-flops 23.5) | met |
+| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.472 ns | setup WNS +0.466 ns | setup WNS +0.530 ns | met |
+| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.108 ns (fast), shift +0.108 ns | +0.108 ns (fast), shift +0.108 ns | +0.108 ns (fast), shift +0.108 ns | met |
+| core_clk insertion | 2.7 ns | 2.221 ns worst, 1.944 ns mean (slow) | 2.221 ns worst, 1.945 ns mean | 1.956 ns worst, 1.867 ns mean | met |
+| Skew in every domain | 0.6 ns | core_clk 0.453 ns (own), 0.450 ns (sign-off) | 0.453 ns (own), 0.450 ns (sign-off) | core_clk 0.319 ns (own), 0.334 ns (sign-off); gated and plain sinks within one spread | met |
+| Recovery and removal on every asynchronous reset, all corners | 0 ns | func removal +0.266 ns, shift +0.274 ns | func +0.266 ns, shift +0.293 ns | recovery +5.008 ns (core_clk, slow); func removal +0.250 ns, shift removal +0.357 ns (own report, both at fast) | met |
+| Clock-pin slew at typical, gate outputs included | 150 ps | 143.5 ps | 143.5 ps | 123.5 ps (sign-off); gate nets at most 131.8 ps (own, 140 ps bar) | met |
+| Static IR drop per rail | 3% | 0.07% | 0.07% | 0.05% (0.61 mV) | met |
+| Utilization on a 1.4:1 rectangle | 62% (within a point) | 61.9% | 61.96% | 59.40%, same core | open (R20) |
+| Outline (locked goal) | die at most 5,481,000 um2 | 5,480,097.6 um2 | same | same, pins from the pin order | met |
+| Signals on Metal1 to Metal5, TopMetal2 empty |  | met | met | router and floorplan check | met |
+| Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles | 5 cycles | 5 cycles | met |
+| Commit of a 1,440-byte frame | 200 cycles | 11 cycles | 11 cycles | 11 cycles | met |
+| Bench time, all runs together | 40 s | 35.0 s (11 runs) | 33.9 s (12 runs) | 38.8 s in the R21 run beside other groups, 34.9 s in the recording run (12 runs) | met, thin |
+| Clock stop at any point of the bus cycle | no RT_CLASS_3 loss, no slip, next frame accepted | 241 points, 6 listed misses | 253 points pass | 253 points pass on the RTL and on the routed netlist; a receive port without the idle rule fails | met |
+| Placed cells | about 108,000 (planned) | 108,139 | 108,190 | 93,950 (synthesis 69,819, 12,699 gated flip-flops, 3,750 gate copies) | reported |
+| Router DRC, antennas, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | met |
+| Kit DRC, main deck | 0 | 0 | 0 | 0 | met |
+| Kit DRC, extra decks 0 to 5 | 0 | 0 in every deck (R08) | 0 in every deck on the released GDS (862 rules, run after the release, R19) | started in the background on a GDS of the release's routed DEF (R21) | release 1.1 met; release 1.2 open |
 
 ## Status
 
-Closed in release 1.1: the receive rule after a clear. The six clock-stop points that release 1.0
-fails now pass on the patched RTL and on the ECO's routed netlist, with the twelve restart edges
-that release 1.0's bench does not offer, and release 1.0's RTL swept with no listed miss fails at
-exactly those six (R18, R19). The ECO keeps release 1.0's ports, pins, pin order, outline, clock
-tree and placement (sign-off's frozen check, with the two new flops and the 29 removed gates
-listed), and its netlist is proved equal to the patched RTL. `signoff/pending` lists nothing for
-either release.
+Closed in release 1.2: power recovery at every locked limit. The analysis of release 1.1's
+power by unit and class and of every gating candidate's enable in the workload is R20 (the
+table is `doc/power_analysis.txt`), and the release run is R21. The RTL is release 1.1's; the
+synthesized netlist with its inferred gates and the routed netlist are proved equal to it. The
+power goal of at most 60 mW stands in `signoff/valance_irt.toml` and is met at 56.9 mW. The gate
+copies keep the gated flip-flops within the plain ones' spread of arrivals (the clock report
+lists them apart), and `make gate-slew` holds every gate net to 140 ps at typical. Open: the
+utilization band (59.4% against 61 to 63%), listed in `signoff/pending` with its cause.
+
+Closed in release 1.1: the receive rule after a clear, now in `rtl/`. The six clock-stop points
+that release 1.0 fails pass, with the twelve restart edges that release 1.0's bench does not
+offer, and a receive port without the rule fails them (R18, R19).
 
 Closed since release 1.0: the full-size RTL with 48 context entries passes its bench, coverage
-(97.6% of lines, 94.8% of branches) and the mutant check (29 of 30, control 20 of 20). The routed
+(97.7% of lines, 95.2% of branches) and the mutant check (29 of 30, control 20 of 20). The routed
 block meets setup, hold, recovery and removal in func and shift at every corner, with the clock,
 reset and power figures above. Equivalence, crossings, structure, antennas, grid, IR drop,
-routing, LVS and every DRC deck of the kit pass.
+routing, LVS and the kit's main DRC deck pass.
 
 The project's own checks are entered as sign-off faults, each planting its bad input from
 `tests/cases/` in the run's copy: scan shift (a cut chain and a wrong stitch), unknown outputs
@@ -82,7 +81,8 @@ after reset, recovery and removal, the clock-tree report, the placed and routed 
 checks, routed equivalence, the pin order, the cell growth count, the provider arbitration rule
 and the clock stop sweep, which must fail on a receive port without the idle rule. The head's
 configuration has these twelve. Release 1.0's had eleven, and release 1.1's had nine on the
-ECO's block.
+ECO's block. `make gate-slew` was seen to fail on the first gated layout (159.0 ps, R21) and
+`scripts/power_analysis.py` on a cut power table.
 
 Hand-off: `make views` writes GDS, LEF, Liberty at three corners (each from a single-corner
 session), the netlist, SPEF per corner and the SDC by mode, and reads each back (R13): the LEF
@@ -98,51 +98,48 @@ and the supply feed.
 
 What was left out, not met or found weak, and why:
 
-- Release 1.0 has six clock-stop misses. A frame whose first nibble is sampled while a receive
-  reset is still low is accepted there, forwarded and committed. Release 1.1 and the head fix
-  it, so the head's list of points that must fail is empty. Transmit-clock stops are not
-  covered, since the requirements do not stop those clocks. In silicon the edge that first
-  samples a released reset pin can be one later than in simulation, so a frame starting four
-  edges after it may be discarded; the specification says so.
-- The ECO's cells follow the new synthesis, which builds the state's next value from other
-  shared terms than release 1.0's, so only 40 of the cone's gates were found in the block and
-  70 were added. A gate that computes an equal function with another structure is not found.
-  The ECO's equivalence proof against release 1.0's RTL ran to its time-out with no answer,
-  which fails as it should, but gives no counterexample.
-- The kit's extra DRC decks ran to completion, clean, on the GDS of the ECO's third try, which
-  differs from release 1.1's in two release cells that its repair had resized and their routes.
-  On release 1.1's own GDS decks 1, 2, 3 and 5 had finished, clean, and the two long decks 0
-  and 4 had not when it was cut (R19).
+- Utilization is 59.4% on the fixed outline, against the specification's 62% within a point.
+  Three routed attempts with full, partial and no new gating all stay under 61% (R20), because
+  the copies of at most five flip-flops, the balance buffers that are no longer needed and the
+  smaller cluster level remove more than the 51,500 um2 that the band allows. No padding was
+  added. The item is listed in `signoff/pending` and printed as open by the floorplan check.
+- The enables' duty is that of the bench's workload, where the host registers, sync frames and
+  time measurement are rare. An application that uses them more often gates less, so its power
+  lies between 56.9 mW and release 1.1's 125.9 mW.
+- The kit's extra DRC decks on release 1.2's layout run in the background, on a GDS of the
+  release's routed DEF that equals the release's GDS record by record but for its dates. They
+  had not finished when this was written; the main deck is clean (R21).
+- Transmit-clock stops are not covered, since the requirements do not stop those clocks. In
+  silicon the edge that first samples a released reset pin can be one later than in
+  simulation, so a frame starting four edges after it may be discarded; the specification says
+  so.
 - Mutant 13 (the provider arbiter's turn flag stuck at 1) still survives sign-off's mutant
   check. It is caught by `make check-arbiter`, which binds a checker into each arbiter, but
   sign-off builds its mutants from the RTL without assertions, its bench may not reach inside
-  the design, and the mutant changes no pin in any run: the loser of a conflict waits one
-  cycle, and each word is fetched at least 32 cycles before it is sent (R10).
+  the design, and the mutant changes no pin in any run (R10).
 - The send pointers read their list heads at every cycle start, enabled or not, so a host that
   writes the lists after the first bus cycle can see a send miss counted from the SRAM's
   power-up contents. The integration notes ask for the heads within the first bus cycle.
 - The kit's density rules are not part of a block's DRC. The power stripes cover about 8% of
   TopMetal1, below its 25% minimum, so the top's fill must cover the block.
 - The abstract LEF blocks Metal1 to TopMetal1 over the whole die, pins included, as the
-  router's abstract writer does. OpenROAD's router reaches every pin through its edge on the
-  boundary: `make top-trial` routed all 220 signal nets to a top die with no access failure
-  and no DRC violation (R16). A top that lands vias on the pins, or a router that reaches a pin
-  only from inside the block, still needs the obstruction trimmed around each pin.
+  router's abstract writer does; `make top-trial` routes all 220 signal nets to a top die
+  through the pins' edges. A top that lands vias on the pins still needs the obstruction
+  trimmed around each pin.
 - The model writer drops path exceptions with `-to`, so the Liberty views keep setup and hold
   arcs on the six reset pins and a plain arc on `host_irq`; the integration notes say how the
-  top treats them. The typical SPEF is the slow extraction at nominal capacitance, not an
-  extraction of its own. The GDS view is checked for its top cell, size, cells, pin labels
-  and an empty TopMetal2, not for the pin shapes on the pin purpose. An emptied crossings SDC
-  would pass the SDC read-back, which only fails on a missing one.
-- Four H-tree tap buffers drive nothing. The clock-gate copies (2,554), the scan-enable
-  repeaters (3,800) and the SRAM-input hold cells (1,701) are larger than their function needs;
-  the specification's Sizes and margins section says what would reduce them.
-- The clock-pin slew margin is 6.5 ps. The bench's runs take 35.0 s alone against 40 s, but
-  44.0 s inside the R17 run, where sign-off notes the excess and passes.
-- Our own recovery check reads the layout's extraction, which has no via resistance, and is up
-  to 0.38 ns more optimistic on core_clk than sign-off's, whose figures bind.
-- The grid's one-end feed would exceed the block's IR share; the top must feed every stripe at
-  both ends, as the specification derives under Sizes and margins.
+  top treats them. The typical SPEF is the slow extraction at nominal capacitance. The GDS view
+  is checked for its top cell, size, cells, pin labels and an empty TopMetal2, not for the pin
+  shapes on the pin purpose.
+- The scan-enable repeaters and the SRAM-input hold cells are larger than their function needs.
+  They save no power in func, so release 1.2 leaves them; the specification's Sizes and margins
+  section says what would reduce them.
+- The bench's runs take about 35 s against 40 s. Our own recovery check reads the layout's
+  extraction, which has no via resistance, and is more optimistic on core_clk than sign-off's,
+  whose figures bind. The gate-slew check reads the router's timer on the layout's nominal
+  parasitics, a few ps above sign-off's own typical extraction.
+- The grid's one-end feed would exceed the block's IR share at release 1.1's current; the top
+  must feed every stripe at both ends, as the specification derives under Sizes and margins.
 
 The block is one flat level, so sign-off's timing is the flat timing of the whole block and no
 hierarchy has to be joined. The reset pins into their synchronizers are asynchronous inputs
@@ -155,8 +152,10 @@ The RTL is frozen. Its last change before release 1.0 is commit 0024463, and the
 then fixed from the measured routed cell area of 2.1785 mm2: a core of 2,741.28 by 1,958.04 um
 (62% at 1.4:1) in a die of 2,766.72 by 1,980.72 um, as the specification derives it under Sizes
 and margins. Since then `port_rx` has taken the receive rule after a clear, for the six
-clock-stop misses of R09, which release 1.1 had applied as an ECO. A later change to `rtl/`
-needs a reason from a report, a review or a failing test, named in its commit.
+clock-stop misses of R09, which release 1.1 had applied as an ECO. Release 1.2's clock gates are
+inferred by synthesis from the RTL's own load enables, so the RTL did not change for them. A
+later change to `rtl/` needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Building and testing
 
@@ -174,10 +173,12 @@ stop sweeps on the RTL and on the routed netlist run in `make signoff` only. Oth
 | `make place` | floorplan, scan, power grid and placement, placed DEF |
 | `make early` | early sign-off (constraints and their coverage) on the placed DEF |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
-| `make route` | clock tree, routing, fill, GDS and the ECO stage, routed DEF |
-| `make equiv-routed` | the ECO stage's netlist proved equal to the RTL |
+| `make route` | clock tree, routing, fill, GDS and the repair stage, routed DEF |
+| `make equiv-routed` | the repair stage's netlist proved equal to the RTL |
 | `make check-routed-floorplan` | the routed design held to the same targets, utilization within a point of 62% |
-| `make clock-report` | insertion and skew per clock and reset-tree insertion at the slow corner |
+| `make clock-report` | insertion and skew per clock, gated and plain core_clk sinks apart, gate nets by flip-flop count, reset-tree insertion, at the slow corner |
+| `make gate-slew` | the slew behind every clock gate and copy at the typical corner, at most 140 ps |
+| `make power` | the power analysis: the workload run on a gated netlist with each gate's enable counted, and the table by unit, class and candidate (`POWER_*` names the inputs) |
 | `make checks` | scan shift through every chain, unknown outputs after reset, recovery and removal per domain |
 | `make signoff` | every stage rebuilt, the whole sign-off run at the release bars with the own checks as faults, then the own checks and the clock stop sweep on the RTL and the routed netlist (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make check-arbiter` | the provider macros' arbitration rule checked cycle by cycle through all twelve bench runs |
@@ -202,9 +203,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and the IHP SG13G2 ki
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC for the func and shift modes, crossings |
 | `flow/` | layout settings and hooks: floorplan, macros, pins, grid, scan, clock and reset trees, routing |
-| `scripts/` | the project's own checks (floorplan and scan targets, clock and reset trees) and the picture |
+| `scripts/` | the project's own checks (floorplan and scan targets, clock and reset trees, gate slew), the power analysis and the picture |
 | `signoff/` | sign-off configuration, the configuration for the kit's extra DRC decks, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release notes, the power analysis table |
 | `tools/` | everything that names the flow tools |
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
