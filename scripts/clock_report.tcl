@@ -70,7 +70,7 @@ foreach clock [all_clocks] {
   result "skew $name" [expr {$skew <= $skew_limit}] [format "%.3f ns, limit %.1f" $skew $skew_limit]
 }
 
-# core_clk gated and plain sinks apart, and the gate nets by flip-flop count
+# core_clk gated and plain sinks apart, and the count of gates
 proc leaf_driver {pin} {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     return [get_property [get_cells -of_objects $driver] ref_name]
@@ -95,22 +95,8 @@ dict for {kind arrivals} $kinds {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-set gate_nets [dict create]
-foreach gate [get_cells -filter "ref_name =~ *lgcp*" *] {
-  set output [get_pins -of_objects $gate -filter "direction == output"]
-  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-  set worst 0.0
-  foreach load $loads {
-    set worst [expr {max($worst, [get_property $load slew_max])}]
-  }
-  dict lappend gate_nets [llength $loads] $worst
-}
-puts [format "\n%-10s %6s %12s" flops gates worst_slew]
-foreach count [lsort -integer [dict keys $gate_nets]] {
-  set slews [dict get $gate_nets $count]
-  puts [format "%-10d %6d %9.1f ps" $count [llength $slews] [expr {1000 * [tcl::mathfunc::max {*}$slews]}]]
-}
-puts "gate net slews are at the slow corner; the 150 ps limit at the typical corner is sign-off's"
+set gates [get_cells -filter "ref_name =~ *lgcp*" *]
+puts "clock gates and copies: [llength $gates]; their slew at the typical corner is make gate-slew's"
 
 # SRAM clock pins against their read registers
 puts [format "\n%-10s %9s %11s %11s" sram a_clk reg_min reg_max]
