@@ -47,6 +47,12 @@ The own checks after it:
    gated       12699     1.702     1.956                         (arrivals of gated and plain sinks)
    plain        4477     1.637     1.918
    0 failed
+   flops   gates    mean_ps   worst_ps                          (gate slew at typical)
+   1         608       31.9       43.5
+   2         596       60.0       91.2
+   3         680       77.8      100.5
+   4         471       94.3      114.5
+   5        1395      107.0      131.8
    GATE SLEW PASS: 3750 gate nets, worst 131.8 ps at clockgate$_264, 0 over 140 ps
    utilization    open  59.4 % of the core ... (listed in signoff/pending)
    check_floorplan: all passed, 1 listed as open

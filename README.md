@@ -176,8 +176,8 @@ stop sweeps on the RTL and on the routed netlist run in `make signoff` only. Oth
 | `make route` | clock tree, routing, fill, GDS and the repair stage, routed DEF |
 | `make equiv-routed` | the repair stage's netlist proved equal to the RTL |
 | `make check-routed-floorplan` | the routed design held to the same targets, utilization within a point of 62% |
-| `make clock-report` | insertion and skew per clock, gated and plain core_clk sinks apart, gate nets by flip-flop count, reset-tree insertion, at the slow corner |
-| `make gate-slew` | the slew behind every clock gate and copy at the typical corner, at most 140 ps |
+| `make clock-report` | insertion and skew per clock, gated and plain core_clk sinks apart, the count of gates and copies, reset-tree insertion, at the slow corner |
+| `make gate-slew` | the slew behind every clock gate and copy at the typical corner, by flip-flops per copy, at most 140 ps |
 | `make power` | the power analysis: the workload run on a gated netlist with each gate's enable counted, and the table by unit, class and candidate (`POWER_*` names the inputs) |
 | `make checks` | scan shift through every chain, unknown outputs after reset, recovery and removal per domain |
 | `make signoff` | every stage rebuilt, the whole sign-off run at the release bars with the own checks as faults, then the own checks and the clock stop sweep on the RTL and the routed netlist (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
