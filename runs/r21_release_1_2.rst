@@ -183,6 +183,9 @@ activity, summed by ``scripts/power_analysis.py`` (release 1.1 from R19's build)
 The gated sinks arrive between 1.702 and 1.956 ns and the plain ones between 1.637 and 1.918 ns,
 so the copies, which sit where cluster buffers would, add no gate delay below the plain leaves.
 
+``.ci/run`` on a clean clone of the head after the release (empty HOME) passed in 1,413 s, from the
+bench and mutants through the routed block's own checks and the gate-slew check.
+
 Not run or open
 ---------------
 

@@ -20,10 +20,12 @@ load enables, gate copies that take the place of cluster buffers, and the receiv
 clear in `rtl/` (the specification's sections Power, Clock tree and Receive after a clear). It
 draws 56.9 mW at the typical corner on the workload's activity, against 125.9 mW in release 1.1.
 From a clean checkout with an empty build folder, `make signoff` rebuilt it and gave SIGNOFF PASS
-at the release bars, and every own check and both clock stop sweeps passed after it (R21). Its
-one open item is the utilization band, listed in `signoff/pending`: 59.4% against 62% within a
-point, since the fixed outline and the changes the gated clock tree needs take the block under
-the 61% floor (R20). By the project's rule a release with an open item is not fully signed off.
+at the release bars, and every own check and both clock stop sweeps passed after it (R21); CI on
+a clean clone with an empty HOME took 23.5 minutes. Its open item is the utilization band,
+listed in `signoff/pending`: 59.4% against 62% within a point, since the fixed outline and the
+changes the gated clock tree needs take the block under the 61% floor (R20). By the project's
+rule a release with an open item is not fully signed off. The kit's extra DRC decks on its
+layout were still running when it was cut.
 
 Release 1.0 is commit 91e41c8 (R17), and release 1.1 is commit a931e2b (R19), release 1.0's
 routed block with the receive rule as one functional ECO. A release is rebuilt from its own
