@@ -183,6 +183,11 @@ activity, summed by ``scripts/power_analysis.py`` (release 1.1 from R19's build)
 The gated sinks arrive between 1.702 and 1.956 ns and the plain ones between 1.637 and 1.918 ns,
 so the copies, which sit where cluster buffers would, add no gate delay below the plain leaves.
 
+After the release the gate-slew check got a planted fault of its own
+(``tests/cases/bad_gate_net.tcl``: the flip-flops of two more copies on one gate's net, eight
+pins, 153.9 ps), which a faults run on this layout caught (``GATE SLEW FAIL``) with the other
+eleven that need no per-corner SPEF.
+
 ``.ci/run`` on a clean clone of the head after the release (empty HOME) passed in 1,413 s, from the
 bench and mutants through the routed block's own checks and the gate-slew check.
 

@@ -118,6 +118,13 @@ says = "skew reg_clk                 FAIL"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.spef"]
 
 [[fault]]
+name = "gate_net_overloaded"
+build = "make layout-bad-gate-net BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb BAD_CASE_OUTPUT=build/bad_gate_net.odb && mv build/bad_gate_net.odb build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb"
+command = "make -o route gate-slew"
+says = "GATE SLEW FAIL"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.spef"]
+
+[[fault]]
 name = "bad_floorplan"
 build = "make layout-bad-floorplan BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/base/3_place.def BAD_CASE_OUTPUT=build/bad_floorplan.def && mv build/bad_floorplan.def build/layout/results/ihp-sg13g2/valance_irt/base/3_place.def"
 command = "make -o place check-floorplan"

@@ -81,10 +81,11 @@ The project's own checks are entered as sign-off faults, each planting its bad i
 `tests/cases/` in the run's copy: scan shift (a cut chain and a wrong stitch), unknown outputs
 after reset, recovery and removal, the clock-tree report, the placed and routed floorplan
 checks, routed equivalence, the pin order, the cell growth count, the provider arbitration rule
-and the clock stop sweep, which must fail on a receive port without the idle rule. The head's
-configuration has these twelve. Release 1.0's had eleven, and release 1.1's had nine on the
-ECO's block. `make gate-slew` was seen to fail on the first gated layout (159.0 ps, R21) and
-`scripts/power_analysis.py` on a cut power table.
+the clock stop sweep, which must fail on a receive port without the idle rule, and, since the
+release, the gate slew, which must fail on a gate whose net has taken two more copies' flops
+(153.9 ps). The head's configuration has these thirteen, release 1.2's twelve, release 1.0's
+eleven and release 1.1's nine on the ECO's block. `make gate-slew` also failed on the first
+gated layout (159.0 ps, R21), and `scripts/power_analysis.py` fails on a cut power table.
 
 Hand-off: `make views` writes GDS, LEF, Liberty at three corners (each from a single-corner
 session), the netlist, SPEF per corner and the SDC by mode, and reads each back (R13): the LEF
