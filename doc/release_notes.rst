@@ -76,7 +76,8 @@ after it: scan shift through all 16 chains, unknowns after reset, recovery and r
 and shift at three corners, the clock report, the gate slew, the floorplan check with the
 utilization listed open, the pin order, the cell growth count and both clock stop sweeps of 253
 points (53 min 22 s). ``make views`` wrote and read back every view and passed the top trial
-(R21). Later commits change documents and the report scripts only.
+(R21). Later commits change documents, report scripts and the own checks (a planted fault
+for the gate-slew check); none changes the synthesis, the layout or the routed block.
 
 Unchecked and open
 ------------------
