@@ -83,7 +83,7 @@ Unchecked and open
 ------------------
 
 The utilization floor is open, as above. The kit's extra DRC decks ran in the background on
-a GDS of the same routed DEF (R21). The duty of the enables is that of the bench's
+a GDS of the same routed DEF and were stopped unfinished, so they have no verdict (R21). The duty of the enables is that of the bench's
 workload; an application that writes the host registers or sends sync frames more often gates
 less and draws more. Mutant 13 still survives sign-off's mutant check within the bar. The
 ``scan_en`` tree and the SRAM-input hold cells are still larger than their function needs,

@@ -195,7 +195,7 @@ Not run or open
 ---------------
 
 Utilization is open, as R20 explains. The kit's extra DRC decks ran in the background on the
-recording run's GDS, which has the release's routed DEF byte for byte: they were started at 05:27 and had not finished when this record was written. The enables' duty
+recording run's GDS, which has the release's routed DEF byte for byte: they ran with two cores, the extra rules in one deck, and were stopped unfinished after about two hours, so release 1.2 has no verdict of the extra decks. The enables' duty
 and so the power are those of the bench's workload only.
 
 .. image:: ../doc/images/layout.png

@@ -25,7 +25,7 @@ a clean clone with an empty HOME took 23.5 minutes. Its open item is the utiliza
 listed in `signoff/pending`: 59.4% against 62% within a point, since the fixed outline and the
 changes the gated clock tree needs take the block under the 61% floor (R20). By the project's
 rule a release with an open item is not fully signed off. The kit's extra DRC decks on its
-layout were still running when it was cut.
+layout have no verdict: the run was stopped unfinished before landing.
 
 Release 1.0 is commit 91e41c8 (R17), and release 1.1 is commit a931e2b (R19), release 1.0's
 routed block with the receive rule as one functional ECO. A release is rebuilt from its own
@@ -54,7 +54,7 @@ is 1.32 V, -40 C; typical 1.20 V, 25 C.
 | Placed cells | about 108,000 (planned) | 108,139 | 108,190 | 93,950 (synthesis 69,819, 12,699 gated flip-flops, 3,750 gate copies) | reported |
 | Router DRC, antennas, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | met |
 | Kit DRC, main deck | 0 | 0 | 0 | 0 | met |
-| Kit DRC, extra decks 0 to 5 | 0 | 0 in every deck (R08) | 0 in every deck on the released GDS (862 rules, run after the release, R19) | started in the background on a GDS of the release's routed DEF (R21) | release 1.1 met; release 1.2 open |
+| Kit DRC, extra decks 0 to 5 | 0 | 0 in every deck (R08) | 0 in every deck on the released GDS (862 rules, run after the release, R19) | no verdict: started in the background on a GDS of the release's routed DEF and stopped unfinished (R21) | release 1.1 met; release 1.2 open |
 
 ## Status
 
@@ -109,9 +109,10 @@ What was left out, not met or found weak, and why:
 - The enables' duty is that of the bench's workload, where the host registers, sync frames and
   time measurement are rare. An application that uses them more often gates less, so its power
   lies between 56.9 mW and release 1.1's 125.9 mW.
-- The kit's extra DRC decks on release 1.2's layout run in the background, on a GDS of the
-  release's routed DEF that equals the release's GDS record by record but for its dates. They
-  had not finished when this was written; the main deck is clean (R21).
+- The kit's extra DRC decks on release 1.2's layout have no verdict. They ran in the background
+  on a GDS of the release's routed DEF that equals the release's GDS record by record but for
+  its dates, with the extra rules in one single-core deck, and were stopped unfinished after
+  about two hours, before landing. The main deck is clean (R21).
 - Transmit-clock stops are not covered, since the requirements do not stop those clocks. In
   silicon the edge that first samples a released reset pin can be one later than in
   simulation, so a frame starting four edges after it may be discarded; the specification says
