@@ -112,8 +112,8 @@ proc enable_source {net} {
 }
 
 # Gates are grouped by the source of their enable, so that the gates of one enable that synthesis
-# split and placement buffered apart are copied as one. Each copy takes its enable and test enable
-# pins from the gate that held most of its flops, which keeps the repeater nets' loads as they were.
+# split and placement buffered apart are copied as one. Each copy takes its enable from the gate
+# that held most of its flops, which keeps the repeater nets' loads as they were.
 set enables [dict create]
 foreach gate [$block getInsts] {
   if {![string match {*lgcp*} [[$gate getMaster] getName]]} {
@@ -123,7 +123,67 @@ foreach gate [$block getInsts] {
   dict lappend enables $key $gate
 }
 
+# Test enables of the copies
+# A copy takes its test enable from a scan_en leaf under the fanout limit: that of one of its own
+# flops, or else the nearest within 40 um. The placement's fanout repair fills most leaves to the
+# limit, so the other copies get a small tree of their own from the scan_en pin's buffer. On its
+# gate's leaf, far from most copies, the fanout repair after the tree added about one buffer for
+# every two copies (R22).
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set ::scan_enable_leaves [dict create]
+set ::scan_enable_reach [expr {40 * $dbu}]
+foreach inst [$block getInsts] {
+  set scan_enable [$inst findITerm SCE]
+  if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL" || [string match {*lgcp*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf [$scan_enable getNet]
+  if {![dict exists $::scan_enable_leaves $leaf]} {
+    set driver [$leaf getFirstOutput]
+    dict set ::scan_enable_leaves $leaf [list [input_loads $leaf] [iterm_point [expr {$driver eq "NULL" ? $scan_enable : $driver}]]]
+  }
+}
+
+proc take_leaf {leaf} {
+  lassign [dict get $::scan_enable_leaves $leaf] loads point
+  dict set ::scan_enable_leaves $leaf [list [expr {$loads + 1}] $point]
+  return $leaf
+}
+
+proc test_enable_leaf {sinks} {
+  foreach sink $sinks {
+    set scan_enable [[$sink getInst] findITerm SCE]
+    if {$scan_enable ne "NULL" && [dict exists $::scan_enable_leaves [$scan_enable getNet]]
+        && [lindex [dict get $::scan_enable_leaves [$scan_enable getNet]] 0] < $::buffer_tree_fanout} {
+      return [take_leaf [$scan_enable getNet]]
+    }
+  }
+  lassign [centroid $sinks] x y
+  set nearest ""
+  set nearest_distance $::scan_enable_reach
+  dict for {leaf entry} $::scan_enable_leaves {
+    lassign $entry loads point
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$loads < $::buffer_tree_fanout && $distance <= $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  return [expr {$nearest eq "" ? "" : [take_leaf $nearest]}]
+}
+
 set gate_copies 0
+set gate_test_enables {}
+set scan_enable_overflow {}
 set gates_merged 0
 set empty_enables 0
 set gate_groups [dict create]
@@ -145,6 +205,12 @@ dict for {key gates} $enables {
   set stem [$first getName]
   foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
+    set gate_test_enable [[$gate findITerm SCE] getNet]
+    lappend gate_test_enables $gate_test_enable
+    if {[dict exists $::scan_enable_leaves $gate_test_enable]} {
+      lassign [dict get $::scan_enable_leaves $gate_test_enable] loads point
+      dict set ::scan_enable_leaves $gate_test_enable [list [expr {$loads - 1}] $point]
+    }
     odb::dbInst_destroy $gate
     odb::dbNet_destroy $gated_net
   }
@@ -162,12 +228,17 @@ dict for {key gates} $enables {
       dict incr votes [dict get $origin $sink]
     }
     set inputs [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-    lassign $inputs enable test_enable
+    set enable [lindex $inputs 0]
     set name [expr {$index == 0 ? $stem : "${stem}_copy_$index"}]
     set copy [odb::dbInst_create $block $master $name]
     [$copy findITerm CLK] connect $clock_net
     [$copy findITerm GATE] connect $enable
-    [$copy findITerm SCE] connect $test_enable
+    set leaf [test_enable_leaf $group]
+    if {$leaf eq ""} {
+      lappend scan_enable_overflow [$copy findITerm SCE]
+    } else {
+      [$copy findITerm SCE] connect $leaf
+    }
     set copy_net [odb::dbNet_create $block "clock_gate_${gate_copies}_net"]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
@@ -183,6 +254,40 @@ dict for {key gates} $enables {
     incr index
   }
 }
+
+# scan_en buffers that fed only the gates
+set unloaded_buffers 0
+foreach net [lsort -unique $gate_test_enables] {
+  while {$net ne "NULL" && [input_loads $net] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match {sg13g2_buf_*} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr unloaded_buffers
+    set net $input_net
+  }
+}
+utl::info FLW 965 "Clock gate copies: $unloaded_buffers scan_en buffers left without load removed"
+
+# Tree of the copies that found no leaf, from the scan_en pin's buffer, of the smallest size until
+# the rest of scan_en is sized after the tree
+set scan_enable_root [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_enable_root getITerms] {
+  if {[$iterm isInputSignal] && [string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+    set scan_enable_root [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+set ::buffer_tree_count 0
+if {[llength $scan_enable_overflow] > 0} {
+  set smallest [[ord::get_db] findMaster sg13g2_buf_1]
+  set tree_net [tree_buffer $smallest scan_enable_tree $scan_enable_overflow $scan_enable_root]
+  build_level $scan_enable_overflow [tree_depth [llength $scan_enable_overflow]] $tree_net scan_enable_tree $smallest $smallest
+}
+utl::info FLW 966 "Clock gate copies: [expr {$gate_copies - [llength $scan_enable_overflow]}] test enables on scan_en leaves, [llength $scan_enable_overflow] on a tree of $::buffer_tree_count buffers"
 
 # Sinks on the port's net, with their places
 set sinks {}

@@ -142,6 +142,31 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 utl::info FLW 984 "ECO: $shift_delays delay cells after the reset pins"
 
+# scan_en against the shift clocks
+# Shift mode holds scan_en at 1, but the tester moves it between shift and capture with the same
+# timing as the reset pins, against every shift clock. The core_clk flops see their clock well after
+# the port clocks' mean arrival (0.7 ns at the fast corner), so scan_en is delayed at its pin until
+# every scan enable holds with the repair margin, which its 17 ns of setup slack easily allows.
+set scan_enable_port [get_ports scan_en]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+$scan_enable_net setDoNotTouch 0
+set_mode shift
+unset_case_analysis $scan_enable_port
+set scan_enable_delays 0
+for {set round 1} {$round <= 8} {incr round} {
+  set path [lindex [find_timing_paths -scenes $shift_scenes -path_delay min -from $scan_enable_port -sort_by_slack] 0]
+  if {$path eq "" || [get_property $path slack] >= $::env(HOLD_SLACK_MARGIN)} {
+    break
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $scan_enable_port]] \
+    -buffer_name scan_enable_delay -net_name scan_enable_delay
+  incr scan_enable_delays
+  utl::info FLW 980 "ECO: scan_en round $round, worst hold [format %.3f [get_property $path slack]] ns"
+}
+set_case_analysis 1 $scan_enable_port
+set_mode func
+utl::info FLW 979 "ECO: $scan_enable_delays delay cells after scan_en"
+
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

@@ -102,13 +102,69 @@ foreach clock {core_clk rx_clk0 rx_clk1 tx_clk0 tx_clk1 reg_clk} {
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
+# Scan enable
+# scan_en is constant in func and has 10 ns of the 40 ns shift period, so its tree gains nothing
+# from the timing repair, which added 1,342 repeaters to it in release 1.2 (R22). Each of its
+# buffers, from the pin down, takes the smallest size that keeps every pin it drives 0.25 ns
+# inside the 1.0 ns transition limit, which leaves room for the routed wires, and the timing
+# repair then leaves the tree alone.
+proc scan_enable_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend buffers $inst
+    set output [$inst findITerm X]
+    if {[$output getNet] ne "NULL"} {
+      lappend buffers {*}[scan_enable_buffers [$output getNet]]
+    }
+  }
+  return $buffers
+}
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  set net [get_nets [[[$inst findITerm X] getNet] getName]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_enable_slew 0.75
+set scan_enable_resized 0
+set scan_enable_tree [scan_enable_buffers $scan_enable_net]
+foreach inst $scan_enable_tree {
+  set master [[$inst getMaster] getName]
+  foreach size {1 2 4 8 16} {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_$size"} {
+      replace_cell [$inst getName] sg13g2_buf_$size
+    }
+    if {[worst_load_slew $inst] <= $scan_enable_slew} {
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    incr scan_enable_resized
+  }
+}
+$scan_enable_net setDoNotTouch 1
+foreach inst $scan_enable_tree {
+  $inst setDoNotTouch 1
+  [[$inst findITerm X] getNet] setDoNotTouch 1
+}
+utl::info FLW 974 "scan_en: [llength $scan_enable_tree] buffers kept out of the timing repair, $scan_enable_resized resized"
+
 # Hold into the SRAMs
-# Their inputs came out up to 0.15 ns shorter of hold once routed and extracted than the repairs
-# saw on placement and global routes, at the slow corner as well as the fast one (a 0.95 ns hold
-# time there). So the repairs time them with that much more hold uncertainty at the SRAM clock
-# pins, and the written stage constraints carry it on to global routing.
-set_clock_uncertainty -hold 0.20 [get_pins */A_CLK]
-estimate_parasitics -placement
+# The macros need up to 1.38 ns of hold on A_ADDR at the slow corner. The repair here meets it at
+# both corners with the usual 0.1 ns margin, and the repair stage after routing mends what the
+# extracted wires still take away.
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -216,12 +216,14 @@ ROWS = [
     ("Reset", "other reset nets", "repeaters on reset pins and reset_sync outputs"),
     ("Test control", "scan_en, repair_design", "repeaters on scan_en: load_slew*, fanout*"),
     ("Test control", "scan_en, repair_timing", "repeaters on scan_en: rebuffer*"),
+    ("Test control", "scan_en, tree of the copies", "scan_enable_tree*"),
     ("Test control", "test_mode", "repeaters on test_mode"),
     ("Hold repair", "func, SRAM inputs", "hold*, eco_hold* ending at an SRAM pin"),
     ("Hold repair", "func, output ports", "hold*, eco_hold* ending at an output port"),
     ("Hold repair", "func, registers", "hold*, eco_hold* ending at other pins"),
     ("Hold repair", "shift, scan data", "hold*, eco_hold* ending only at scan data pins"),
     ("Hold repair", "shift, reset pins", "shift_delay*"),
+    ("Hold repair", "shift, scan_en", "scan_enable_delay*"),
     ("Fanout and slew repair", "repair_design", "load_slew*, fanout* on other nets"),
     ("Setup repair", "rebuffering", "rebuffer*, split* on other nets"),
     ("Setup repair", "rebuilt logic", "remap*, clone*"),
@@ -290,6 +292,10 @@ def classify_added(netlist, name, master):
         return "core reset trees"
     if re.fullmatch(r"shift_delay\d*", name):
         return "shift, reset pins"
+    if re.fullmatch(r"scan_enable_tree(_\d+)*", name):
+        return "scan_en, tree of the copies"
+    if re.fullmatch(r"scan_enable_delay\d*", name):
+        return "shift, scan_en"
     if re.fullmatch(r"(eco_)?hold\d*", name):
         return hold_row(netlist, name)
     if re.fullmatch(r"(remap|clone)\d+", name):
@@ -327,13 +333,16 @@ def classify_removed(master):
 
 
 # Counts that the layout logs give, which the classes must match exactly
-def log_figure(path, pattern, combine=sum):
+def log_figure(path, pattern, combine=sum, optional=False):
+    """A count from the log, or None for an optional step that the log does not name"""
     try:
         with open(path) as log:
             found = [int(value) for value in re.findall(pattern, log.read())]
     except OSError as error:
         raise GrowthError(f"cannot read the layout log {path}: {error.strerror}")
     if not found:
+        if optional:
+            return None
         raise GrowthError(f"{path}: no line matches {pattern}")
     return combine(found)
 
@@ -348,6 +357,9 @@ def log_checks(logs, cells):
         ("clock gates merged into copies", -log_figure(f"{logs}/4_1_cts.log", r"FLW-0962\] .*, (\d+) gates merged", last)),
         ("core_clk balance buffers", log_figure(f"{logs}/4_1_cts.log", r"FLW-0971\] Clock balance round \d+: (\d+) branches")),
         ("core reset trees", log_figure(f"{logs}/3_3_place_gp.log", r"FLW-0954\] Reset trees: (\d+) buffers")),
+        # Layouts before release 1.3 build no such tree and log no such line.
+        ("scan_en, tree of the copies", log_figure(f"{logs}/4_1_cts.log", r"FLW-0966\] .* on a tree of (\d+) buffers", last,
+                                                   optional=True)),
     ]
     builder = log_figure(f"{logs}/4_1_cts.log", r"CTS-0018\]\s+Created (\d+) clock buffers")
     counted_builder = cells["trees of the five port clocks"]
@@ -475,6 +487,11 @@ def main():
     if checks:
         print()
     for row, logged, found in checks:
+        if logged is None:
+            status = "pass" if found == 0 else "FAIL"
+            failures += status == "FAIL"
+            print(f"log check {row:<34} log    none  layout {found:>7,}  {status}, the step is not in the logs")
+            continue
         status = "pass" if logged == found else "FAIL"
         failures += status == "FAIL"
         print(f"log check {row:<34} log {logged:>7,}  layout {found:>7,}  {status}")
