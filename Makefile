@@ -10,8 +10,11 @@
 #   make signoff     the whole sign-off run at the release bars, the project's own scripts and the
 #                    clock stop sweep on the RTL and the routed netlist
 #   make checks      scan shift, reset and recovery checks of the routed block
+#   make pin-slack   setup and hold at every SRAM input and scan enable pin, both modes, slow and fast
 #   make views       hand-off views of the routed block in build/views
 #   make pin-order   the committed pin order checked against the routed DEF [PIN_ORDER_DEF=...]
+#   make pin-sequence  each edge's routed pins in the committed order, places aside
+#   make pin-order-update  the pin order written again from the routed DEF, once pin-sequence passes
 #   make top-trial   the abstract LEF routed to in a top die [TOP_TRIAL_LEF=...]
 #   make clockstop   rx_clk0, rx_clk1 and reg_clk stopped and restarted at every listed point, on the RTL
 #                    or on a netlist
@@ -33,7 +36,7 @@ include tools/views.mk
 include tools/clockstop.mk
 include tools/power.mk
 
-.PHONY: pin-order top-trial picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report gate-slew routed-spef layout-signoff ci signoff clean
+.PHONY: pin-order pin-sequence pin-order-update top-trial picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report gate-slew routed-spef layout-signoff ci signoff clean
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
@@ -78,7 +81,7 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-order cell-growth
+ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
@@ -97,6 +100,16 @@ pin-order:
 	@diff -u $(PIN_ORDER) build/pin_order.csv > build/pin_order.diff \
 	  || { head -40 build/pin_order.diff; echo "PIN ORDER FAIL: $(PIN_ORDER) differs from $(PIN_ORDER_DEF)"; exit 1; }
 	@echo "PIN ORDER PASS: $(PIN_ORDER) matches $(PIN_ORDER_DEF)"
+
+# A new outline moves every pin, so a list written from the same DEF would match any order. The
+# routed pins are first held to the committed sequence of each edge, and only then is the list
+# written again with their new places.
+pin-sequence:
+	@test -s $(PIN_ORDER_DEF) || { echo "PIN SEQUENCE FAIL: missing $(PIN_ORDER_DEF)"; exit 1; }
+	python3 scripts/pin_order.py --sdc $(PIN_ORDER_SDC) --sequence $(PIN_ORDER) $(PIN_ORDER_DEF)
+
+pin-order-update: pin-sequence
+	python3 scripts/pin_order.py --sdc $(PIN_ORDER_SDC) --output $(PIN_ORDER) $(PIN_ORDER_DEF)
 
 # The abstract as a macro in a top die, every signal pin routed to a top pin on the nearest edge.
 # The LEF is read as it is and never rebuilt here. TOP_TRIAL_SHIFT moves the top pins along their
@@ -127,10 +140,12 @@ top-trial:
 signoff: routed-spef
 	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks
+	$(MAKE) pin-slack
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
 	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
 	$(MAKE) -o route gate-slew
 	$(MAKE) layout-check LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
+	$(MAKE) pin-sequence
 	$(MAKE) pin-order
 	$(MAKE) cell-growth
 	$(MAKE) clockstop
@@ -234,6 +249,30 @@ RECOVERY_TITLE ?= Valance-IRT recovery and removal report
 recovery-report: check-recovery-modes
 	python3 scripts/recovery_report.py --logs $(CHECK_DIR) --layout $(CHECK_LAYOUT) --sdc constraints/func.sdc \
 	  --out $(RECOVERY_REPORT) --title "$(RECOVERY_TITLE)"
+
+# Setup and hold at every SRAM input and every scan enable pin, in func and shift at the slow and fast
+# corners. pin-slack reads the routed block after the repair stage, pin-slack-routed the same block
+# ahead of it, with the parasitics that the repair stage extracted.
+PIN_SLACK_DB ?= $(CHECK_LAYOUT)/6_final.odb
+PIN_SLACK_SPEF ?= $(CHECK_LAYOUT)/6_final
+PIN_SLACK_NAME ?= final
+
+.PHONY: pin-slack pin-slack-routed
+pin-slack:
+	@$(call need,$(PIN_SLACK_DB) $(PIN_SLACK_SPEF)_slow.spef $(PIN_SLACK_SPEF)_fast.spef)
+	mkdir -p $(CHECK_DIR)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  log=$(CHECK_DIR)/pin_slack_$(PIN_SLACK_NAME)_$${mode}_$${corner}.log; \
+	  libs="$(CORNER_LIBS_slow)"; test $$corner = slow || libs="$(CORNER_LIBS_fast)"; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DB=$(PIN_SLACK_DB) \
+	    CHECK_SDC=constraints/$$mode.sdc CHECK_SPEF=$(PIN_SLACK_SPEF)_$$corner.spef \
+	    timeout 1800 $(ROUTED_TIMER) scripts/pin_slack.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(group|FAIL|PIN SLACK)' $$log; grep -q '^PIN SLACK' $$log || { echo "PIN SLACK FAIL: $$log stopped"; status=1; }; \
+	done; done; exit $$status
+
+pin-slack-routed:
+	$(MAKE) pin-slack PIN_SLACK_DB=build/layout/results/ihp-sg13g2/valance_irt/base/6_final.odb \
+	  PIN_SLACK_SPEF=$(ROUTED_RESULTS)/6_0_routed PIN_SLACK_NAME=routed
 
 # Cells that the layout adds to the synthesized netlist, by class, on the ECO stage's DEF unless
 # GROWTH_DEF names another. It fails on a cell that no class takes, on a remainder and on a class

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Bad pin order for make pin-order and scripts/check_abstract.tcl: rx_dv0 and rx_er0 swap places.
+"""Bad pin order for make pin-order, make pin-sequence and scripts/check_abstract.tcl: rx_dv0 and rx_er0
+swap places.
 
     tests/cases/bad_pin_order.py GOOD_CSV BAD_CSV
 """
