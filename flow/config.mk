@@ -21,9 +21,10 @@ export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(m)
 export CORNERS              = slow fast
 
 # Outline
-# The core follows the routed cell area, fixed at RTL freeze from the measured 2.1785 mm2 (R06).
+# The core follows the routed cell area. Release 1.3 takes the 2.0319 mm2 that the area recovery
+# left on release 1.2's outline (R22); release 1.0 to 1.2 kept the 2.1785 mm2 of RTL freeze (R06).
 # Utilization counts cells and macros over the core, as the sign-off placement check does.
-export CELL_AREA_UM2       = 2178500
+export CELL_AREA_UM2       = 2031898
 export MACRO_AREA_UM2      = 1149700
 export CORE_UTIL_TARGET    = 0.62
 export CORE_ASPECT_TARGET  = 1.4

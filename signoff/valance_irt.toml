@@ -24,6 +24,54 @@ extra_rules = false
 figure = "power_mw"
 max = 60
 
+# Release 1.3's outline, derived from the routed cell area of its area recovery (the specification's
+# section Outline): a core of 2,677.92 x 1,912.68 um in a die of 2,703.36 x 1,935.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 5232100
+
+# The top feeds every TopMetal1 stripe at both ends (integration notes, section Power), so the
+# grid is fed there and not along the whole pin: the stripes' own drop then counts. The points sit
+# 0.9 um inside each end of the 27 VSS stripes at x = 40.56 + k x 100.8 um and the 26 VDD stripes at
+# x = 90.96 + k x 100.8 um, which run from y = 11.12 to 1,924.24 um on release 1.3's outline.
+[power]
+sources.VSS = [
+  ["TopMetal1", 40.56, 12.0], ["TopMetal1", 40.56, 1923.0], ["TopMetal1", 141.36, 12.0], ["TopMetal1", 141.36, 1923.0],
+  ["TopMetal1", 242.16, 12.0], ["TopMetal1", 242.16, 1923.0], ["TopMetal1", 342.96, 12.0], ["TopMetal1", 342.96, 1923.0],
+  ["TopMetal1", 443.76, 12.0], ["TopMetal1", 443.76, 1923.0], ["TopMetal1", 544.56, 12.0], ["TopMetal1", 544.56, 1923.0],
+  ["TopMetal1", 645.36, 12.0], ["TopMetal1", 645.36, 1923.0], ["TopMetal1", 746.16, 12.0], ["TopMetal1", 746.16, 1923.0],
+  ["TopMetal1", 846.96, 12.0], ["TopMetal1", 846.96, 1923.0], ["TopMetal1", 947.76, 12.0], ["TopMetal1", 947.76, 1923.0],
+  ["TopMetal1", 1048.56, 12.0], ["TopMetal1", 1048.56, 1923.0], ["TopMetal1", 1149.36, 12.0], ["TopMetal1", 1149.36, 1923.0],
+  ["TopMetal1", 1250.16, 12.0], ["TopMetal1", 1250.16, 1923.0], ["TopMetal1", 1350.96, 12.0], ["TopMetal1", 1350.96, 1923.0],
+  ["TopMetal1", 1451.76, 12.0], ["TopMetal1", 1451.76, 1923.0], ["TopMetal1", 1552.56, 12.0], ["TopMetal1", 1552.56, 1923.0],
+  ["TopMetal1", 1653.36, 12.0], ["TopMetal1", 1653.36, 1923.0], ["TopMetal1", 1754.16, 12.0], ["TopMetal1", 1754.16, 1923.0],
+  ["TopMetal1", 1854.96, 12.0], ["TopMetal1", 1854.96, 1923.0], ["TopMetal1", 1955.76, 12.0], ["TopMetal1", 1955.76, 1923.0],
+  ["TopMetal1", 2056.56, 12.0], ["TopMetal1", 2056.56, 1923.0], ["TopMetal1", 2157.36, 12.0], ["TopMetal1", 2157.36, 1923.0],
+  ["TopMetal1", 2258.16, 12.0], ["TopMetal1", 2258.16, 1923.0], ["TopMetal1", 2358.96, 12.0], ["TopMetal1", 2358.96, 1923.0],
+  ["TopMetal1", 2459.76, 12.0], ["TopMetal1", 2459.76, 1923.0], ["TopMetal1", 2560.56, 12.0], ["TopMetal1", 2560.56, 1923.0],
+  ["TopMetal1", 2661.36, 12.0], ["TopMetal1", 2661.36, 1923.0],
+]
+sources.VDD = [
+  ["TopMetal1", 90.96, 12.0], ["TopMetal1", 90.96, 1923.0], ["TopMetal1", 191.76, 12.0], ["TopMetal1", 191.76, 1923.0],
+  ["TopMetal1", 292.56, 12.0], ["TopMetal1", 292.56, 1923.0], ["TopMetal1", 393.36, 12.0], ["TopMetal1", 393.36, 1923.0],
+  ["TopMetal1", 494.16, 12.0], ["TopMetal1", 494.16, 1923.0], ["TopMetal1", 594.96, 12.0], ["TopMetal1", 594.96, 1923.0],
+  ["TopMetal1", 695.76, 12.0], ["TopMetal1", 695.76, 1923.0], ["TopMetal1", 796.56, 12.0], ["TopMetal1", 796.56, 1923.0],
+  ["TopMetal1", 897.36, 12.0], ["TopMetal1", 897.36, 1923.0], ["TopMetal1", 998.16, 12.0], ["TopMetal1", 998.16, 1923.0],
+  ["TopMetal1", 1098.96, 12.0], ["TopMetal1", 1098.96, 1923.0], ["TopMetal1", 1199.76, 12.0], ["TopMetal1", 1199.76, 1923.0],
+  ["TopMetal1", 1300.56, 12.0], ["TopMetal1", 1300.56, 1923.0], ["TopMetal1", 1401.36, 12.0], ["TopMetal1", 1401.36, 1923.0],
+  ["TopMetal1", 1502.16, 12.0], ["TopMetal1", 1502.16, 1923.0], ["TopMetal1", 1602.96, 12.0], ["TopMetal1", 1602.96, 1923.0],
+  ["TopMetal1", 1703.76, 12.0], ["TopMetal1", 1703.76, 1923.0], ["TopMetal1", 1804.56, 12.0], ["TopMetal1", 1804.56, 1923.0],
+  ["TopMetal1", 1905.36, 12.0], ["TopMetal1", 1905.36, 1923.0], ["TopMetal1", 2006.16, 12.0], ["TopMetal1", 2006.16, 1923.0],
+  ["TopMetal1", 2106.96, 12.0], ["TopMetal1", 2106.96, 1923.0], ["TopMetal1", 2207.76, 12.0], ["TopMetal1", 2207.76, 1923.0],
+  ["TopMetal1", 2308.56, 12.0], ["TopMetal1", 2308.56, 1923.0], ["TopMetal1", 2409.36, 12.0], ["TopMetal1", 2409.36, 1923.0],
+  ["TopMetal1", 2510.16, 12.0], ["TopMetal1", 2510.16, 1923.0], ["TopMetal1", 2610.96, 12.0], ["TopMetal1", 2610.96, 1923.0],
+]
+
+# The block's share of the 32 mV drop limit (the specification's section Static IR drop)
+[[goal]]
+figure = "ir_drop_mv"
+max = 16
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -117,6 +165,13 @@ says = "RECOVERY REMOVAL FAIL func slow"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef"]
 
 [[fault]]
+name = "sram_hold_short"
+build = "{ cat constraints/func.sdc; grep -v '^source' tests/cases/bad_pin_slack.sdc; } > constraints/bad_pin_slack.sdc && mv constraints/bad_pin_slack.sdc constraints/func.sdc"
+command = "make pin-slack"
+says = "PIN SLACK FAIL func slow"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_fast.spef"]
+
+[[fault]]
 name = "bad_clock_tree"
 build = "make layout-bad-clock-tree BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb BAD_CASE_OUTPUT=build/bad_clock_tree.odb && mv build/bad_clock_tree.odb build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb"
 command = "make -o route clock-report"
@@ -156,6 +211,13 @@ name = "pin_order_swapped"
 build = "python3 tests/cases/bad_pin_order.py doc/pin_order.csv build/bad_pin_order.csv && mv build/bad_pin_order.csv doc/pin_order.csv"
 command = "make pin-order"
 says = "PIN ORDER FAIL"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
+
+[[fault]]
+name = "pin_sequence_swapped"
+build = "python3 tests/cases/bad_pin_order.py doc/pin_order.csv build/bad_pin_order.csv && mv build/bad_pin_order.csv doc/pin_order.csv"
+command = "make pin-sequence"
+says = "PIN SEQUENCE FAIL"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
 
 [[fault]]
