@@ -292,3 +292,145 @@ are those of runs/.
      - low
      - The sign-off configuration has a ``power_mw`` goal of at most 60 mW.
      - Sign-off goals (R21)
+
+
+Release 1.3: area recovery and the new outline
+----------------------------------------------
+
+Release 1.3 changes the outline, the pins' places and the grid, so the plan and then
+the specification's sections Cell growth, Outline, Pin placement, Power grid and
+Static IR drop were reviewed the same way, with release 1.2's pin order and the
+kit's views, before the release layout. A1 to A4 came from the review of the plan,
+A5 to A15 from the review of the written sections and the trials of R22 and R23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - A1
+     - A ``scan_en`` tree built like the reset trees for 21,013 pins takes
+       about 55,300 um2 against release 1.0's 25,877 um2, yet reads as a saving
+       by cell count.
+     - medium
+     - ``scan_en`` keeps the placement's fanout repair tree, out of the timing
+       repair, each buffer at the smallest size that keeps its loads 0.25 ns
+       inside the transition limit. The copies take free places on nearby
+       leaves, the rest a small tree of their own (R22). Every step is judged
+       in um2 per class.
+     - make cell-growth for release 1.2 and each trial (R22); make pin-slack,
+       shift setup and hold at every scan enable pin at slow and fast
+   * - A2
+     - Moving all SRAM-input hold repair after routing leaves about 1,130 macro
+       input pins short (up to 1.38 ns on A_ADDR at the slow corner) until that
+       stage, and the plan quoted the wrong corner.
+     - medium
+     - The repair before routing stays at both corners with its 0.1 ns margin
+       and loses only the 0.2 ns of extra uncertainty at the SRAM clock pins.
+       The specification's hold figures are the slow and fast Liberty's.
+     - make pin-slack-routed and make pin-slack, before and after the repair
+       stage, with the delay cells counted (R22: no pin short before it)
+   * - A3
+     - On a new placement the pin placer assigns bus bits anew, a pin order
+       written from the same routed DEF passes any order, and the 27th VDD
+       stripe falls outside the new die.
+     - medium
+     - Pins are placed in release 1.2's committed sequence, the routed DEF is
+       checked against that list before it is written again, and the supply
+       pins drop to 53, listed in the integration notes.
+     - make pin-sequence (planted fault pin_sequence_swapped); abstract check
+       and top trial
+   * - A4
+     - Trimming the abstract's obstruction only on a pin's own layer lets no via
+       land on a pin.
+     - high
+     - Not done in this release: the abstract keeps release 1.2's form, every
+       pin reached through its edge.
+     - Top trial on the new abstract
+   * - A5
+     - Shift mode holds ``scan_en`` by case analysis, so a check in both modes
+       times none of its 21,013 pins and would pass release 1.2's hold misses of
+       0.59 ns (slow) and 0.33 ns (fast).
+     - medium
+     - make pin-slack releases ``scan_en`` in shift mode and fails where a scan
+       enable pin is untimed there. The repair stage delays ``scan_en`` at its
+       pin until every scan enable holds with 0.1 ns.
+     - make pin-slack (R22: +0.61 ns slow, +0.18 ns fast); planted fault
+       sram_hold_short for the check itself
+   * - A6
+     - One delay cell (0.32 to 0.39 ns at fast) would not cover release 1.2's
+       0.33 ns miss plus the 0.1 ns margin.
+     - medium
+     - The repair stage adds cells round by round until the margin holds, and
+       the record gives the misses and the cells.
+     - make pin-slack; the repair stage's log line per round
+   * - A7
+     - The outline's threshold was quoted as 2.0320 mm2, where 2.0320 gives 506
+       rows; R22's area lies only 124 um2 below 507 rows, where the pin rows
+       would move 30.25 and 24.75 pitches.
+     - medium
+     - The threshold is given as 2.03203 mm2, the pin rows move by the nearest
+       whole pitch, and A is a committed layout setting.
+     - R23's trial on 507 rows (pins moved 28.80 and 21.00 um, pin-sequence
+       passed)
+   * - A8
+     - make pin-sequence checked sequence and spacing only, so it passed a row
+       packed at one pitch or moved off its tracks.
+     - medium
+     - It also requires one move per edge, by a whole number of pitches.
+     - A list with one pin moved by one pitch fails it (R23)
+   * - A9
+     - The committed list has 54 supply rows and release 1.3 has 53.
+     - medium
+     - make pin-sequence compares signal pins only. The list written again
+       from the routed DEF holds the 53 stripes, and the abstract check holds
+       the LEF to them.
+     - make pin-order-update; views-check-abstract
+   * - A10
+     - Sign-off fed the grid along every TopMetal1 pin, so it never saw the
+       stripes' own drop, and the block's 16 mV share stood beside a 3% limit.
+     - high
+     - Sign-off feeds the grid at both ends of every stripe, and a goal holds
+       ir_drop_mv to 16.
+     - Sign-off ir with the goal (release run)
+   * - A11
+     - The derivation took a 100.8 um band, but the last VDD stripe collects
+       132.72 um over the denser east, 13.0 mV rather than 6.7 mV.
+     - low
+     - The derivation is made on that stripe with the dense rows' factor.
+     - Sign-off ir fed at the stripe ends
+   * - A12
+     - The SRAM current of 3.5 mA had no source; the slow Liberty gives 6.5 to
+       8.3 mA at 125 MHz.
+     - low
+     - The derivation cites the Liberty and adds the west column's stripe
+       (about 10 mV).
+     - Sign-off ir fed at the stripe ends
+   * - A13
+     - Pins at the row ends now stand beside the corner macros' halos (10
+       south, 1 north, 27 east), and the east row is longer than the space
+       between its halos.
+     - low
+     - Accepted: halos keep cells out, not wires, and the pins are scan, host
+       data and time outputs.
+     - Sign-off slack and port budgets on the new outline (R23)
+   * - A14
+     - The copies' tree was described as 366 sg13g2_buf_1, and the reset and
+       ``scan_en`` trees as close to an ideal fanout-8 tree; the sizes and the
+       ideal counts (2,454 and 2,616) did not match.
+     - low
+     - The text gives the sized tree, the ideal counts and the 24% excess of
+       the placement's ``scan_en`` tree, and explains the 361 buffers that
+       release 1.2's timing repair had removed from it.
+     - make cell-growth
+   * - A15
+     - TopMetal1 stripes cover about 8% against the kit's 25% minimum density.
+     - high
+     - No change: the density rules judge a layout after fill, which the top
+       adds over the block, as the integration notes say. Sign-off's block DRC
+       runs without them.
+     - The top's DRC after fill

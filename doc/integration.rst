@@ -1,12 +1,32 @@
 Valance-IRT integration notes
 =============================
 
-Valance-IRT is one hardened block, ``valance_irt``, of 2,766.72 by 1,980.72 um
-(5.48 mm2). The outline was fixed at RTL freeze from the measured routed cell
-area, as the Valance-IRT specification derives it in section Sizes and margins.
-Its pins are on the edges that face its
-neighbours, its supply is on TopMetal1, and TopMetal2 is left to the top. The
-pins and registers are described in the Valance-IRT interface description.
+Valance-IRT is one hardened block, ``valance_irt``, of 2,703.36 by 1,935.36 um
+(5.23 mm2) from release 1.3. The outline follows the routed cell area, as the
+Valance-IRT specification derives it in section Sizes and margins. Its pins are on
+the edges that face its neighbours, its supply is on TopMetal1, and TopMetal2 is
+left to the top. The pins and registers are described in the Valance-IRT interface
+description.
+
+
+Changes for the top in release 1.3
+----------------------------------
+
+Release 1.3 has release 1.2's function, pins, clocks and power on a smaller die.
+Releases 1.0 to 1.2 were 2,766.72 by 1,980.72 um (5.48 mm2).
+
+* The die is 63.36 um narrower and 45.36 um lower. Its south-west corner is the
+  origin as before, so the north edge moves 45.36 um south and the east edge
+  63.36 um west.
+* Every signal pin keeps its edge, layer, order and neighbours. The south and
+  north rows of pins move 31.68 um west and the east row 22.68 um south, so every
+  pin of one edge moves by the same amount, and a north or east pin also moves
+  with its edge. A top that has routed to release 1.2 shifts its pin wiring by
+  those amounts, and the committed pin order gives every new centre.
+* The supply has 53 TopMetal1 stripes in place of 54. The 27th VDD stripe, at
+  x = 2,711.76 um, would lie past the new die, so VDD has 26 stripes and VSS 27.
+  The stripes keep their x positions and pitch and are 45.36 um shorter.
+* The abstract keeps release 1.2's form, and the timing views are renewed.
 
 
 Pin sides
@@ -51,7 +71,7 @@ Orders count from 1 at the west end of the south and north edges and at the sout
 end of the east edge. Centres are in um from the block's south-west corner, taken
 along the edge (x on the south and north edges, y on the east edge). Every signal
 pin touches the die edge and is 0.20 um wide along it and 0.72 um deep, so its
-other centre coordinate is 0.36 (south), 1980.36 (north) or 2766.36 (east). The
+other centre coordinate is 0.36 (south), 1935.00 (north) or 2703.00 (east). The
 pitch is the least distance between neighbouring pins of a bus, which is one
 track (0.96 um on Metal2, 0.84 um on Metal3). The pin placer put the bits of a bus
 in its own order, not by index (``rxd0[3]`` is west of ``rxd0[0]``, and the host
@@ -77,25 +97,25 @@ groups and are given in the clock and reset tables below.
      - 19
      - Metal2
      -
-     - 1114.08
+     - 1082.40
    * - ``txd0[0]`` to ``txd0[3]``
      - south
      - 21 to 24
      - Metal2
      - 0.96
-     - 1116.00 to 1118.88
+     - 1084.32 to 1087.20
    * - ``rx_dv0``, ``rx_er0``
      - south
      - 26, 27
      - Metal2
      - 0.96
-     - 1367.52, 1368.48
+     - 1335.84, 1336.80
    * - ``rxd0[3]`` to ``rxd0[0]``
      - south
      - 28 to 31
      - Metal2
      - 0.96
-     - 1369.44 to 1372.32
+     - 1337.76 to 1340.64
 
 MII port 1 has the same arrangement east of ``core_clk``, its transmit group
 first.
@@ -115,29 +135,29 @@ first.
      - 36
      - Metal2
      -
-     - 1419.36
+     - 1387.68
    * - ``txd1[0]`` to ``txd1[3]``
      - south
      - 38 to 41
      - Metal2
      - 0.96
-     - 1421.28 to 1424.16
+     - 1389.60 to 1392.48
    * - ``rxd1[3]`` to ``rxd1[0]``
      - south
      - 42 to 45
      - Metal2
      - 0.96
-     - 1651.68 to 1654.56
+     - 1620.00 to 1622.88
    * - ``rx_er1``, ``rx_dv1``
      - south
      - 47, 48
      - Metal2
      - 0.96
-     - 1656.48, 1657.44
+     - 1624.80, 1625.76
 
 The host bus takes the north edge between ``u_sched`` and the logs. Most of it
-sits in two rows at one track, the address from 1310.88 to 1325.28 um and the data
-with ``host_ack`` from 1357.92 to 1414.56 um, with ``reg_rst_n`` and ``reg_clk``
+sits in two rows at one track, the address from 1279.20 to 1293.60 um and the data
+with ``host_ack`` from 1326.24 to 1382.88 um, with ``reg_rst_n`` and ``reg_clk``
 between them. A few pins lie further out.
 
 .. list-table:: Host bus
@@ -155,41 +175,41 @@ between them. A few pins lie further out.
      - 1
      - Metal2
      -
-     - 1004.64
+     - 972.96
    * - ``host_addr[15:0]``
      - north
      - 2, 5 to 19
      - Metal2
      - 0.96
-     - 1266.72 (bit 9), 1311.84 to 1325.28
+     - 1235.04 (bit 9), 1280.16 to 1293.60
    * - ``host_req``, ``host_irq``
      - north
      - 3, 4
      - Metal2
      -
-     - 1285.92, 1310.88
+     - 1254.24, 1279.20
    * - ``host_rdata[31:0]``
      - north
      - 22 to 29, 31 to 51, 81, 82, 84
      - Metal2
      - 0.96
-     - 1357.92 to 1385.76, then bits 31, 9 and 0 at 1414.56, 1430.88, 1645.92
+     - 1326.24 to 1354.08, then bits 31, 9 and 0 at 1382.88, 1399.20, 1614.24
    * - ``host_ack``
      - north
      - 30
      - Metal2
      -
-     - 1365.60
+     - 1333.92
    * - ``host_wdata[31:0]``
      - north
      - 52 to 80, 83, 85, 86
      - Metal2
      - 0.96
-     - 1386.72 to 1413.60, then bits 5, 30 and 0 at 1465.44, 1708.32, 1842.72
+     - 1355.04 to 1381.92, then bits 5, 30 and 0 at 1433.76, 1676.64, 1811.04
 
 The time and sync outputs and ``app_capture`` are on the east edge. The two time
-buses are interleaved, packed at one track in orders 1 to 36 (243.18 to 272.58 um)
-and spread out in orders 37 to 62 (446.46 to 596.82 um).
+buses are interleaved, packed at one track in orders 1 to 36 (220.50 to 249.90 um)
+and spread out in orders 37 to 62 (423.78 to 574.14 um).
 
 .. list-table:: Time and sync
    :header-rows: 1
@@ -206,31 +226,31 @@ and spread out in orders 37 to 62 (446.46 to 596.82 um).
      - 1 to 62
      - Metal3
      - 0.84
-     - 243.18 to 596.82
+     - 220.50 to 574.14
    * - ``app_time_sec[31:0]``
      - east
      - 3 to 44
      - Metal3
      - 0.84
-     - 244.86 to 564.06
+     - 222.18 to 541.38
    * - ``app_capture``
      - east
      - 63
      - Metal3
      -
-     - 1391.46
+     - 1368.78
    * - ``app_cycle_start``
      - east
      - 64
      - Metal3
      -
-     - 1745.10
+     - 1722.42
    * - ``app_sync[3:0]``
      - east
      - 65 to 68
      - Metal3
      - 0.84
-     - 1776.18 to 1782.90
+     - 1753.50 to 1760.22
 
 Each reset sits next to the pins it belongs to.
 
@@ -249,37 +269,37 @@ Each reset sits next to the pins it belongs to.
      - 20
      - Metal2
      -
-     - 1115.04
+     - 1083.36
    * - ``rx_rst0_n``
      - south
      - 32
      - Metal2
      -
-     - 1373.28
+     - 1341.60
    * - ``core_rst_n``
      - south
      - 34
      - Metal2
      -
-     - 1409.76
+     - 1378.08
    * - ``tx_rst1_n``
      - south
      - 37
      - Metal2
      -
-     - 1420.32
+     - 1388.64
    * - ``rx_rst1_n``
      - south
      - 46
      - Metal2
      -
-     - 1655.52
+     - 1623.84
    * - ``reg_rst_n``
      - north
      - 20
      - Metal2
      -
-     - 1330.08
+     - 1298.40
 
 The scan ports are at both ends of the south row, chains 0 to 7 with ``test_mode``
 at the west end and chains 8 to 15 with ``scan_en`` at the east end. The inputs
@@ -300,13 +320,13 @@ and outputs of a group are mixed, so the chains are best taken from the list.
      - 1 to 17 (``test_mode`` 5)
      - Metal2
      - 0.96
-     - 840.48 to 1102.56 (``test_mode`` 1061.28)
+     - 808.80 to 1070.88 (``test_mode`` 1029.60)
    * - ``scan_in``, ``scan_out`` bits 8 to 15, ``scan_en``
      - south
      - 50 to 66 (``scan_en`` 57)
      - Metal2
      - 0.96
-     - 1669.92 to 1932.00 (``scan_en`` 1707.36)
+     - 1638.24 to 1900.32 (``scan_en`` 1675.68)
 
 Each port clock is at one end of its port's transmit or receive group, and
 ``reg_clk`` sits with ``reg_rst_n`` between the host address and data.
@@ -327,43 +347,43 @@ Each port clock is at one end of its port's transmit or receive group, and
      - 18
      - Metal2
      -
-     - 1113.12
+     - 1081.44
    * - ``rx_clk0``
      - south
      - 25
      - Metal2
      -
-     - 1366.56
+     - 1334.88
    * - ``core_clk``
      - south
      - 33
      - Metal2
      -
-     - 1389.60
+     - 1357.92
    * - ``tx_clk1``
      - south
      - 35
      - Metal2
      -
-     - 1418.40
+     - 1386.72
    * - ``rx_clk1``
      - south
      - 49
      - Metal2
      -
-     - 1658.40
+     - 1626.72
    * - ``reg_clk``
      - north
      - 21
      - Metal2
      -
-     - 1331.04
+     - 1299.36
 
 The supply pins are the TopMetal1 stripes over the whole block (section Power), so the
-list gives them the edge ``area`` and numbers the 54 stripes of both nets together
-from west to east. Each is 4.0 um wide and runs from y = 11.12 to 1969.60 um. The
+list gives them the edge ``area`` and numbers the 53 stripes of both nets together
+from west to east. Each is 4.0 um wide and runs from y = 11.12 to 1924.24 um. The
 eleven VSS stripes from x = 846.96 to 1854.96 um reach 0.41 um further, to 10.71 or
-1970.01 um, at one or both ends.
+1924.65 um, at one or both ends.
 
 .. list-table:: Supplies
    :header-rows: 1
@@ -381,12 +401,12 @@ eleven VSS stripes from x = 846.96 to 1854.96 um reach 0.41 um further, to 10.71
      - TopMetal1
      - 100.8
      - 40.56 to 2661.36
-   * - ``VDD``, 27 stripes
+   * - ``VDD``, 26 stripes
      - area
-     - 2 to 54, even
+     - 2 to 52, even
      - TopMetal1
      - 100.8
-     - 90.96 to 2711.76
+     - 90.96 to 2610.96
 
 
 Clocks
@@ -646,13 +666,13 @@ Releases 1.0 and 1.1 had chains 0 and 5 at 1,548 and chain 15 at 85 or 86.
 Power
 -----
 
-VDD and VSS are 27 vertical TopMetal1 stripes each, 4.0 um wide, over the whole
-core, and they are the block's supply pins. The VSS stripes are centred at
-x = 40.56 + k x 100.8 um and the VDD stripes at x = 90.96 + k x 100.8 um, for k = 0
-to 26, so the two nets' stripes are 46.4 um apart edge to edge. Every stripe runs
-from y = 11.12 um to y = 1,969.60 um, so each end lies 11.12 um inside the south or
-north edge of the die. Signals use Metal1 to Metal5 only, and the block uses no
-TopMetal2.
+VDD and VSS are vertical TopMetal1 stripes, 4.0 um wide, over the whole core, and
+they are the block's supply pins. The 27 VSS stripes are centred at
+x = 40.56 + k x 100.8 um for k = 0 to 26 and the 26 VDD stripes at
+x = 90.96 + k x 100.8 um for k = 0 to 25, so the two nets' stripes are 46.4 um apart
+edge to edge. Every stripe runs from y = 11.12 um to y = 1,924.24 um, so each end
+lies 11.12 um inside the south or north edge of the die. Signals use Metal1 to
+Metal5 only, and the block uses no TopMetal2.
 
 The top must feed every stripe at both ends. A TopMetal2 strap of each net across
 the south ends and another across the north ends, each joined to every stripe of
@@ -661,12 +681,12 @@ the stripes' own drop negligible. The straps may cross the block anywhere.
 
 The static drop limit of 3% at 1.08 V (32 mV) is shared between the block and the
 top, and the Valance-IRT specification derives the block's part in section Sizes
-and margins. Release 1.1 drew 125.9 mW at the typical corner from the workload
-run, which is 116.6 mA per rail at 1.08 V, and the grid was derived for it. Release
-1.2 draws 56.9 mW (52.7 mA), so the drops below are upper bounds for it. Note that
-sign-off feeds the grid along every TopMetal1 pin, so its 0.80 mV (0.61 mV in
-release 1.2) holds only where the top's straps do the same. With the stripes fed at
-their ends the block needs 14.3 mV of its share at release 1.1's current.
+and margins. From release 1.3 it is derived for release 1.2's 56.9 mW at the
+typical corner from the workload run, which is 52.7 mA per rail at 1.08 V, over
+the 1,913 um stripes of the new core. Releases 1.0 and 1.1 drew 125.9 mW and
+needed 14.3 mV with the stripes fed at their ends. From release 1.3 sign-off feeds
+the grid at both ends of every stripe too, as the top will, and holds the block to
+its 16 mV share.
 
 .. list-table::
    :header-rows: 1
@@ -678,18 +698,18 @@ their ends the block needs 14.3 mV of its share at release 1.1's current.
      - 16 mV at most
    * - block, pins to cells, share
      - 16 mV at most
-   * - block, every stripe fed at both ends (derived)
-     - 14.3 mV
-   * - block, every stripe fed at one end (derived)
-     - 54.9 mV, over the whole limit
-   * - block, fed along every pin (sign-off)
-     - 0.80 mV (0.07%)
+   * - block, every stripe fed at both ends (derived, worst stripe)
+     - 13.1 mV
+   * - block, every stripe fed at one end (derived, worst stripe)
+     - 50.2 mV, over the whole limit
+   * - block, every stripe fed at both ends (sign-off, typical corner)
+     - 3.37 mV (0.28%)
 
 Fill
 ~~~~
 
-The stripes cover 7.7% of TopMetal1 over the block (54 stripes of 4.0 by
-1,958.48 um on 5.48 mm2), below the layer's minimum density of 25%, and TopMetal2
+The stripes cover 7.8% of TopMetal1 over the block (53 stripes of 4.0 by
+1,913.12 um on 5.23 mm2), below the layer's minimum density of 25%, and TopMetal2
 is empty. The block's DRC does not run the kit's density rules, so the top owes the
 metal fill on TopMetal1 and TopMetal2 over the whole block. The LEF blocks
 TopMetal1 over the whole die, which keeps the top's router off it, but the fill

@@ -328,19 +328,19 @@ cycle, the engine that lost the previous conflict wins, engine 0 first after
 reset. After one such stall the engines fall onto opposite macros and stay there
 while both run.
 
-The provider pair is read by the two ``port_tx`` units, port 0 as engine 0 and
-port 1 as engine 1, and written by the host. The reads follow the rule of the copy
-engines, with an arbiter and a turn of its own at each macro. A port that requests
-a macro alone is granted in that cycle. When both ports request one macro in the
-same cycle, the port that lost the previous conflict at that macro wins, and the
-turn passes on only at a conflict, so the winners alternate from one conflict to
-the next. After ``core_rst_n`` port 0 wins the first conflict at each macro, and
-a port reset leaves the turn as it is. The loser keeps its request and is granted in the next cycle, because a ``port_tx``
-has one read at a time and the winner drops its request once granted. For
-example, if both ports want ``u_prov0`` in cycles 10 and 40 after reset, port 0 is
-granted in cycle 10 and port 1 in cycle 11, then port 1 in cycle 40 and port 0 in
-cycle 41. At most one requestor is granted in a cycle, and the host only in a
-cycle in which neither port requests that macro.
+The provider pair is read by the two ``port_tx`` units, port 0 as engine 0 and port
+1 as engine 1, and written by the host. The reads follow the rule of the copy
+engines, with an arbiter and a turn of its own at each macro. A port that requests a
+macro alone is granted in that cycle. When both ports request one macro in the same
+cycle, the port that lost the previous conflict at that macro wins, and the turn
+passes on only at a conflict, so the winners alternate from one conflict to the
+next. After ``core_rst_n`` port 0 wins the first conflict at each macro, and a port
+reset leaves the turn as it is. The loser keeps its request and is granted in the
+next cycle, because a ``port_tx`` has one read at a time and the winner drops its
+request once granted. For example, if both ports want ``u_prov0`` in cycles 10 and
+40 after reset, port 0 is granted in cycle 10 and port 1 in cycle 11, then port 1 in
+cycle 40 and port 0 in cycle 41. At most one requestor is granted in a cycle, and
+the host only in a cycle in which neither port requests that macro.
 
 The frame buffers, their arbiters, the copy engines and every register that drives
 a shared macro are reset only by ``core_rst_n``. A port reset therefore never
@@ -1035,6 +1035,14 @@ SRAMs' supply pins (VDD, VDDARRAY and VSS) run upright on Metal4 over the whole
 macro, and every log macro is crossed by at least three Metal5 stripes of each
 net. TopMetal2 is empty.
 
+The TopMetal1 stripes start 25.2 um (VSS) and 75.6 um (VDD) inside the core's west
+edge and repeat every 100.8 um while a whole stripe fits in the core. On release
+1.3's core of 2,677.92 um that gives 27 VSS stripes from x = 40.56 to 2,661.36 um
+and 26 VDD stripes from x = 90.96 to 2,610.96 um, 53 supply pins in all. The 27th
+VDD stripe would lie at 2,711.76 um, past the core's east edge at 2,693.28 um, so
+the block has one supply pin fewer than releases 1.0 to 1.2 (54), whose core
+reached 2,756.64 um.
+
 The grid is derived for a static drop of 32 mV, 3% of the slow corner's 1.08 V,
 shared between the block and the top. The block takes 16 mV from its TopMetal1
 pins down to the cells, and the top takes the other 16 mV from its pads to those
@@ -1076,19 +1084,20 @@ routed block of the frozen RTL and outline.
      -
      - R07, cell growth
    * - Cell area of the outline
-     - 2.1785 mm2
+     - 2.0319 mm2 (releases 1.0 to 1.2: 2.1785 mm2)
      -
-     - R06, routed
+     - R22 (R06), routed
    * - Macro area
      - 1.150 mm2
      -
      - macro views
    * - Core
-     - 2,741.28 x 1,958.04 um
+     - 2,677.92 x 1,912.68 um (releases 1.0 to 1.2: 2,741.28 x 1,958.04 um)
      - 62% at 1.4:1
      - from the cell area
    * - Die
-     - 2,766.72 x 1,980.72 um (5.48 mm2)
+     - 2,703.36 x 1,935.36 um, 5.23 mm2 (releases 1.0 to 1.2: 2,766.72 x
+       1,980.72 um, 5.48 mm2)
      - limit 7 mm2
      - from the cell area
    * - Utilization, 48 entries, routed
@@ -1141,22 +1150,26 @@ routed block of the frozen RTL and outline.
      - R21
    * - Placed cells and utilization, release 1.2
      - 93,950 cells, 59.4%
-     - 62% within a point (open)
+     - 62% within a point (open in release 1.2)
      - R20, R21
    * - core_clk skew and clock-pin slew, release 1.2
      - 0.334 ns, 123.5 ps
      - limits 0.6 ns, 150 ps
      - R21
-   * - Static drop in the block, both stripe ends fed
-     - 14.3 mV
+   * - Placed cells and utilization, release 1.3
+     - 93,493 cells, 62.1%
+     - 62% within a point
+     - R23
+   * - Static drop in the block, both stripe ends fed, worst stripe
+     - 13.1 mV
      - 16 mV share of 32 mV
      - derived
-   * - Static drop in the block, one end fed
-     - 54.9 mV
+   * - Static drop in the block, one end fed, worst stripe
+     - 50.2 mV
      - 16 mV share of 32 mV
      - derived
    * - Static drop, fed along every TopMetal1 pin
-     - 0.8 mV (0.07%)
+     - 0.8 mV (0.07%), release 1.0
      - 3% of the supply
      - R07
 
@@ -1183,200 +1196,366 @@ of the registers, and each of its four quadrants holds 12 entries.
 Cell growth
 ~~~~~~~~~~~
 
-Synthesis gives 80,262 standard cells with 48 entries, and the routed block of R07
-holds 108,136. Both are counted as sign-off's placement check counts them, so every
-cell of LEF class CORE is taken, and fill, decap, tap and antenna cells are not.
-The table shows what each layout step added or removed between the two. It was
-written by ``scripts/cell_growth.py`` (``make cell-growth``) from the ECO stage's
-routed DEF of R07, rebuilt from the frozen sources, and the synthesized netlist of
-that build. A cell is classed by the name that its step gives it. Repeaters that
-the repairs put on ``scan_en``, ``test_mode`` and the reset nets are classed by the
-net, traced through buffers to its port or to the reset pins, and hold cells by
-the pins they end at. A cell that keeps its synthesized name is counted as kept,
+The layout adds buffers, delay cells, clock cells and tie cells to the synthesized
+netlist and takes some out. The table counts them by class, in cells and in um2,
+for release 1.0's routed block (R07), release 1.2's (R21) and the area recovery
+of release 1.3 on release 1.2's outline (R22). Every count follows sign-off's
+placement check, so every cell of LEF class CORE is taken, and fill, decap, tap and
+antenna cells are not. The table is written by ``scripts/cell_growth.py``
+(``make cell-growth``) from the ECO stage's routed DEF and the synthesized netlist
+of the same build. A cell is classed by the name that its step gives it. Repeaters
+that the repairs put on ``scan_en``, ``test_mode`` and the reset nets are classed
+by the net, traced through buffers to its port or to the reset pins, and hold cells
+by the pins they end at. A cell that keeps its synthesized name is counted as kept,
 and only its change of area is shown. Every count that the layout logs also give
-(the H-tree, the gate copies, the balance buffers, the reset trees, the tree
-builder's buffers and the buffers removed before placement) agrees with them.
+(the H-tree, the gate copies, the balance buffers, the reset trees, the tree of the
+copies' test enables, the tree builder's buffers and the buffers removed before
+placement) must agree with them.
 
-.. list-table:: Cells added and removed between synthesis and the routed block (R07)
+.. list-table:: Cells added and removed between synthesis and the routed block, cells and um2
    :header-rows: 1
-   :widths: 22 38 14 14
+   :widths: 16 30 9 9 9 9 9 9
 
    * - Class
      - Step or net
-     - Cells
-     - Area (um2)
+     - 1.0 cells
+     - 1.0 um2
+     - 1.2 cells
+     - 1.2 um2
+     - R22 cells
+     - R22 um2
    * - Clock tree
      - core_clk root, trunk and H-tree
      - 128
      - 5,806
-   * -
-     - core_clk clusters below the taps
+     - 124
+     - 5,625
+     - 124
+     - 5,625
+   * - 
+     - core_clk branches and clusters
      - 3,563
      - 86,365
-   * -
+     - 1,276
+     - 24,790
+     - 1,276
+     - 24,790
+   * - 
      - core_clk balance buffers
      - 1,807
      - 16,393
-   * -
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 
      - clock gate copies
      - 2,554
      - 78,778
-   * -
+     - 3,354
+     - 103,453
+     - 3,354
+     - 103,453
+   * - 
+     - clock gates merged into copies
+     - 0
+     - 0
+     - -691
+     - -21,314
+     - -691
+     - -21,314
+   * - 
      - trees of the five port clocks
      - 107
      - 3,128
+     - 89
+     - 2,348
+     - 89
+     - 2,348
    * - Reset
      - core reset trees
      - 2,574
      - 47,664
-   * -
+     - 2,574
+     - 47,664
+     - 2,574
+     - 47,664
+   * - 
      - other reset nets
      - 83
      - 889
+     - 80
+     - 840
+     - 79
+     - 860
    * - Test control
      - scan_en, repair_design
      - 2,731
      - 19,975
-   * -
+     - 2,894
+     - 21,606
+     - 3,255
+     - 23,631
+   * - 
      - scan_en, repair_timing
      - 1,069
      - 5,902
-   * -
+     - 1,342
+     - 8,459
+     - 0
+     - 0
+   * - 
+     - scan_en, tree of the copies
+     - 0
+     - 0
+     - 0
+     - 0
+     - 366
+     - 2,756
+   * - 
      - test_mode
      - 27
      - 368
+     - 31
+     - 381
+     - 31
+     - 381
    * - Hold repair
      - func, SRAM inputs
      - 1,701
      - 25,188
-   * -
+     - 1,791
+     - 27,497
+     - 1,821
+     - 23,507
+   * - 
      - func, output ports
      - 305
      - 4,841
-   * -
+     - 397
+     - 6,053
+     - 398
+     - 6,093
+   * - 
      - func, registers
      - 149
      - 1,139
-   * -
+     - 268
+     - 2,081
+     - 265
+     - 2,047
+   * - 
      - shift, scan data
      - 1,197
      - 9,419
-   * -
+     - 998
+     - 7,401
+     - 1,023
+     - 7,622
+   * - 
      - shift, reset pins
      - 19
      - 310
+     - 17
+     - 278
+     - 17
+     - 278
+   * - 
+     - shift, scan_en
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 16
    * - Fanout and slew repair
      - repair_design
      - 10,494
      - 86,159
+     - 9,558
+     - 78,812
+     - 9,530
+     - 78,540
    * - Setup repair
      - rebuffering
      - 4,136
      - 27,254
-   * -
+     - 3,602
+     - 25,387
+     - 3,720
+     - 26,405
+   * - 
      - rebuilt logic
      - 356
      - 3,319
-   * -
+     - 374
+     - 3,259
+     - 424
+     - 3,643
+   * - 
      - synthesized logic that it replaced
      - -524
      - -4,173
+     - -343
+     - -2,774
+     - -363
+     - -2,979
    * - Port buffers
      - buffer_ports
      - 212
      - 1,655
+     - 213
+     - 1,631
+     - 213
+     - 1,631
    * - Tie cells
      - one per tied pin
      - 1,177
      - 8,542
-   * -
+     - 1,215
+     - 8,818
+     - 1,215
+     - 8,818
+   * - 
      - synthesized tie cells
+     - -2
+     - -15
+     - -2
+     - -15
      - -2
      - -15
    * - Synthesis buffers
      - removed before placement
      - -5,989
      - -56,540
+     - -5,031
+     - -49,809
+     - -5,031
+     - -49,809
    * - Kept cells
      - swapped to scan flops (area only)
      - 0
      - 346,026
-   * -
+     - 0
+     - 345,908
+     - 0
+     - 345,926
+   * - 
      - resized (area only)
      - 0
      - 2,586
+     - 0
+     - 2,602
+     - 0
+     - 2,511
    * - Synthesized
-     -
+     - 
      - 80,262
      - 1,454,374
+     - 69,819
+     - 1,387,468
+     - 69,819
+     - 1,387,468
    * - Growth
-     -
+     - 
      - 27,874
      - 720,977
+     - +24,130
+     - +650,981
+     - +23,688
+     - +644,430
    * - Routed
-     -
+     - 
      - 108,136
      - 2,175,351
+     - 93,949
+     - 2,038,449
+     - 93,507
+     - 2,031,898
    * - Remainder
-     -
+     - 
      - 0
      - 0
+     - 0
+     - 0.0
+     - 0
+     - 0.0
 
 
-The remainder is zero in cells and in area. The router's three antenna diodes
-(16 um2) are left out of the count like the fill. The layout adds 35% to the
-synthesized cells and 50% to their area, and 346,000 um2 of that is the scan
-flip-flops, which replace the plain ones under their own names. The floorplan
-removes all 5,989 buffers of synthesis, and the fanout and slew repair then
-buffers the nets again to the library's fanout limit of 8, most of it on the read
-nets of the context table and the host registers.
+Area is judged in um2 per class, not in cells, because one class can lose cells
+and gain area. Release 1.0's largest excess was in the clock tree, which release
+1.2 rebuilt for power: the copies grow to five flip-flops and take the place of a
+cluster buffer, so the balance buffers and two thirds of the cluster area went, and
+the copies and their flip-flops take the rest of the 138,000 um2 that gating
+removed.
 
-Four classes are larger than their function needs. None of this is changed in the
-frozen layout, and each item says what a smaller class would take.
+Release 1.3 changes two classes and leaves the others as release 1.2 has them.
 
-* Clock gate copies. The 2,602 gates clock 5,232 flip-flops, two each on average,
-  and 1,191 of them clock a single flip-flop. The groups are found by halving an
-  entry's flip-flops until each part has at most 6 within 60 um, and halving
-  often cuts between close neighbours. Groups grown around seeds under the same
-  two limits would give about 1,630 copies in place of 2,450 on the routed
-  positions, so about 800 fewer gates, fewer of the 506 buffers on the gate
-  enables and fewer balance buffers, with no longer leaf net. Wider or larger
-  groups would eat the clock-slew margin (Clock tree). Release 1.2 grows its
-  groups this way, at most five flip-flops each.
-* ``scan_en``. Its 3,800 repeaters serve 19,863 scan-enable pins (17,261 scan
-  flip-flops and 2,602 gates), while a balanced fanout-8 tree needs 2,839. The
-  repairs buffer it net by net, and the setup repair rebuffered 1,069 of them. A
-  tree built like the core reset trees and kept out of the repairs would save
-  about 960 cells, and its insertion fits easily, because ``scan_en`` is constant
-  in func and has 10 ns of the 40 ns shift period.
-* Balance buffers. Each leaf net that arrives more than 0.4 ns early gets its own
-  sg13g2_buf_2, and 510 of the 1,807 sit behind gate copies. Fewer and smaller
-  copies would leave fewer early leaves, and a delay at the cluster buffer that
-  feeds several early leaves would take one cell for all of them. Release 1.2's
-  tree has no early leaf and no balance buffer.
-* Hold at the SRAM inputs. The 1,701 delay cells follow from the macros' hold time
-  (0.95 ns at the fast corner), the 0.1 ns margin of every hold repair and the
-  0.2 ns of extra hold uncertainty that the repairs before routing add at the
-  SRAM clock pins. Repairing
-  these ends only in the ECO stage, on extracted parasitics and without the extra
-  uncertainty, would remove part of them.
+* ``scan_en``. The placement's fanout repair buffers the 17,263 scan flip-flops and
+  the 1,039 synthesized gates with 3,255 buffers, nearly all of the smallest size,
+  24% more than the 2,616 of a balanced fanout-8 tree. Release 1.2's tree then took
+  3,750 copies in place of the gates, each on its gate's leaf, which put copies on
+  leaves that were already full and spread those leaves across the die. The timing
+  repair after the tree mended those leaves with 1,342 repeaters (8,459 um2) and
+  removed 361 of the placement's buffers on the way, and it had done the same with
+  release 1.0's copies. In release 1.3 a copy takes its test enable from the leaf of
+  one of its own flip-flops, or the nearest leaf within 40 um, while that leaf has
+  fewer than eight loads. Leaves freed by the removed gates count. The copies that
+  find no room, about 2,360, get a balanced tree of their own from the ``scan_en``
+  pin's buffer, 366 buffers in R22. Every buffer of ``scan_en`` then takes the
+  smallest size that keeps the pins it drives 0.25 ns inside the 1.0 ns transition
+  limit, and the tree is kept out of the timing repair. The class takes 26,400 um2
+  against 30,065 um2. A tree built like the reset trees, with sg13g2_buf_4 leaves
+  and sg13g2_buf_16 branches for all 21,013 pins, would take about 55,000 um2.
+* Hold at the SRAM inputs. The macros' hold time is largest at the slow corner,
+  up to 1.38 ns on A_ADDR and 1.22 ns on A_DIN and A_BM, against 0.64 and 0.48 ns
+  at the fast corner. Release 1.2's repair before routing added 0.2 ns of hold
+  uncertainty at the SRAM clock pins on top of its 0.1 ns margin. Release 1.3
+  keeps the repair before routing at both corners with the margin and drops the
+  extra uncertainty. The repair stage after routing, on extracted parasitics,
+  mends the few pins that routing leaves short. The delay cells there take
+  23,507 um2 against 27,497 um2.
 
-The reset trees take 2,574 buffers for 17,153 reset pins, close to the 2,475 of an
-ideal fanout-8 tree, and the shift-mode hold cells (1,216) are what the tester's
-timing of the scan and reset pins needs.
+Shift mode holds ``scan_en`` at 1, so sign-off times none of its pins. The tester
+moves it between shift and capture with the timing of the reset pins, against each
+of the six shift clocks, and the core_clk flip-flops see their clock well after the
+port clocks' mean arrival. Released from its case analysis, ``scan_en`` missed hold
+by up to 0.59 ns at 110 scan enable pins of release 1.2 at the slow corner, and by
+0.33 ns at 379 at the fast corner, where the worst path ran from ``scan_en``, timed
+against rx_clk1's mean arrival of 0.12 ns, to a core_clk flip-flop clocked at 0.82
+ns. The repair stage now delays ``scan_en`` at its pin with sg13g2_dlygate4sd3_1
+cells until every scan enable pin holds with the repair margin. In R22 one cell did
+it, and the scan enable pins hold by 0.61 ns at the slow corner and 0.18 ns at the
+fast corner. ``make pin-slack`` reports setup and hold at every SRAM input and every
+scan enable pin in both modes at the slow and fast corners. It releases ``scan_en``
+from its case analysis in shift mode, and fails where a scan enable pin is untimed
+there or timed in func.
+
+The reset trees take 2,574 buffers for 17,153 reset pins, close to the 2,454 of an
+ideal fanout-8 tree, and the shift-mode hold cells on the scan data and reset pins
+are what the tester's timing of those pins needs. The fanout and slew repair
+buffers the read nets of the context table and the host registers to the
+library's fanout limit of 8, as in every release.
 
 Outline
 ~~~~~~~
 
-The specification's outline is a core of 2,741.28 by 1,958.04 um in a die of
-2,766.72 by 1,980.72 um, 5,481,000 um2 at most. It was fixed at RTL freeze, and
-every later layout of the block must fit it.
+The layout settings compute the outline from one figure, the routed cell area A,
+counted as sign-off's placement check counts it. With the macros' 7 x 784.48 x
+191.34 + 2 x 416.64 x 118.78 = 1,149,700 um2 and 62% utilization, counting cells
+and macros over the core, the core is (A + 1.1497 mm2) / 0.62 at an aspect of
+1.4:1. Its height is rounded to the 3.78 um rows and its width to the 0.48 um
+sites. The die adds margins of whole rows and sites: 15.36 um on the west,
+10.08 um on the east and 11.34 um on the south and north. The west margin is
+wider, because the wires that round the pin corners of the west SRAM column run
+there.
 
-The layout settings compute the outline from one figure, the routed cell area.
-Since RTL freeze it is the 2.1785 mm2 that sign-off's placement check measured on
-the routed 48-entry block of R06. With the macros' 7 x 784.48 x 191.34 +
-2 x 416.64 x 118.78 = 1,149,700 um2 and 62% utilization, counting cells and
-macros over the core, the core is (2.1785 + 1.1497) / 0.62 = 5.368 mm2.
+Releases 1.0 to 1.2 kept the outline of RTL freeze, from the 2.1785 mm2 that the
+routed 48-entry block of R06 measured: a core of 2,741.28 by 1,958.04 um in a die
+of 2,766.72 by 1,980.72 um. The block routed at 61.9% on it (R07). Gating then
+took about 138,000 um2 of cells out, and release 1.2 routed at 59.4% (R21).
+Release 1.3 takes A from the routed block of its area recovery on that outline,
+2.0319 mm2 (R22).
 
 .. list-table::
    :header-rows: 1
@@ -1385,31 +1564,70 @@ macros over the core, the core is (2.1785 + 1.1497) / 0.62 = 5.368 mm2.
    * - Dimension
      - Calculation
      - Value
+   * - Core area
+     - (2.0319 + 1.1497) mm2 / 0.62
+     - 5.132 mm2
    * - Core height
-     - square root of 5.368 mm2 / 1.4 = 1,958.1 um, on the 3.78 um row grid
-     - 518 rows, 1,958.04 um
+     - square root of 5.132 mm2 / 1.4 = 1,914.5 um, on the 3.78 um row grid
+     - 506 rows, 1,912.68 um
    * - Core width
-     - 1.4 x 1,958.04 um = 2,741.26 um, on the 0.48 um site grid
-     - 2,741.28 um
+     - 1.4 x 1,912.68 um = 2,677.75 um, on the 0.48 um site grid
+     - 2,677.92 um
    * - Die width
-     - 15.36 um west margin + 2,741.28 um + 10.08 um east margin
-     - 2,766.72 um
+     - 15.36 um + 2,677.92 um + 10.08 um
+     - 2,703.36 um
    * - Die height
-     - 11.34 um + 1,958.04 um + 11.34 um
-     - 1,980.72 um
+     - 11.34 um + 1,912.68 um + 11.34 um
+     - 1,935.36 um
    * - Die area
      -
-     - 5.48 mm2, limit 7 mm2
+     - 5.232 mm2, limit 7 mm2
 
-The block routed at 61.9% on this outline (R07). The west margin is wider than the
-others, because the wires that round the pin corners of the west SRAM column run
-there. Before the freeze the outline followed the plan's estimate of 2.45 mm2,
-which gave a core of 2,852.16 by 2,037.42 um, and the block routed at 57.3% on it
-(R06).
+The rounding to whole rows decides the last tenth of a point. A of 2.03203 mm2 or
+more, only 124 um2 above R22's figure, gives 507 rows and a core of 2,683.20 by
+1,916.46 um. The trial on that outline, whose pin rows moved by the nearest whole
+pitches (28.80 and 21.00 um), routed at 61.85% (R23). A is a committed setting of
+the layout, so a new measurement moves the outline only when it is written there.
+If the routed block leaves the band of 61 to 63%, because shorter or longer wires
+change the repair buffers, A is taken from that block and the outline is set once
+more.
 
-The west column is 784 um wide and holds six macros of 191.34 um, 1,148 um in
-all. With 40 um between the two back-to-back pairs, 730 um remains for the three
-logic bands, about 243 um each including their halos.
+The macros keep their places relative to the core edges, which the floorplan
+script finds by query. The west column holds six macros of 191.34 um, 1,148 um of
+the 1,912.68 um, and with 40 um between the two back-to-back pairs, 685 um remain
+for the three logic bands, about 228 um each including their halos (243 um on
+release 1.0's outline). The south and north edges keep 1,109 um and 1,020 um
+between their macros.
+
+Pin placement
+~~~~~~~~~~~~~
+
+Every signal pin keeps the edge, the layer and the neighbours that release 1.2's
+pin order gives it, bus bits included, since the top has placed the abstract and
+routed to it. The layout places the pins from the committed list, and on a die of
+another size each edge's row of pins moves with the middle of its edge by whole
+pin pitches (0.96 um on Metal2 along the south and north edges, 0.84 um on Metal3
+along the east edge), rounded to the nearest. Neighbours thus keep their spacing and
+their tracks. On release 1.3's die the south and north rows move 31.68 um west and
+the east row 22.68 um south, and the north and east pins follow their edges in.
+
+The rows keep their length while the corner macros stay at the core corners, so
+some pins now stand beside a macro's 40 um halo: two at the west end and eight at
+the east end of the south row (scan ports), one at the east end of the north row
+(``host_wdata[0]``) and 27 at the south end of the east row (time outputs). The
+east row, 1,539.72 um long, no longer fits between the halos of ``u_fb1`` and
+``u_log1`` (1,522.56 um), so no move keeps every pin clear. The halo keeps cells
+out, not wires, so these pins' wires cross at most 40 um of it, and the block met
+timing with them (R23).
+
+A pin order written again from the new routed DEF would match any order, so the
+routed pins are first checked against the committed list, edge by edge, in sequence,
+layer and direction, with each edge's row moved as a whole by a whole number of
+pitches and every pair of neighbours at least one pitch apart (``make
+pin-sequence``). The supply stripes are not part of this check, since their count
+follows the die, and the abstract check holds them to the new list. Only then is the
+list written again with the new places (``make pin-order-update``), and ``make
+pin-order`` holds the routed block to it from then on.
 
 S1 path
 ~~~~~~~
@@ -1491,49 +1709,63 @@ put 3.4 ns of delay cells on one of them on the first tree.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Sign-off measured 125.9 mW at the typical corner from the workload run's activity
-on the routed block of R07 (98.2 mW internal, 27.6 mW switching, under 0.1 mW
-leakage). We take that power at the slow corner's 1.08 V, 116.6 mA per rail, and
-assume it all flows in the 2.18 mm2 of cells, which gives 53.5 mA/mm2. The rails
-of the densest rows get 1.5 times that. The sheet resistances are those of the
-kit's technology LEF (Metal1 0.135 and TopMetal1 0.021 ohm per square, 20 ohm per
-cut of Via1 to Via4 and 4 ohm per cut of TopVia1).
+Release 1.2 measured 56.9 mW at the typical corner from the workload run's
+activity (R21). We take that power at the slow corner's 1.08 V, 52.7 mA per rail,
+and assume it all flows in release 1.3's 2.03 mm2 of cells, which gives
+25.9 mA/mm2 on average. The context table in the centre and east is denser, so
+its rows get 1.5 times that. The sheet resistances are those of the kit's
+technology LEF (Metal1 0.135 and TopMetal1 0.021 ohm per square, 20 ohm per cut of
+Via1 to Via4 and 4 ohm per cut of TopVia1). A stripe collects the current of the
+band between the midpoints to its neighbours of the same net, 100.8 um wide inside
+the grid. The worst is the last VDD stripe, at x = 2,610.96 um, whose band reaches
+the core's east edge: 50.4 + 82.32 = 132.72 um, over the east's dense rows.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 40 20
 
-   * - Part of the path
+   * - Part of the path, last VDD stripe
      - Calculation
      - Drop
-   * - TopMetal1 stripe, 1,958 um long, fed at both ends
-     - 5.39 uA/um x 5.25 mohm/um x 1,958 um squared / 8
-     - 13.6 mV
+   * - TopMetal1 stripe, 1,913 um long, fed at both ends
+     - 38.9 mA/mm2 x 132.72 um = 5.16 uA/um, x 5.25 mohm/um x 1,913 um squared / 8
+     - 12.4 mV
    * - Via stack from Metal1 to TopMetal1
-     - 61 uA x 9 ohm
-     - 0.5 mV
-   * - Metal1 rail between two stripes 100.8 um apart
-     - 0.61 uA/um x 0.31 ohm/um x 100.8 um squared / 8
-     - 0.2 mV
+     - 0.29 uA/um x 132.72 um = 39 uA, x 9 ohm
+     - 0.4 mV
+   * - Metal1 rail, 82.32 um beyond the stripe
+     - 0.29 uA/um x 0.31 ohm/um x 82.32 um squared / 2
+     - 0.3 mV
    * - Total per rail
      -
-     - 14.3 mV
+     - 13.1 mV
 
-Fed at both ends, the block keeps within its 16 mV share. Fed from one end only,
-the stripe term grows fourfold to 54.2 mV and the total to 54.9 mV, more than three
-times the block's share and more than the whole 32 mV. The stripes would then have
-to be about 14 um wide. The top must therefore feed every stripe at both ends.
-TopMetal2 straps across the block every 500 um or less bring the stripe term down
-to 0.9 mV. A stripe carries at most 5.3 mA fed at both ends and 10.6 mA from one
-end, far below the kit's limit of 15 mA per um of width. The path into an SRAM
-adds about 0.1 mV, since a 512x64 macro draws at most 3.5 mA (30 uW/MHz at
-125 MHz) spread over at least five Metal5 stripes of each net.
+A stripe inside the grid at the average density drops 6.3 mV in all. Fed at both
+ends, the block keeps within its 16 mV share. Fed from one end only, the stripe term
+grows fourfold, to 49.5 mV on the last VDD stripe, over the whole limit. The top
+must therefore feed every stripe at both ends, as before. TopMetal2 straps across
+the block every 500 um or less bring the stripe term under 1 mV. The last VDD stripe
+draws 9.9 mA in all, so even fed from one end it stays far below the kit's limit of
+15 mA per um of width.
 
-Sign-off feeds the grid along every TopMetal1 pin and measured a worst drop of
-0.8 mV (0.07%) on the same block, far below this estimate, because its sources lie
-all along the stripes. The stripes cover about 8% of TopMetal1, below the layer's
-minimum density of 25%. The block's DRC run leaves the kit's density rules out, so
-TopMetal1 density is left to the fill of the top, which covers the block.
+The SRAMs draw their current through the Metal5 stripes over them. The kit's slow
+Liberty gives 56 to 71 pJ on A_CLK per enabled cycle of a 512x64 macro, 6.5 to
+8.3 mA at 125 MHz if it is enabled in every cycle. A TopMetal1 stripe over the
+west column crosses about an eighth of each of the six macros there, so it carries
+at most about 6.4 mA for them and 1.8 mA for the logic bands between them, which
+gives about 10 mV fed at both ends. The macros' own Metal5 stripes add about
+0.3 mV.
+
+Sign-off feeds the grid at both ends of every TopMetal1 stripe, 0.9 um inside
+each end, as the top does, and holds the measured drop to the block's 16 mV share
+as a goal beside the 3% limit. It measured 3.37 mV (0.28%) on R23's block at
+56.5 mW, below this derivation, which loads every stripe evenly and leaves out the
+rails' sharing of current between stripes. Releases 1.0 to 1.2 fed the grid along
+the whole length of every pin, which leaves the stripes' own drop out, and measured
+0.61 mV (0.05%) on release 1.2. The stripes cover about 8% of TopMetal1, below the layer's
+minimum density of 25%. The block's DRC run leaves the kit's density rules out,
+since they judge a layout after its fill, so TopMetal1 density is left to the fill
+of the top, which covers the block.
 
 Verification
 ------------
@@ -1604,8 +1836,8 @@ about a minute with the build.
        (release 1.1)
 
 The project's own scripts check the placed design against the floorplan and scan
-targets and report the insertion and skew of every clock domain and the
-core reset trees. A scan shift simulation flushes every chain of the routed netlist,
-a four-state simulation checks that no control output is unknown after the shortest
-resets, and the recovery and removal check writes the Valance-IRT recovery and removal
-report, per domain in func and shift at the slow, typical and fast corners.
+targets and report the insertion and skew of every clock domain and the core reset
+trees. A scan shift simulation flushes every chain of the routed netlist, a
+four-state simulation checks that no control output is unknown after the shortest
+resets, and the recovery and removal check writes the Valance-IRT recovery and
+removal report, per domain in func and shift at the slow, typical and fast corners.

@@ -180,3 +180,19 @@ release run (R21), since a release run cannot record. Release 1.1's rows, named
      - n/a
      - 0 (main deck)
      - 2.038 cells (59.4%), 56.9 mW, 93,950 cells
+   * - R22 area recovery on release 1.2's outline
+     - three routed trials with the repair stage, cell growth by class, pin slack before and after the repair stage
+     - +0.438 (C, repair stage, func slow)
+     - 0
+     - +0.108 (repair stage)
+     - n/a
+     - not run
+     - 2.032 cells (59.3%) for C, from 2.038
+   * - R23 the outline at 62%
+     - two routed outlines (507 and 506 rows), sign-off's layout groups and power and ir on the chosen one
+     - +0.165 (E, func slow)
+     - 0
+     - +0.107 fast
+     - n/a
+     - 0 (router)
+     - 2.031 cells (62.1%), 56.5 mW, 93,493 cells
