@@ -1,18 +1,6 @@
 # Setup and hold at the SRAM inputs and at every scan enable pin, in one mode at one corner
 
-set mode $::env(CHECK_MODE)
-set corner $::env(CHECK_CORNER)
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(CHECK_DB)
-read_spef $::env(CHECK_SPEF)
-
-unset -nocomplain ::env(LAYOUT_TEST_CONTROLS_FREE)
-set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_ROLE) $corner
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+source [file join [file dirname [info script]] routed_session.tcl]
 
 # Pin groups
 # SRAM inputs are every input of a macro but its clock. Scan enables are the SCE pins of the scan

@@ -1,19 +1,6 @@
 # Recovery and removal of every asynchronous reset pin, per clock domain, in one mode at one corner
 
-set mode $::env(CHECK_MODE)
-set corner $::env(CHECK_CORNER)
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(CHECK_DB)
-read_spef $::env(CHECK_SPEF)
-
-# The mode as sign-off reads it, with the built tree
-unset -nocomplain ::env(LAYOUT_TEST_CONTROLS_FREE)
-set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_ROLE) $corner
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+source [file join [file dirname [info script]] routed_session.tcl]
 
 # Slacks above this mean the pin has no check
 set untimed 1e20
