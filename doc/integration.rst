@@ -26,7 +26,10 @@ Releases 1.0 to 1.2 were 2,766.72 by 1,980.72 um (5.48 mm2).
 * The supply has 53 TopMetal1 stripes in place of 54. The 27th VDD stripe, at
   x = 2,711.76 um, would lie past the new die, so VDD has 26 stripes and VSS 27.
   The stripes keep their x positions and pitch and are 45.36 um shorter.
-* The abstract keeps release 1.2's form, and the timing views are renewed.
+* The abstract keeps release 1.2's form, and the timing views are renewed. The mean
+  reg_clk arrival at the registers falls from 0.886 to 0.518 ns at the slow corner and
+  core_clk's rises from 1.867 to 1.872 ns, so a top that balances reg_clk to this block
+  (section Clocks) balances it to the new figure.
 
 
 Pin sides
@@ -451,7 +454,7 @@ view of each corner, for an ideal edge at the pin. A slower edge adds to it. At
 the pins' 1.0 ns transition limit the late figures grow by about 0.3 ns (release 1.0
 read 2.451 ns at the slow corner against 2.158 ns for an ideal edge). The rx and tx
 clocks need no balancing, but their insertion is listed for the top's own timing of
-the MII pins. The figures are release 1.2's views (R21).
+the MII pins. The figures are release 1.3's views (R24).
 
 .. list-table:: Insertion from the pin to the registers, early to late (ns)
    :header-rows: 1
@@ -462,32 +465,33 @@ the MII pins. The figures are release 1.2's views (R21).
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - ``core_clk``
-     - 1.536 to 1.891
-     - 0.949 to 1.176
-     - 0.630 to 0.772
+     - 1.527 to 1.965
+     - 0.945 to 1.217
+     - 0.628 to 0.792
    * - ``reg_clk``
-     - 0.740 to 0.921
-     - 0.475 to 0.588
-     - 0.329 to 0.402
+     - 0.401 to 0.488
+     - 0.260 to 0.317
+     - 0.181 to 0.221
    * - ``rx_clk0``
-     - 0.254 to 0.312
-     - 0.165 to 0.206
-     - 0.113 to 0.142
+     - 0.214 to 0.273
+     - 0.140 to 0.181
+     - 0.100 to 0.128
    * - ``rx_clk1``
-     - 0.208 to 0.255
-     - 0.136 to 0.165
-     - 0.096 to 0.117
+     - 0.215 to 0.274
+     - 0.141 to 0.182
+     - 0.100 to 0.129
    * - ``tx_clk0``
-     - 0.289 to 0.351
-     - 0.187 to 0.229
-     - 0.133 to 0.160
+     - 0.308 to 0.377
+     - 0.198 to 0.245
+     - 0.139 to 0.169
    * - ``tx_clk1``
-     - 0.321 to 0.372
-     - 0.204 to 0.241
-     - 0.139 to 0.166
+     - 0.320 to 0.371
+     - 0.203 to 0.240
+     - 0.139 to 0.165
 
 The mean arrival at the registers, which the core_clk and reg_clk budgets count
-from, is 1.867 ns for core_clk and 0.886 ns for reg_clk at the slow corner.
+from, is 1.872 ns for core_clk and 0.518 ns for reg_clk at the slow corner
+(release 1.2: 1.867 and 0.886 ns), so the top balances reg_clk to the new figure.
 ``scripts/compare_timing_models.py`` prints the table from the three views.
 
 

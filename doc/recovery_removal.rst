@@ -1,4 +1,4 @@
-.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/rel12/build/layout/results/ihp-sg13g2/valance_irt/eco (6_final.odb sha256 3074d24b460b), sources at commit 6149985 with local changes.
+.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/rel13/build/layout/results/ihp-sg13g2/valance_irt/eco (6_final.odb sha256 0bc641b853cb), sources at commit 4933374.
 
 Valance-IRT recovery and removal report
 =======================================
@@ -58,52 +58,52 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Removal fast (ns)
    * - ``core_clk``
      - 17155
-     - +5.008
-     - +6.073
-     - +6.685
-     - +1.155
-     - +0.688
-     - +0.426
+     - +5.227
+     - +6.194
+     - +6.749
+     - +1.083
+     - +0.641
+     - +0.398
    * - ``reg_clk``
      - 88
-     - +14.996
-     - +16.862
-     - +17.912
-     - +0.713
-     - +0.412
-     - +0.250
+     - +15.035
+     - +16.879
+     - +17.926
+     - +0.625
+     - +0.359
+     - +0.216
    * - ``rx_clk0``
      - 64
-     - +38.293
-     - +38.871
-     - +39.191
-     - +0.793
-     - +0.460
-     - +0.280
+     - +37.914
+     - +38.626
+     - +39.033
+     - +0.718
+     - +0.416
+     - +0.251
    * - ``rx_clk1``
      - 64
-     - +38.045
-     - +38.713
-     - +39.090
-     - +0.957
-     - +0.557
-     - +0.336
+     - +37.998
+     - +38.668
+     - +39.060
+     - +0.990
+     - +0.577
+     - +0.344
    * - ``tx_clk0``
      - 21
-     - +37.992
-     - +38.663
-     - +39.051
-     - +0.723
-     - +0.419
-     - +0.255
+     - +38.320
+     - +38.888
+     - +39.201
+     - +0.746
+     - +0.428
+     - +0.256
    * - ``tx_clk1``
      - 21
-     - +38.072
-     - +38.713
-     - +39.086
-     - +1.003
-     - +0.582
-     - +0.352
+     - +37.945
+     - +38.634
+     - +39.036
+     - +0.871
+     - +0.506
+     - +0.308
 
 .. list-table:: Worst recovery ends, func
    :header-rows: 1
@@ -116,93 +116,93 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +5.008
-     - ``u_time_base.app_sync[1]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
+     - +5.227
+     - ``u_event_log.mem_en_q[1]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - typical
-     - +6.073
-     - ``u_time_base.app_sync[1]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
+     - +6.194
+     - ``u_event_log.mem_en_q[1]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - fast
-     - +6.685
-     - ``u_time_base.app_sync[1]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
+     - +6.749
+     - ``u_event_log.mem_en_q[1]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +14.996
-     - ``u_host_port.host_rdata[6]$_DFFE_PP0P_/RESET_B``
+     - +15.035
+     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - typical
-     - +16.862
-     - ``u_host_port.host_rdata[6]$_DFFE_PP0P_/RESET_B``
+     - +16.879
+     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - fast
-     - +17.912
-     - ``u_host_port.host_rdata[8]$_DFFE_PP0P_/RESET_B``
+     - +17.926
+     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +38.293
-     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +37.914
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +38.871
-     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +38.626
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +39.191
-     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +39.033
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +38.045
-     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +37.998
+     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +38.713
-     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +38.668
+     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +39.090
-     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +39.060
+     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +37.992
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +38.320
+     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +38.663
-     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +38.888
+     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
-     - +39.051
-     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +39.201
+     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +38.072
-     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +37.945
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +38.713
-     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +38.634
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +39.086
-     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +39.036
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
 .. list-table:: Worst removal ends, func
@@ -216,93 +216,93 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +1.155
+     - +1.083
+     - ``u_context_table.g_quadrant[0].g_entry[2].u_entry.io_length[1]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[0]$_DFF_PN0_`` (``core_rst_n``)
+   * - ``core_clk``
+     - typical
+     - +0.641
      - ``u_context_table.g_quadrant[2].g_entry[10].u_entry.ratio_exp[3]$_DFF_PP0_/RESET_B``
      - ``u_core_reset.release_q[5]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
-     - typical
-     - +0.688
-     - ``u_context_table.g_quadrant[0].g_entry[8].u_entry.io_offset[6]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[1]$_DFF_PN0_`` (``core_rst_n``)
-   * - ``core_clk``
      - fast
-     - +0.426
-     - ``u_context_table.g_quadrant[0].g_entry[0].u_entry.io_length[7]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[0]$_DFF_PN0_`` (``core_rst_n``)
+     - +0.398
+     - ``u_context_table.g_quadrant[2].g_entry[10].u_entry.ratio_exp[3]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[5]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +0.713
-     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
+     - +0.625
+     - ``u_host_port.req_addr[15]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - typical
-     - +0.412
-     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
+     - +0.359
+     - ``u_host_port.req_addr[15]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - fast
-     - +0.250
-     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
+     - +0.216
+     - ``u_host_port.req_addr[15]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +0.793
-     - ``u_rx_fifo0.storage_q[0][3]$_DFFE_PP0P_/RESET_B``
+     - +0.718
+     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +0.460
-     - ``u_rx_fifo0.storage_q[0][3]$_DFFE_PP0P_/RESET_B``
+     - +0.416
+     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +0.280
-     - ``u_rx_fifo0.storage_q[0][3]$_DFFE_PP0P_/RESET_B``
+     - +0.251
+     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +0.957
-     - ``u_rx_fifo1.wr_bin_q[0]$_DFFE_PP0P_/RESET_B``
+     - +0.990
+     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +0.557
-     - ``u_rx_fifo1.wr_bin_q[0]$_DFFE_PP0P_/RESET_B``
+     - +0.577
+     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +0.336
-     - ``u_rx_fifo1.wr_bin_q[0]$_DFFE_PP0P_/RESET_B``
+     - +0.344
+     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +0.723
-     - ``u_tx_fifo0.rd_bin_q[1]$_DFFE_PP0P_/RESET_B``
+     - +0.746
+     - ``u_tx_fifo0.rd_bin_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +0.419
-     - ``u_tx_fifo0.rd_bin_q[1]$_DFFE_PP0P_/RESET_B``
+     - +0.428
+     - ``u_tx_fifo0.rd_bin_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
-     - +0.255
-     - ``u_tx_fifo0.rd_bin_q[1]$_DFFE_PP0P_/RESET_B``
+     - +0.256
+     - ``u_tx_fifo0.rd_bin_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +1.003
-     - ``u_tx_fifo1.rd_gray_q[3]$_DFFE_PP0P_/RESET_B``
+     - +0.871
+     - ``u_mii_tx1.tx_en$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +0.582
-     - ``u_tx_fifo1.rd_gray_q[3]$_DFFE_PP0P_/RESET_B``
+     - +0.506
+     - ``u_mii_tx1.tx_en$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +0.352
-     - ``u_tx_fifo1.rd_gray_q[3]$_DFFE_PP0P_/RESET_B``
+     - +0.308
+     - ``u_mii_tx1.tx_en$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
 Shift mode
@@ -324,52 +324,52 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Removal fast (ns)
    * - ``core_clk``
      - 17167
-     - +23.396
-     - +25.859
-     - +27.219
-     - +0.936
-     - +0.551
-     - +0.357
+     - +23.349
+     - +25.802
+     - +27.161
+     - +0.652
+     - +0.387
+     - +0.259
    * - ``reg_clk``
      - 91
-     - +20.838
-     - +24.312
-     - +26.244
-     - +1.885
-     - +1.121
-     - +0.710
+     - +20.253
+     - +23.924
+     - +25.976
+     - +2.248
+     - +1.360
+     - +0.882
    * - ``rx_clk0``
      - 67
-     - +24.691
-     - +26.635
-     - +27.697
-     - +1.456
-     - +0.883
-     - +0.582
+     - +24.323
+     - +26.393
+     - +27.541
+     - +2.035
+     - +1.248
+     - +0.826
    * - ``rx_clk1``
      - 67
-     - +24.215
-     - +26.326
-     - +27.494
-     - +1.596
-     - +0.976
-     - +0.645
+     - +24.278
+     - +26.350
+     - +27.513
+     - +2.045
+     - +1.254
+     - +0.831
    * - ``tx_clk0``
      - 24
-     - +23.857
-     - +26.088
-     - +27.330
-     - +1.697
-     - +1.033
-     - +0.675
+     - +24.053
+     - +26.237
+     - +27.439
+     - +2.112
+     - +1.294
+     - +0.853
    * - ``tx_clk1``
      - 24
-     - +24.548
-     - +26.523
-     - +27.628
-     - +1.700
-     - +1.035
-     - +0.675
+     - +23.835
+     - +26.067
+     - +27.323
+     - +2.290
+     - +1.401
+     - +0.922
 
 .. list-table:: Worst recovery ends, shift
    :header-rows: 1
@@ -382,93 +382,93 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +23.396
-     - ``u_context_table.g_quadrant[1].g_entry[11].u_entry.ds_value[7]$_DFF_PP0_/RESET_B``
+     - +23.349
+     - ``u_context_table.g_quadrant[0].g_entry[7].u_entry.send$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +25.859
-     - ``u_context_table.g_quadrant[1].g_entry[11].u_entry.ds_value[7]$_DFF_PP0_/RESET_B``
+     - +25.802
+     - ``u_context_table.g_quadrant[0].g_entry[7].u_entry.send$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +27.219
-     - ``u_context_table.g_quadrant[1].g_entry[11].u_entry.send$_DFF_PP0_/RESET_B``
+     - +27.161
+     - ``u_context_table.g_quadrant[0].g_entry[7].u_entry.send$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +20.838
-     - ``u_host_port.host_rdata[6]$_DFFE_PP0P_/RESET_B``
-     - ``reg_rst_n``
+     - +20.253
+     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
+     - ``core_rst_n``
    * - ``reg_clk``
      - typical
-     - +24.312
-     - ``u_host_port.host_rdata[6]$_DFFE_PP0P_/RESET_B``
-     - ``reg_rst_n``
+     - +23.924
+     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
+     - ``core_rst_n``
    * - ``reg_clk``
      - fast
-     - +26.244
-     - ``u_host_port.host_rdata[8]$_DFFE_PP0P_/RESET_B``
-     - ``reg_rst_n``
+     - +25.976
+     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
+     - ``core_rst_n``
    * - ``rx_clk0``
      - slow
-     - +24.691
-     - ``u_rx_fifo0.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
+     - +24.323
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk0``
      - typical
-     - +26.635
-     - ``u_rx_fifo0.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
+     - +26.393
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk0``
      - fast
-     - +27.697
-     - ``u_rx_fifo0.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
-     - ``rx_rst0_n``
+     - +27.541
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
+     - ``core_rst_n``
    * - ``rx_clk1``
      - slow
-     - +24.215
-     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +24.278
+     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``rx_clk1``
      - typical
-     - +26.326
-     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +26.350
+     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``rx_clk1``
      - fast
-     - +27.494
-     - ``u_rx_fifo1.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +27.513
+     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``tx_clk0``
      - slow
-     - +23.857
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +24.053
+     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk0``
      - typical
-     - +26.088
-     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +26.237
+     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk0``
      - fast
-     - +27.330
-     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +27.439
+     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk1``
      - slow
-     - +24.548
-     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +23.835
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
    * - ``tx_clk1``
      - typical
-     - +26.523
-     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +26.067
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
    * - ``tx_clk1``
      - fast
-     - +27.628
-     - ``u_tx_fifo1.u_wr_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +27.323
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
 
 .. list-table:: Worst removal ends, shift
@@ -482,93 +482,93 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +0.936
-     - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
+     - +0.652
+     - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +0.551
-     - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
+     - +0.387
+     - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +0.357
-     - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
+     - +0.259
+     - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +1.885
-     - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - +2.248
+     - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - ``reg_rst_n``
    * - ``reg_clk``
      - typical
-     - +1.121
-     - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - +1.360
+     - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - ``reg_rst_n``
    * - ``reg_clk``
      - fast
-     - +0.710
-     - ``u_reg_reset.sync_q[1]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - +0.882
+     - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - ``reg_rst_n``
    * - ``rx_clk0``
      - slow
-     - +1.456
-     - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +2.035
+     - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
      - typical
-     - +0.883
-     - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +1.248
+     - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
      - fast
-     - +0.582
-     - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - +0.826
+     - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
+     - ``rx_rst0_n``
    * - ``rx_clk1``
      - slow
-     - +1.596
-     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - +2.045
+     - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - typical
-     - +0.976
-     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - +1.254
+     - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - fast
-     - +0.645
-     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - +0.831
+     - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk0``
      - slow
-     - +1.697
-     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +2.112
+     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk0``
      - typical
-     - +1.033
-     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +1.294
+     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk0``
      - fast
-     - +0.675
-     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.853
+     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk1``
      - slow
-     - +1.700
-     - ``u_tx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +2.290
+     - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk1``
      - typical
-     - +1.035
-     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - +1.401
+     - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk1``
      - fast
-     - +0.675
-     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - +0.922
+     - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
 
 First stages of the synchronizers
@@ -605,224 +605,224 @@ In the shift mode these pins have ordinary recovery and removal checks and are c
    * - ``u_core_reset.release_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.439
-     - +5.201
-     - +6.168
+     - +3.262
+     - +5.079
+     - +6.072
      - none
    * - ``u_core_reset.release_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.439
-     - +5.201
-     - +6.168
+     - +3.262
+     - +5.079
+     - +6.072
      - none
    * - ``u_core_reset.release_q[2]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.686
-     - +5.349
-     - +6.260
+     - +3.472
+     - +5.206
+     - +6.153
      - none
    * - ``u_core_reset.release_q[3]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.443
-     - +5.203
-     - +6.169
+     - +3.459
+     - +5.200
+     - +6.149
      - none
    * - ``u_core_reset.release_q[4]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.781
-     - +5.402
-     - +6.293
+     - +3.628
+     - +5.301
+     - +6.215
      - none
    * - ``u_core_reset.release_q[5]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.781
-     - +5.402
-     - +6.293
+     - +3.629
+     - +5.301
+     - +6.215
      - none
    * - ``u_core_reset.release_q[6]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.203
-     - +5.667
-     - +6.461
+     - +3.847
+     - +5.441
+     - +6.304
      - none
    * - ``u_core_reset.release_q[7]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.209
-     - +5.670
-     - +6.463
+     - +3.844
+     - +5.439
+     - +6.303
      - none
    * - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.965
-     - +6.132
-     - +6.761
+     - +4.591
+     - +5.891
+     - +6.590
      - none
    * - ``u_core_reset.release_q[9]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.765
-     - +6.007
-     - +6.679
+     - +4.393
+     - +5.770
+     - +6.512
      - none
    * - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.899
-     - +6.095
-     - +6.741
+     - +5.348
+     - +6.354
+     - +6.897
      - none
    * - ``u_core_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.899
-     - +6.095
-     - +6.741
+     - +5.345
+     - +6.353
+     - +6.896
      - none
    * - ``u_reg_clear_sync.meta_q$_DFF_PP0_/D``
      - ``reg_rst_n``
      - 8.0
-     - +5.336
-     - +6.356
-     - +6.907
+     - +5.361
+     - +6.370
+     - +6.919
      - none
    * - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.462
-     - +5.821
-     - +6.558
+     - +4.185
+     - +5.643
+     - +6.430
      - none
    * - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.462
-     - +5.821
-     - +6.556
+     - +4.185
+     - +5.643
+     - +6.430
      - none
    * - ``u_reg_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.462
-     - +5.821
-     - +6.556
+     - +4.185
+     - +5.643
+     - +6.430
      - none
    * - ``u_rx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst0_n``
      - 8.0
-     - +4.964
-     - +6.117
-     - +6.752
+     - +4.831
+     - +6.034
+     - +6.698
      - none
    * - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.515
-     - +6.456
-     - +6.960
+     - +5.539
+     - +6.470
+     - +6.964
      - none
    * - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.515
-     - +6.456
-     - +6.960
+     - +5.539
+     - +6.470
+     - +6.964
      - none
    * - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.515
-     - +6.456
-     - +6.960
+     - +5.539
+     - +6.469
+     - +6.964
      - none
    * - ``u_rx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst1_n``
      - 8.0
-     - +5.581
-     - +6.494
-     - +7.001
+     - +5.106
+     - +6.194
+     - +6.797
      - none
    * - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.514
-     - +6.448
-     - +6.952
+     - +5.533
+     - +6.460
+     - +6.959
      - none
    * - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.513
-     - +6.447
-     - +6.952
+     - +5.533
+     - +6.460
+     - +6.959
      - none
    * - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.512
-     - +6.447
-     - +6.952
+     - +5.533
+     - +6.460
+     - +6.959
      - none
    * - ``u_tx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst0_n``
      - 8.0
-     - +5.069
-     - +6.173
-     - +6.784
+     - +4.997
+     - +6.143
+     - +6.773
      - none
    * - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +4.905
-     - +6.067
-     - +6.689
+     - +4.829
+     - +6.030
+     - +6.675
      - none
    * - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +4.905
-     - +6.067
-     - +6.690
+     - +4.829
+     - +6.029
+     - +6.675
      - none
    * - ``u_tx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +4.905
-     - +6.067
-     - +6.689
+     - +4.829
+     - +6.029
+     - +6.675
      - none
    * - ``u_tx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst1_n``
      - 8.0
-     - +5.101
-     - +6.198
-     - +6.804
+     - +5.084
+     - +6.189
+     - +6.799
      - none
    * - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +5.482
-     - +6.433
-     - +6.945
+     - +4.886
+     - +6.056
+     - +6.687
      - none
    * - ``u_tx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +5.481
-     - +6.433
-     - +6.945
+     - +4.886
+     - +6.056
+     - +6.687
      - none
    * - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +5.482
-     - +6.433
-     - +6.945
+     - +4.886
+     - +6.056
+     - +6.687
      - none

@@ -1,3 +1,114 @@
+Valance-IRT release 1.3
+=======================
+
+Release 1.3 is release 1.2 on a smaller die. The routed block takes 62.1% of its core, within
+a point of the specification's 62%, where release 1.2 took 59.4% of the outline fixed at RTL
+freeze. The RTL, the testbench, the clock gates, the clock tree's structure and the pins' edges
+and order are release 1.2's, and every locked limit holds. The layout removes what was larger
+than its function needs, and the outline follows the routed cell area that results (the
+specification's sections Cell growth, Outline and Pin placement).
+
+What changed
+------------
+
+- The die is 2,703.36 by 1,935.36 um (5.23 mm2), from 2,766.72 by 1,980.72 um (5.48 mm2): a
+  core of 2,677.92 by 1,912.68 um from the routed cell area of 2.0319 mm2 at 62% and 1.4:1.
+- Every signal pin keeps its edge, layer, order and neighbours. The south and north rows move
+  31.68 um west and the east row 22.68 um south, by whole pitches, and the north and east pins
+  follow their edges. ``doc/pin_order.csv`` gives every new centre.
+- The supply has 53 TopMetal1 stripes in place of 54: the 27th VDD stripe would lie past the
+  new die. The stripes keep their x positions and pitch.
+- ``scan_en``: a gate copy takes its test enable from a leaf of its own flip-flops or a nearby
+  leaf with room, the rest from a small tree of their own, every buffer is the smallest size
+  that meets the transition limit, and the timing repair no longer rebuilds the tree.
+- Hold at the SRAM inputs is repaired before routing without the 0.2 ns of extra uncertainty
+  that release 1.2 added at their clock pins, and the repair stage after routing mends the rest.
+- The repair stage delays ``scan_en`` at its pin so that every scan enable pin holds when the
+  tester moves it between shift and capture (release 1.2 missed by up to 0.59 ns there).
+- Sign-off feeds the grid at both ends of every stripe, as the top does, with the block's 16 mV
+  share as a goal, and holds the die area to the new die.
+- New own checks: ``make pin-slack`` (setup and hold at every SRAM input and scan enable pin in
+  both modes at the slow and fast corners) and ``make pin-sequence`` (the routed pins against
+  the committed order, each edge moved as a whole by whole pitches).
+
+What the top must change
+------------------------
+
+The top places the new abstract on the new die size and moves its wiring to the pins by the
+rows' moves above; the integration notes list every pin and stripe. The supply straps that feed
+the stripes at both ends move 45.36 um south at the north end, and one VDD stripe fewer is fed.
+The Liberty views are renewed with the new clock insertion and port arcs.
+What it saved and cost
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Die area
+     - 5.480 mm2
+     - 5.232 mm2
+   * - Cell area, utilization
+     - 2.038 mm2, 59.40%
+     - 2.031 mm2, 62.10%
+   * - Placed cells
+     - 93,950
+     - 93,496
+   * - ``scan_en`` repeaters and delays
+     - 30,065 um2
+     - 26,465 um2
+   * - Hold cells at the SRAM inputs
+     - 27,497 um2
+     - 24,057 um2
+   * - Power, typical (mW)
+     - 56.9
+     - 56.5
+   * - Setup (func, slow) and hold (fast)
+     - +0.530 / +0.108 ns
+     - +0.165 / +0.107 ns
+   * - core_clk insertion (mean) and skew, sign-off
+     - 1.867 / 0.334 ns
+     - 1.872 / 0.415 ns
+   * - Worst clock-pin slew, typical
+     - 123.5 ps
+     - 122.5 ps
+   * - Static drop, sign-off
+     - 0.61 mV, fed along every pin
+     - 3.37 mV, fed at both stripe ends
+
+The die shrinks by 4.5% and the block keeps release 1.2's power. The cost is timing margin:
+setup falls to +0.165 ns on the host read-back of a context entry, and the skew rises by 0.08 ns
+with the smaller H-tree, both inside their limits. Pins at the ends of some rows now stand
+beside a corner macro's halo (specification, Pin placement).
+
+Sign-off
+--------
+
+Release 1.3 is commit 4933374. A whole sign-off run with ``--record`` on the layout of R23
+wrote ``runs/signoff.csv`` first. From a clean checkout of the release commit with an empty build
+folder, ``make signoff`` rebuilt every stage, to a routed DEF identical to R23's, and gave SIGNOFF
+PASS at the release bars with an empty pending list (31 groups, the fifteen own checks caught as
+faults, the goals on power, die area and drop met, the record met), and every own check passed
+after it: scan shift through all 16 chains, unknowns after reset, recovery and removal in func
+and shift at three corners, the pin slack at every SRAM input and scan enable pin, the clock
+report, the gate slew, the floorplan check with utilization at 62.1%, the pin sequence, the pin
+order, the cell growth count and both clock stop sweeps of 253 points (2 h 10 min, on two cores
+beside the extra decks). ``make views`` wrote and read back every view and passed the top trial
+on the new abstract. The kit's extra DRC decks ran to the end on a GDS equal to the release's but
+for its dates: 862 rules, no violation (R24).
+
+Unchecked and open
+------------------
+
+Nothing is open in ``signoff/pending``. The duty of the enables is that of the bench's workload.
+Mutant 13 still survives sign-off's mutant check within the bar. The ``scan_en`` tree keeps the
+placement's fanout repair tree, 24% larger than a balanced one, and the density of TopMetal1 is
+left to the top's fill, as in every release.
+
+
 Valance-IRT release 1.2
 =======================
 
@@ -82,8 +193,10 @@ for the gate-slew check); none changes the synthesis, the layout or the routed b
 Unchecked and open
 ------------------
 
-The utilization floor is open, as above. The kit's extra DRC decks ran in the background on
-a GDS of the same routed DEF and were stopped unfinished, so they have no verdict (R21). The duty of the enables is that of the bench's
+The utilization floor is open, as above; release 1.3 meets it on a new outline. The kit's
+extra DRC decks first ran in the background on a GDS of the same routed DEF and were stopped
+unfinished. They ran again to the end on the release run's own GDS, with the extra rules in six
+decks: 862 rules, no violation, in 2 h 58 min (R21). The duty of the enables is that of the bench's
 workload; an application that writes the host registers or sends sync frames more often gates
 less and draws more. Mutant 13 still survives sign-off's mutant check within the bar. The
 ``scan_en`` tree and the SRAM-input hold cells are still larger than their function needs,

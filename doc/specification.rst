@@ -1696,7 +1696,9 @@ pin had reached 4.91 ns with 3.21 ns of skew, which is why the trunk, the H-tree
 and the gate copies are built by the layout scripts (R03). Release 1.2's tree,
 with the copies as cluster-level units, reaches 1.956 ns with a skew of 0.319 ns
 (R21), and its gated flip-flops arrive between 1.702 and 1.956 ns, within the plain
-ones' 1.637 to 1.918 ns.
+ones' 1.637 to 1.918 ns. On release 1.3's smaller core the H-tree follows the core, and the
+tree reaches 2.026 ns with a skew of 0.399 ns (R23), the gated flip-flops between 1.689 and
+2.026 ns and the plain ones between 1.626 and 1.962 ns.
 
 Core reset release
 ~~~~~~~~~~~~~~~~~~

@@ -191,11 +191,30 @@ eleven that need no per-corner SPEF.
 ``.ci/run`` on a clean clone of the head after the release (empty HOME) passed in 1,413 s, from the
 bench and mutants through the routed block's own checks and the gate-slew check.
 
+Extra DRC decks
+---------------
+
+The kit's extra DRC decks ran once more, in the next job, on the GDS of this release run (the
+clean build of commit 6149985, routed DEF sha256 prefix fd2ecaf8ad2d7d03), with the
+configuration of R08 in a checkout of that commit and an output folder of their own
+(``signoff run signoff/valance_irt_extra.toml --only drc -j 6``). With six cores the extra rules
+split into six decks, and they ran to the end in 2 h 58 min:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10704 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; markers in .../signoff/extra_decks13/drc
+   figures: drc_violations=0
+
+Release 1.2's GDS is clean in the kit's main and extra decks. The first tries, with two cores,
+ran the extra rules as one deck on one core and had not ended after about two hours.
+
 Not run or open
 ---------------
 
-Utilization is open, as R20 explains. The kit's extra DRC decks ran in the background on the
-recording run's GDS, which has the release's routed DEF byte for byte: they ran with two cores, the extra rules in one deck, and were stopped unfinished after about two hours, so release 1.2 has no verdict of the extra decks. The enables' duty
-and so the power are those of the bench's workload only.
+Utilization is open, as R20 explains; release 1.3 closes it on a new outline (R23). The enables'
+duty and so the power are those of the bench's workload only.
 
 .. image:: ../doc/images/layout.png

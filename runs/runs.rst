@@ -4,10 +4,10 @@ Runs
 One line per run that decided something; the record of each is beside this table.
 
 ``signoff.csv`` beside them is written by the sign-off command (a whole run with ``--record``)
-and holds the main figures against which every later run is compared. Since release 1.2 it holds
-the gated block's figures, from a whole run with ``--record`` on the release's layout before the
-release run (R21), since a release run cannot record. Release 1.1's rows, named
-``valance_irt-eco``, stay in that release's commit.
+and holds the main figures against which every later run is compared. A release run cannot
+record, so a whole run with ``--record`` on the release's layout comes first. It holds release
+1.3's figures on the new outline (R24); release 1.2's are in its commit (R21), and release 1.1's
+rows, named ``valance_irt-eco``, stay in that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,11 @@ release run (R21), since a release run cannot record. Release 1.1's rows, named
      - n/a
      - 0 (router)
      - 2.031 cells (62.1%), 56.5 mW, 93,493 cells
+   * - R24 release 1.3, commit 4933374
+     - every stage rebuilt from a clean checkout, sign-off at the release bars, own checks, sweeps, views, extra decks
+     - +0.165 (func slow)
+     - 0
+     - +0.107 fast
+     - n/a
+     - 0 (main and extra decks)
+     - 2.031 cells (62.1%), 56.5 mW, 93,496 cells, die 5.232 mm2
