@@ -1157,9 +1157,9 @@ routed block of the frozen RTL and outline.
      - limits 0.6 ns, 150 ps
      - R21
    * - Placed cells and utilization, release 1.3
-     - 93,493 cells, 62.1%
+     - 93,496 cells, 62.1%
      - 62% within a point
-     - R23
+     - R23, R24
    * - Static drop in the block, both stripe ends fed, worst stripe
      - 13.1 mV
      - 16 mV share of 32 mV
