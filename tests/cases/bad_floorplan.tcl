@@ -38,9 +38,10 @@ set height [$box getDY]
 odb::dbBox_destroy $box
 odb::dbBox_create $host_req $layer 1000000 0 [expr {1000000 + $width}] $height
 
+# A chained flop, not a spare flop on its tie net
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
-  if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} {
+  if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL" && ![string match spare_* [$inst getName]]} {
     $scan_data disconnect
     break
   }
