@@ -11,7 +11,8 @@
 #   make -f tools/layout.mk layout-def layout-image layout-check [LAYOUT_STAGE=3_place]
 #   make -f tools/layout.mk layout-spef layout-timing [TIMING_STAGE=6_final] [TIMING_CORNER=slow]
 #   make -f tools/layout.mk layout-eco             repair on the routed block, variant eco
-#   make -f tools/layout.mk layout-bad-floorplan layout-bad-clock-tree layout-bad-gate-net BAD_CASE_INPUT=... BAD_CASE_OUTPUT=...
+#   make -f tools/layout.mk layout-bad-floorplan layout-bad-clock-tree layout-bad-gate-net layout-bad-used-spare
+#                           BAD_CASE_INPUT=... BAD_CASE_OUTPUT=...
 
 LAYOUT_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME       ?= /opt/orfs/flow
@@ -48,7 +49,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: layout-inputs layout-clean layout-floorplan layout-gp layout-place layout-def layout-image layout-check \
   layout-cts layout-grt layout-route layout-final layout-route-def layout-clock-report layout-gate-slew layout-spef layout-timing \
-  layout-eco layout-bad-floorplan layout-bad-clock-tree layout-bad-gate-net
+  layout-eco layout-bad-floorplan layout-bad-clock-tree layout-bad-gate-net layout-bad-used-spare
 
 # A new netlist, new constraints or changed layout settings start the variant afresh, since -o
 # hides the first two from the flow's own dependencies and the flow follows file dates only. The
@@ -190,4 +191,10 @@ layout-bad-gate-net:
 	rm -f $(BAD_CASE_OUTPUT)
 	$(ORFS_RUN) run GOOD_DB=$(abspath $(BAD_CASE_INPUT)) BAD_DB=$(abspath $(BAD_CASE_OUTPUT)) \
 	  RUN_SCRIPT=$(LAYOUT_ROOT)/tests/cases/bad_gate_net.tcl RUN_LOG_NAME_STEM=bad_gate_net
+	test -s $(BAD_CASE_OUTPUT)
+
+layout-bad-used-spare:
+	rm -f $(BAD_CASE_OUTPUT)
+	$(ORFS_RUN) run GOOD_DB=$(abspath $(BAD_CASE_INPUT)) BAD_DB=$(abspath $(BAD_CASE_OUTPUT)) \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/tests/cases/used_spare_flop.tcl RUN_LOG_NAME_STEM=bad_used_spare
 	test -s $(BAD_CASE_OUTPUT)
