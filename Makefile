@@ -15,6 +15,8 @@
 #   make pin-order   the committed pin order checked against the routed DEF [PIN_ORDER_DEF=...]
 #   make pin-sequence  each edge's routed pins in the committed order, places aside
 #   make pin-order-update  the pin order written again from the routed DEF, once pin-sequence passes
+#   make spare-reach  the clock, reset, scan enable and chain that a flop in each spare group would take,
+#                    checked against doc/spare_reach.rst (spare-reach-update writes it)
 #   make top-trial   the abstract LEF routed to in a top die [TOP_TRIAL_LEF=...]
 #   make clockstop   rx_clk0, rx_clk1 and reg_clk stopped and restarted at every listed point, on the RTL
 #                    or on a netlist
@@ -81,7 +83,7 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth
+ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
@@ -110,6 +112,40 @@ pin-sequence:
 
 pin-order-update: pin-sequence
 	python3 scripts/pin_order.py --sdc $(PIN_ORDER_SDC) --output $(PIN_ORDER) $(PIN_ORDER_DEF)
+
+# The clock, reset, scan enable and chain that a flop built from each spare group would take, from
+# the routed DEF and its nominal parasitics at the typical corner. Both are read as they are, so
+# the layout is not rebuilt.
+SPARE_REACH_DEF     ?= $(ROUTED_RESULTS)/6_final.def
+SPARE_REACH_SPEF    ?= $(ROUTED_RESULTS)/6_final.spef
+SPARE_REACH_DIR     ?= build/spare_reach
+SPARE_REACH_OUT     ?= $(SPARE_REACH_DIR)/spare_reach.rst
+SPARE_REACH_DOC     := doc/spare_reach.rst
+SPARE_REACH_THREADS ?= 4
+SPARE_REACH_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SPARE_REACH_LEFS    := $(SPARE_REACH_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(SPARE_REACH_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(SPARE_REACH_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(SPARE_REACH_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+.PHONY: spare-reach spare-reach-update
+
+spare-reach:
+	@for file in $(SPARE_REACH_DEF) $(SPARE_REACH_SPEF); do \
+	  test -s $$file || { echo "SPARE REACH FAIL: missing $$file"; exit 1; }; done
+	mkdir -p $(SPARE_REACH_DIR)
+	REACH_DEF=$(SPARE_REACH_DEF) REACH_SPEF=$(SPARE_REACH_SPEF) REACH_OUT=$(SPARE_REACH_OUT) REACH_DIR=$(SPARE_REACH_DIR) \
+	  REACH_LEFS="$(SPARE_REACH_LEFS)" REACH_LIBS="$(CORNER_LIBS_typical)" \
+	  timeout 1800 openroad -no_init -no_splash -threads $(SPARE_REACH_THREADS) -exit scripts/spare_reach.tcl \
+	  > $(SPARE_REACH_DIR)/reach.log 2>&1; \
+	  status=$$?; grep -E '^(block|groups|wire|domain|scan enable|summary|new leaves|\[ERROR|SPARE REACH)' $(SPARE_REACH_DIR)/reach.log; \
+	  grep -q '^SPARE REACH' $(SPARE_REACH_DIR)/reach.log || echo "SPARE REACH FAIL: the run stopped (exit $$status)"; \
+	  test $$status -eq 0 && grep -q '^SPARE REACH PASS' $(SPARE_REACH_DIR)/reach.log
+	@test $(SPARE_REACH_OUT) = $(SPARE_REACH_DOC) || diff -q $(SPARE_REACH_DOC) $(SPARE_REACH_OUT) > /dev/null \
+	  || { diff -u $(SPARE_REACH_DOC) $(SPARE_REACH_OUT) | head -20; echo "SPARE REACH FAIL: $(SPARE_REACH_DOC) differs from the routed block"; exit 1; }
+
+spare-reach-update:
+	$(MAKE) spare-reach SPARE_REACH_OUT=$(SPARE_REACH_DOC)
 
 # The abstract as a macro in a top die, every signal pin routed to a top pin on the nearest edge.
 # The LEF is read as it is and never rebuilt here. TOP_TRIAL_SHIFT moves the top pins along their
@@ -148,6 +184,7 @@ signoff: routed-spef
 	$(MAKE) pin-sequence
 	$(MAKE) pin-order
 	$(MAKE) cell-growth
+	$(MAKE) spare-reach
 	$(MAKE) clockstop
 	$(MAKE) clockstop CLOCKSTOP_NETLIST=$(ROUTED_RESULTS)/6_final.v CLOCKSTOP_JOBS=6 CLOCKSTOP_DIR=build/clockstop_netlist
 
@@ -156,7 +193,8 @@ clean:
 
 # Checks that sign-off does not make
 #
-#   make check-scan       shift through every scan chain of the routed netlist
+#   make check-scan       shift through every scan chain of the routed netlist, every scan flop on a chain but
+#                         the free spares
 #   make check-reset-x    no unknown control output after the shortest resets, in the RTL
 #   make check-recovery   recovery and removal per clock domain at every corner, in CHECK_MODE (func or shift)
 #   make check-recovery-modes  the same in func and shift
@@ -181,6 +219,9 @@ TYPICAL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 CORNER_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -206,7 +247,7 @@ need = for file in $(1); do test -s $$file || { echo "CHECK FAIL: missing $$file
 checks: check-scan check-reset-x check-recovery-modes
 
 check-scan:
-	@$(call need,$(CHECK_NETLIST) $(CHECK_STITCH_LOG) $(TYPICAL_LIB) $(SRAM_MODELS))
+	@$(call need,$(CHECK_NETLIST) $(CHECK_STITCH_LOG) $(TYPICAL_LIB) $(SRAM_MODELS) $(CHECK_LEFS))
 	rm -rf $(CHECK_DIR)/scan
 	mkdir -p $(CHECK_DIR)/scan
 	$(call CELL_MODELS,$(CHECK_DIR)/scan/cells.v)
@@ -215,7 +256,8 @@ check-scan:
 	  || { tail -20 $(CHECK_DIR)/scan/build.log; echo "SCAN FAIL: the netlist did not build"; exit 1; }
 	timeout 600 $(CHECK_DIR)/scan/build/scan_shift_tb $(SCAN_SIM_RUN) > $(CHECK_DIR)/scan/shift.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/scan/shift.log; echo "SCAN FAIL: the simulation stopped"; exit 1; }
-	python3 scripts/scan_lengths.py $(CHECK_DIR)/scan/shift.log $(CHECK_STITCH_LOG)
+	python3 scripts/scan_lengths.py $(CHECK_DIR)/scan/shift.log $(CHECK_STITCH_LOG) \
+	  --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS)
 
 check-reset-x:
 	@$(call need,$(RESET_X_DESIGN) $(SRAM_MODELS))
@@ -235,7 +277,7 @@ check-recovery-slow check-recovery-typical check-recovery-fast: check-recovery-%
 	CHECK_MODE=$(CHECK_MODE) CHECK_CORNER=$* CHECK_LIBS="$(CORNER_LIBS_$*)" CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
 	  CHECK_SPEF=$(or $(CHECK_SPEF),$(CORNER_SPEF_$*)) CHECK_RESET_PORTS="$(RESET_PORTS)" \
 	  timeout 1800 $(ROUTED_TIMER) scripts/recovery_removal.tcl > $(CHECK_DIR)/recovery_$(CHECK_MODE)_$*.log 2>&1; \
-	  status=$$?; grep -E '^(domain|[a-z_0-9+]+ +$(CHECK_MODE) +$* |synchronizer|reset pins|FAIL|RECOVERY)' \
+	  status=$$?; grep -E '^(domain|[a-z_0-9+]+ +$(CHECK_MODE) +$* |synchronizer|reset pins|spare|FAIL|RECOVERY)' \
 	    $(CHECK_DIR)/recovery_$(CHECK_MODE)_$*.log; \
 	  test $$status -eq 0 && grep -q '^RECOVERY REMOVAL PASS' $(CHECK_DIR)/recovery_$(CHECK_MODE)_$*.log
 
@@ -267,7 +309,7 @@ pin-slack:
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DB=$(PIN_SLACK_DB) \
 	    CHECK_SDC=constraints/$$mode.sdc CHECK_SPEF=$(PIN_SLACK_SPEF)_$$corner.spef \
 	    timeout 1800 $(ROUTED_TIMER) scripts/pin_slack.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(group|FAIL|PIN SLACK)' $$log; grep -q '^PIN SLACK' $$log || { echo "PIN SLACK FAIL: $$log stopped"; status=1; }; \
+	  grep -E '^(group|spare|FAIL|PIN SLACK)' $$log; grep -q '^PIN SLACK' $$log || { echo "PIN SLACK FAIL: $$log stopped"; status=1; }; \
 	done; done; exit $$status
 
 pin-slack-routed:

@@ -3,8 +3,12 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_rule import Spares  # noqa: E402
 
 
 class GrowthError(Exception):
@@ -80,6 +84,7 @@ def read_def(path):
     components = {}
     ports = {}
     nets = {}
+    specials = {}
     section = None
     statement = None
     with open(path) as layout:
@@ -88,16 +93,19 @@ def read_def(path):
             if not words:
                 continue
             if section is None:
-                if words[0] in ("COMPONENTS", "PINS", "NETS"):
+                if words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
                 continue
+            # A net's pins end at its first option, and its wiring is not kept.
             if words[0] == "-":
                 statement = words
-            elif statement is not None and (section != "NETS" or "+" not in statement):
+                listing = "+" not in words
+            elif statement is not None and (section not in ("NETS", "SPECIALNETS") or listing):
                 statement.extend(words)
+                listing = "+" not in words
             if words[-1] != ";" or statement is None:
                 continue
 
@@ -109,12 +117,16 @@ def read_def(path):
                 if "DIRECTION" in statement:
                     direction = statement[statement.index("DIRECTION") + 1]
                 ports[unescape(statement[1])] = direction
+            elif section == "SPECIALNETS":
+                # Supply pins are named by wildcards; a signal pin on a supply is listed by itself.
+                specials[unescape(statement[1])] = [(inst, pin) for inst, pin in net_record(statement)["pins"]
+                                                    if inst not in ("*", "PIN")]
             else:
                 nets[unescape(statement[1])] = net_record(statement)
             statement = None
     if not components or not nets:
         raise GrowthError(f"{path}: no COMPONENTS or NETS section")
-    return components, ports, nets
+    return components, ports, nets, specials
 
 
 def net_record(statement):
@@ -234,6 +246,8 @@ ROWS = [
     ("Synthesis buffers", "removed before placement", "removed buffers"),
     ("Kept cells", "swapped to scan flops (area only)", "same name, sdfrbp in place of dfrbp"),
     ("Kept cells", "resized (area only)", "same name, another size"),
+    ("Spare cells", "free groups, tie cells included", "spare_*, free by their connections"),
+    ("Spare cells", "used by a fix", "spare_*, an output loaded by a fix"),
 ]
 
 RESET_PORTS = {"core_rst_n", "rx_rst0_n", "rx_rst1_n", "tx_rst0_n", "tx_rst1_n", "reg_rst_n"}
@@ -365,17 +379,39 @@ def log_checks(logs, cells):
     counted_builder = cells["trees of the five port clocks"]
     expected = [(row, value, cells[row]) for row, value in expected]
     expected.append(("tree builder, all clocks", builder, counted_builder))
+
+    # A spare that a fix has used stays a spare of the floorplan's count.
+    spares = log_figure(f"{logs}/2_3_floorplan_tapcell.log", r"FLW-0994\] Spare cells: .*, (\d+) cells,", last,
+                        optional=True)
+    expected.append(("spare cells, free and used", spares,
+                     cells["free groups, tie cells included"] + cells["used by a fix"]))
     return expected
 
 
 def growth(args):
     masters = read_lef(args.lef)
     synthesized = read_netlist(args.netlist, masters)
-    components, ports, nets = read_def(args.layout)
+    components, ports, nets, specials = read_def(args.layout)
     netlist = Netlist(components, ports, nets, masters)
     for name, master in components.items():
         if master not in masters:
             raise GrowthError(f"{args.layout}: instance {name} of unknown cell {master}")
+
+    # Spares by the connection rule, with their pins on a supply
+    net_pins = {name: net["pins"] for name, net in nets.items()}
+    rails = set(specials) | {name for name, net in nets.items() if net["use"] in ("POWER", "GROUND")}
+    for rail, pins in specials.items():
+        for inst, pin in pins:
+            if inst not in components:
+                raise GrowthError(f"special net {rail} names the missing instance {inst}")
+            if inst.startswith("spare_"):
+                netlist.pin_net[inst][pin] = rail
+    spares = Spares(components, netlist.pin_net, net_pins, rails)
+    on_rails = spares.rail_inputs()
+    if on_rails:
+        listed = ", ".join(f"{cell} {pin} on {what}" for cell, pin, what in on_rails[:4])
+        raise GrowthError(f"{len(on_rails)} spare inputs on a rail, such as {listed}")
+    used = spares.used_cells(set(netlist.driver))
 
     labels = [row for _, row, _ in ROWS]
     cells = dict.fromkeys(labels, 0)
@@ -399,7 +435,12 @@ def growth(args):
                     re.match(r"sg13g2_sdfrbp", master) else "resized (area only)"
                 area[row] += record["area"] - masters[before]["area"]
             continue
-        row = classify_added(netlist, name, master)
+        if spares.is_free(name):
+            row = "free groups, tie cells included"
+        elif name in used:
+            row = "used by a fix"
+        else:
+            row = classify_added(netlist, name, master)
         if row is None:
             unknown.append(f"{name} ({master})")
             continue

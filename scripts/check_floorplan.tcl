@@ -341,6 +341,9 @@ for {set index 0} {$index < 16} {incr index} {
         lappend chain_errors "chain $index holds [$flop getName]"
       }
     }
+    if {[driven_root [$flop findITerm SCE] {A}] ne "scan_en"} {
+      lappend chain_errors "chain $index holds [$flop getName], whose scan enable is not scan_en"
+    }
     lappend domains [driven_root [$flop findITerm CLK] {CLK A}]
     set net [[$flop findITerm Q] getNet]
     if {$net eq "NULL"} {
@@ -367,12 +370,18 @@ foreach {domain count} $chain_plan {
   }
 }
 
-# Every scan flop on a chain
+# Every scan flop on a chain but the free spares
+source [file join [file dirname [info script]] spare_rule.tcl]
+set spare_free [spare_free_cells $block]
 set loose 0
+set spare_flops 0
 foreach inst $cells {
-  set enable [$inst findITerm SCE]
-  if {$enable ne "NULL" && [$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]]
-      && [driven_root $enable {A}] eq "scan_en"} {
+  if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL" || [dict exists $chained [$inst getName]]} {
+    continue
+  }
+  if {[dict exists $spare_free [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr loose
   }
 }
@@ -380,7 +389,88 @@ if {$loose} {
   lappend chain_errors "$loose scan flops on no chain"
 }
 result scan-chains [expr {[llength $chain_errors] == 0}] \
-  [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 5] "; "] : "16 chains, [dict size $chained] flops, lengths [join $lengths /]"}]
+  [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 5] "; "] : "16 chains, [dict size $chained] flops, lengths [join $lengths /], $spare_flops free spare flops left out"}]
+
+# Spare groups within reach
+# A cell is measured from its centre to the middle of the nearest group's free logic cells. Fill,
+# decap, macros and the free spares themselves are not measured.
+# The grid's step of 191.3 um leaves an open area at most half its diagonal, 135 um, from a group.
+# Grid points inside a macro move to the nearest legal rows, so the rows beside u_log0 and u_log1
+# have groups of their own. The bound adds a few um for groups moved onto their rows and for the
+# placer's spread. One missing group leaves the cells around its place about a whole step, 191 um,
+# from the next.
+set spare_bound_um 140.0
+
+proc group_centres {block free} {
+  set boxes {}
+  dict for {name prefix} $free {
+    if {[string match *_tie* $name]} {
+      continue
+    }
+    set box [[$block findInst $name] getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $boxes $prefix]} {
+      lassign [dict get $boxes $prefix] x0 y0 x1 y1
+      set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set boxes $prefix $edges
+  }
+  set centres {}
+  dict for {prefix box} $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend centres [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+  }
+  return $centres
+}
+
+# Distance of every measured cell to its nearest group: count, sum, worst, worst cell and cells over
+# the bound
+proc group_distances {cells free centres bound} {
+  set count 0
+  set sum 0.0
+  set worst 0.0
+  set worst_cell ""
+  set over 0
+  set bound_squared [expr {double($bound) * $bound}]
+  foreach inst $cells {
+    set name [$inst getName]
+    if {[dict exists $free $name] || [regexp {fill|decap} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set best 1e300
+    foreach {cx cy} $centres {
+      set squared [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+      if {$squared < $best} {
+        set best $squared
+      }
+    }
+    incr count
+    set sum [expr {$sum + sqrt($best)}]
+    if {$best > $bound_squared} {
+      incr over
+    }
+    if {$best > $worst} {
+      set worst $best
+      set worst_cell $name
+    }
+  }
+  return [list $count $sum [expr {sqrt($worst)}] $worst_cell $over]
+}
+
+set centres [group_centres $block $spare_free]
+if {[llength $centres] == 0} {
+  result spare-distance 0 "no free spare group"
+} else {
+  lassign [group_distances $cells $spare_free $centres [expr {$spare_bound_um * $dbu}]] measured sum worst worst_cell over
+  result spare-distance [expr {$measured > 0 && $over == 0}] [format \
+    "%d free groups, %d cells, worst %.1f um (%s), mean %.1f um, %d cells (%.2f %%) over %.0f um" \
+    [expr {[llength $centres] / 2}] $measured [expr {$worst / $dbu}] $worst_cell [expr {$sum / max($measured, 1) / $dbu}] \
+    $over [expr {100.0 * $over / max($measured, 1)}] $spare_bound_um]
+}
 
 # Routing layers: signals up to Metal5, supply pins on TopMetal1, TopMetal2 empty
 set tech [ord::get_db_tech]

@@ -7,8 +7,15 @@ source [file join [file dirname [info script]] routed_session.tcl]
 # flops and of the clock gates and their copies.
 set untimed 1e20
 set groups [dict create sram_inputs {} scan_enables {}]
+set spare_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  if {[dict exists $spare_free [$inst getName]]} {
+    if {[$inst findITerm SCE] ne "NULL"} {
+      incr spare_flops
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
@@ -21,6 +28,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+puts "spare flops left out: $spare_flops free, their scan enables on their groups' tie nets"
 
 # Slacks of each group; a pin that no path reaches counts as untimed. scan_en is held by case
 # analysis in both modes, so in func its pins must all be untimed, and in shift it is released for

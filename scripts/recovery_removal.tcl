@@ -77,12 +77,17 @@ foreach path [find_timing_paths -from $reset_ports -path_delay max -group_path_c
 # Reset pins by the clock of their register
 set domains {}
 set checked 0
+set spare_flops 0
 foreach reset [get_pins -hierarchical -quiet {*/RESET_B */SET_B}] {
   set name [get_full_name $reset]
   if {[dict exists $stages $name]} {
     continue
   }
   set cell [get_cells -of_objects $reset]
+  if {[dict exists $spare_free [get_full_name $cell]]} {
+    incr spare_flops
+    continue
+  }
   set clock_pin [get_pins -of_objects $cell -filter "direction == input && name == CLK"]
   set clocks {}
   if {[llength $clock_pin] > 0} {
@@ -161,6 +166,7 @@ if {$stage_slack < 0.0} {
   lappend failures "synchronizer stages miss their maximum delay by [format %.3f [expr {-$stage_slack}]] ns"
 }
 puts "reset pins checked: $checked"
+puts "spare flops left out: $spare_flops free, their resets on their groups' tie nets"
 
 foreach failure $failures {
   puts "FAIL $failure"

@@ -17,6 +17,7 @@ WORST = re.compile(r"^worst (recovery|removal) (\S+) (-?\d+\.\d+) at (\S+) from 
 STAGE = re.compile(r"^stage (\S+) from (\S+) of (\S+) bound (\d+\.\d+) slack (-?\d+\.\d+) removal (\S+)$")
 STAGES = re.compile(r"^synchronizer stages bounded from the reset pins: (\d+)")
 CHECKED = re.compile(r"^reset pins checked: (\d+)$")
+SPARES = re.compile(r"^spare flops left out: (\d+) free")
 
 
 def fail(message):
@@ -27,7 +28,7 @@ def fail(message):
 def read_log(path, mode, corner):
     if not os.path.isfile(path):
         fail(f"missing {path}")
-    result = {"rows": {}, "worst": {}, "stages": {}, "stage_count": None, "checked": None}
+    result = {"rows": {}, "worst": {}, "stages": {}, "stage_count": None, "checked": None, "spares": None}
     passed = False
     for line in open(path, encoding="utf-8", errors="replace"):
         line = line.rstrip("\n")
@@ -45,6 +46,8 @@ def read_log(path, mode, corner):
             result["stage_count"] = int(match[1])
         elif match := CHECKED.match(line):
             result["checked"] = int(match[1])
+        elif match := SPARES.match(line):
+            result["spares"] = int(match[1])
     if not passed:
         fail(f"{path} has no pass line for {mode} {corner}")
     if sorted(result["rows"]) != sorted(DOMAINS):
@@ -53,8 +56,8 @@ def read_log(path, mode, corner):
         for check in ("recovery", "removal"):
             if (domain, check) not in result["worst"]:
                 fail(f"{path}: no worst {check} end for {domain}")
-    if result["stage_count"] != len(result["stages"]) or result["checked"] is None:
-        fail(f"{path}: stage or pin counts not read")
+    if result["stage_count"] != len(result["stages"]) or result["checked"] is None or result["spares"] is None:
+        fail(f"{path}: stage, pin or spare counts not read")
     if result["checked"] != sum(row[2] for row in result["rows"].values()):
         fail(f"{path}: reset pins checked do not add up")
     return result
@@ -113,6 +116,10 @@ def main():
         counts = {corner: {d: runs[mode, corner]["rows"][d][2] for d in DOMAINS} for corner in CORNERS}
         if counts["slow"] != counts["typical"] or counts["slow"] != counts["fast"]:
             fail(f"{mode}: reset pin counts differ between corners")
+    spares = {run["spares"] for run in runs.values()}
+    if len(spares) != 1:
+        fail(f"free spare flops differ between the runs: {sorted(spares)}")
+    spares = spares.pop()
 
     # Bound and reasons as the constraints give them
     lines = open(args.sdc, encoding="utf-8").read().splitlines()
@@ -158,6 +165,11 @@ def main():
         "read as sign-off reads them. A reset pin counts as checked when it has both a recovery and a",
         "removal check. The reset of an end is the register or input that starts its worst path, with",
         "the reset inputs that clear that register in parentheses.",
+        "",
+        f"The {spares} free spare flip-flops are left out of every count. A spare is free while its",
+        "inputs stay on its group's tie nets and its outputs have no load, so its reset is held low and",
+        "has nothing to time. A spare flip-flop that an ECO has used is functional logic and is checked",
+        "like any other.",
         "",
         "Corners",
         "-------",

@@ -13,3 +13,7 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+
+# Free spare cells, which hold their inputs on tie nets and so have nothing to time
+source [file join [file dirname [info script]] spare_rule.tcl]
+set spare_free [spare_free_cells [ord::get_db_block]]

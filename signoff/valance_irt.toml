@@ -152,6 +152,13 @@ says = "SCAN FAIL: 2 problems"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
 
 [[fault]]
+name = "scan_spare_flop_in_chain"
+build = "python3 tests/cases/spare_flop_in_chain.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v build/spare_flop_in_chain.v 4 spare_05_03_flop && mv build/spare_flop_in_chain.v build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"
+command = "make check-scan"
+says = "FAIL chain 4: spare flop spare_05_03_flop cannot shift, CLK, RESET_B, SCE still on its group's tie net spare_05_03_lo_a"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
+
+[[fault]]
 name = "unreset_outputs"
 build = "cp tests/cases/unreset_outputs.sv rtl/unreset_outputs.sv && mv rtl/unreset_outputs.sv rtl/valance_irt.sv"
 command = "make check-reset-x"
@@ -162,6 +169,13 @@ name = "bad_recovery"
 build = "{ cat constraints/func.sdc; grep -v '^source' tests/cases/bad_recovery.sdc; } > constraints/bad_recovery.sdc && mv constraints/bad_recovery.sdc constraints/func.sdc"
 command = "make check-recovery-slow"
 says = "RECOVERY REMOVAL FAIL func slow"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef"]
+
+[[fault]]
+name = "recovery_used_spare_flop"
+build = "make layout-bad-used-spare BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb BAD_CASE_OUTPUT=build/used_spare_flop.odb && mv build/used_spare_flop.odb build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb"
+command = "make check-recovery-slow"
+says = "FAIL spare_08_04_flop/RESET_B (none) has no recovery or removal check"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef"]
 
 [[fault]]
@@ -200,6 +214,13 @@ says = "check_floorplan: 4 failed"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
 
 [[fault]]
+name = "spare_group_missing"
+build = "python3 tests/cases/remove_spare_group.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def build/remove_spare_group.def spare_07_05 && mv build/remove_spare_group.def build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"
+command = "make -o route check-routed-floorplan"
+says = "spare-distance FAIL"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
+
+[[fault]]
 name = "inverted_host_irq"
 build = "python3 tests/cases/invert_host_irq.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v build/invert_host_irq.v && mv build/invert_host_irq.v build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"
 command = "make -o build/synth/valance_irt.v equiv-routed"
@@ -225,6 +246,13 @@ name = "cell_growth_unclassed"
 build = "python3 tests/cases/add_spare_buffer.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def build/add_spare_buffer.def && mv build/add_spare_buffer.def build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"
 command = "make cell-growth"
 says = "CELL GROWTH FAIL: 1 added cells have no class"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def", "build/synth/valance_irt.v", "build/layout/logs/ihp-sg13g2/valance_irt/base/*"]
+
+[[fault]]
+name = "cell_growth_spare_on_rail"
+build = "python3 tests/cases/spare_input_on_rail.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def build/spare_input_on_rail.def && mv build/spare_input_on_rail.def build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"
+command = "make cell-growth"
+says = "CELL GROWTH FAIL: 2 spare inputs on a rail"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def", "build/synth/valance_irt.v", "build/layout/logs/ihp-sg13g2/valance_irt/base/*"]
 
 [[fault]]
