@@ -17,6 +17,7 @@
 #   make pin-order-update  the pin order written again from the routed DEF, once pin-sequence passes
 #   make spare-reach  the clock, reset, scan enable and chain that a flop in each spare group would take,
 #                    checked against doc/spare_reach.rst (spare-reach-update writes it)
+#   make spare-map   the map of the spare groups in doc/images
 #   make top-trial   the abstract LEF routed to in a top die [TOP_TRIAL_LEF=...]
 #   make clockstop   rx_clk0, rx_clk1 and reg_clk stopped and restarted at every listed point, on the RTL
 #                    or on a netlist
@@ -38,7 +39,7 @@ include tools/views.mk
 include tools/clockstop.mk
 include tools/power.mk
 
-.PHONY: pin-order pin-sequence pin-order-update top-trial picture test test-mutants place route early check-floorplan check-routed-floorplan clock-report gate-slew routed-spef layout-signoff ci signoff clean
+.PHONY: pin-order pin-sequence pin-order-update top-trial picture spare-map test test-mutants place route early check-floorplan check-routed-floorplan clock-report gate-slew routed-spef layout-signoff ci signoff clean
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
@@ -89,6 +90,13 @@ ci: test check-arbiter test-mutants route equiv-routed early check-floorplan che
 picture: route
 	$(MAKE) layout-image LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
 	convert build/layout/reports/ihp-sg13g2/valance_irt/eco/6_final.png -resize 800x doc/images/layout.png
+
+# Map of the spare groups on the routed block (bands blue, grid red), 800 pixels wide
+spare-map:
+	python3 scripts/spare_map.py --def $(ROUTED_RESULTS)/6_final.def \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  --out doc/images/spare_groups.png
 
 # The pin order is read from the routed DEF alone, so it does not rebuild the layout.
 PIN_ORDER     := doc/pin_order.csv

@@ -434,3 +434,148 @@ A5 to A15 from the review of the written sections and the trials of R22 and R23.
        adds over the block, as the integration notes say. Sign-off's block DRC
        runs without them.
      - The top's DRC after fill
+
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 adds spare cells in the base layers and changes nothing else. The plan
+was reviewed against the requirements, release 1.3's specification, layout scripts
+and figures, and the kit's Liberty, which gave S1 to S4. The written Spare cells
+section, the placement script and the first trial layout (106 groups) were then
+reviewed with cases worked on the trial, which gave R1 to R10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - S1
+     - The west column's three logic bands are about 148 um high outside the
+       halos. A plain 200 um grid puts its rows in the halos of ``u_prov1`` and
+       ``u_sched``, so the band that holds the send list gets no group and lies
+       510 to 790 um from the nearest one.
+     - high
+     - Each band between two macros of one column that is lower than the grid
+       step gets its own row of groups on its centre line, at most 200 um
+       apart. A grid point in a macro, a halo or the pin rows' keep-out moves to
+       the nearest rows where a group fits.
+     - The floorplan check's distance from every placed cell to the nearest
+       free group, placed and routed (planted fault spare_group_missing)
+   * - S2
+     - The recovery and removal check walks every RESET_B pin and the pin slack
+       check every scan enable pin, so the spare flops' tied pins fail both in
+       every mode and corner.
+     - medium
+     - Both leave free spare flops out by the connection rule and print how
+       many. A spare flop whose output is loaded is timed like any flop.
+     - make recovery-report and make pin-slack on the routed block (111 left
+       out); planted fault recovery_used_spare_flop
+   * - S3
+     - The resynthesized difference of release 1.1's fix is 35 gates, 4 buffers
+       and a flop per port, which no group of the planned size holds.
+     - medium
+     - Both fixes are mapped by hand as metal patches on the nets that are
+       already there: a flop and three gates per port for the receive rule,
+       three gates per pointer for the send list.
+     - The specification's Spare cells section, with the cells of one group
+       named for each part
+   * - S4
+     - Spares known by name alone: a spare flop that a fix stitches into a chain
+       would fail the scan check, a used group would read as free, and a cell
+       named ``spare_buffer_1`` would pass the cell-growth count.
+     - medium
+     - A spare is known by its name, its master and its connections: every
+       input on its own group's tie net and no output loaded. A used spare is
+       logic, with a class of its own in the cell-growth count.
+     - Planted faults scan_spare_flop_in_chain, cell_growth_spare_on_rail,
+       cell_growth_unclassed and recovery_used_spare_flop
+   * - R1
+     - Grid points inside ``u_log0`` and ``u_log1`` were dropped, and 136 cells
+       south of their halos lay up to 155.6 um from a group, while the
+       floorplan check allowed 160 um.
+     - medium
+     - A point inside a macro moves to the nearest rows like a halo point and
+       is dropped only where a band's row or a group within half a grid step
+       serves it. Five groups were added (111 in all), and the check fails over
+       140 um.
+     - make check-routed-floorplan: worst 135.9 um routed, 135.5 um placed
+   * - R2
+     - 401 of 587 core_clk cluster nets already drive 8 flops, and the first
+       mapping clocked the port-0 flop from a cluster 147 um away.
+     - medium
+     - No change to the clock tree's rules, which the release keeps. Spare cell
+       reach gives every group a core_clk leaf with room within 300 um and a
+       slew estimate under 140 ps (109 groups), or a new leaf from the group's
+       own buffer on a branch with room (2 groups).
+     - make spare-reach on the routed block, held to the committed table
+   * - R3
+     - The three tx_clk1 leaves all drive 8 flops, so no group can take a
+       tx_clk1 flop on an existing leaf.
+     - medium
+     - The group's buffer, or its inverter where the branch is inverted, becomes
+       a new leaf on a tx_clk1 branch with room (7 groups near the port). Groups
+       far from a port's logic are out of that domain's reach, and the table
+       names the nearest group that has it.
+     - make spare-reach
+   * - R4
+     - The mapping took the flop's scan enable from its neighbour's net, but
+       most scan enable nets drive 8 pins (87 of 111 groups' nearest chain
+       flop).
+     - medium
+     - The flop takes the nearest ``scan_en`` net with room behind the delay
+       cell, at most 73.4 um from any group, and joins the chain of the nearest
+       core_clk flop.
+     - make spare-reach (scan enable table)
+   * - R5
+     - A correctly used spare failed the cell-growth count as a cell with no
+       class.
+     - medium
+     - A class for spares used by a fix, counted with the free ones against the
+       floorplan log. A spare input on a rail or another group's tie still
+       fails.
+     - make cell-growth on a copy with one used inverter (passes) and the
+       planted faults
+   * - R6
+     - Nothing builds or checks a metal-only fix: the repair stage adds and
+       moves cells, and no check compares a fix's base layers with the
+       release's.
+     - medium
+     - Open. The Spare cells section gives the procedure, and the fix's script
+       and a comparison of every base layer and TopMetal1 with the release's
+       GDS come with the first fix.
+     - The first metal-only fix
+   * - R7
+     - The send-list mapping put the mux2's select on ``net5926``, which
+       already drives 8 loads.
+     - low
+     - The select takes the inverted ``cycle_start`` (``_010659_``, 6 loads
+       after the patch) with the mux2's inputs swapped, and every patched
+       net's loads after the patch are given.
+     - The Spare cells section's tables
+   * - R8
+     - The mapping named release 1.3's nets, some of which differ in release
+       1.4, and drove a flop's D past a hold cell.
+     - low
+     - The tables give release 1.4's net where it differs and each patch's new
+       wire. A patch that takes over a pin behind a hold cell drives the hold
+       cell's input; on the release trial no patched pin has one.
+     - The Spare cells section's tables
+   * - R9
+     - The section gave no effect of the spares on the release's figures.
+     - low
+     - The release record compares every figure with release 1.3 at placement
+       and on the routed block, and the Cell growth section has the spare
+       classes.
+     - The release record
+   * - R10
+     - No planted input showed that the recovery and pin slack checks still
+       time a used spare flop.
+     - low
+     - A used spare flop with its reset and scan enable still tied, built from
+       the routed database, fails both.
+     - Planted fault recovery_used_spare_flop

@@ -774,7 +774,8 @@ tx_clk0, 14 on tx_clk1 and 15 on reg_clk. Flip-flops are swapped to
 sg13g2_sdfrbp_1 after the floorplan and stitched by location after global
 placement, with the core_clk flip-flops shared evenly over the eleven core chains.
 Synchronizer and ``reset_sync`` flip-flops, the release flip-flops included, stay
-out of the chains. ``clock_gate`` wraps sg13g2_slgcp_1 with its test enable on
+out of the chains, and so do the free spare flops, whose scan enable is tied low
+(section Spare cells). ``clock_gate`` wraps sg13g2_slgcp_1 with its test enable on
 ``scan_en``, so gated flip-flops shift. ``scan_en`` gets a buffer tree. In shift
 every clock pin runs at 25 MHz, with ``test_mode`` and ``scan_en`` high.
 
@@ -814,6 +815,461 @@ uses it. No SRAM is rotated, and every halo is at least 40 um.
 Signals are routed on Metal2 to Metal5, and Metal1 is used inside the cells and
 for the rails. TopMetal1 carries only the power grid, and TopMetal2 is left to the
 top.
+
+
+Spare cells
+-----------
+
+Release 1.4 adds groups of spare cells to the base layers. A fix found after the
+masks are made can then be built from them by changing only Metal1 to Metal5 and
+their vias, and the TopMetal1 grid and the abstract stay as they are. The groups
+are placed after the rows are cut and before global placement, and they are
+fixed, so the placer spreads the logic around them.
+
+The groups stand on a regular grid over the standard-cell area, at most 200 um
+apart in both directions, with one group in the middle of each grid step. The
+three bands of logic between the stacked SRAMs of the west column are lower than
+the grid step, so each band gets a row of groups of its own on its centre line,
+at most 200 um apart, and the grid points that fall in a band or its halos are
+left to that row. A point in a halo, or within 20 um of a core edge that carries
+signal pins, moves to the nearest place on the rows where a group fits. A point
+inside an SRAM moves to the nearest such place too, so that the logic along the
+SRAM's edge keeps a group. It is dropped where that place falls in a band, whose
+row serves it, or where a group already stands within half a grid step (about
+96 um) of it. On the trial layout the floorplan log reports 111 groups, 15 of them
+on the bands, with 1,887 cells and 23,362.2 um2 in all. Five of them
+(spare_09_09 to spare_13_09) come from grid points inside the two event-log SRAMs
+and stand at their west and south edges. The release record compares the
+block's figures with and without the spares.
+
+A group holds 17 cells (210.5 um2) on two adjacent rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Kinds
+     - Master
+     - Inputs held by
+   * - ``inv_a``, ``inv_b``
+     - sg13g2_inv_2
+     - ``lo_a``
+   * - ``buf``
+     - sg13g2_buf_2
+     - ``lo_a``
+   * - ``flop``
+     - sg13g2_sdfrbp_1
+     - ``lo_a`` (D, SCD, SCE, CLK and RESET_B)
+   * - ``nand2_a``, ``nand2_b``
+     - sg13g2_nand2_1
+     - ``lo_b``
+   * - ``nand3``
+     - sg13g2_nand3_1
+     - ``lo_b``
+   * - ``nor2_a``, ``nor2_b``
+     - sg13g2_nor2_1
+     - ``hi_a``
+   * - ``mux2``
+     - sg13g2_mux2_1
+     - ``hi_a``
+   * - ``a21oi``
+     - sg13g2_a21oi_1
+     - ``hi_b``
+   * - ``o21ai``
+     - sg13g2_o21ai_1
+     - ``hi_b``
+   * - ``xor2``
+     - sg13g2_xor2_1
+     - ``hi_b``
+   * - ``tielo_a``, ``tielo_b``
+     - sg13g2_tielo
+     - drive ``lo_a`` and ``lo_b`` from L_LO
+   * - ``tiehi_a``, ``tiehi_b``
+     - sg13g2_tiehi
+     - drive ``hi_a`` and ``hi_b`` from L_HI
+
+Every input is held by a tie cell of its own group, never by a rail. A group has
+30 inputs and the library allows a fanout of at most 8, so it needs four tie
+cells. No output is connected. The flop's clock and reset are held low with its
+other inputs, so it is off the clock tree and stays in reset. The cells and the
+tie nets are marked do-not-touch.
+
+The names give the place and the kind. On the grid a cell is named
+spare_CC_RR_KIND, with CC the grid column from the west and RR the grid row from
+the south, two digits each. On a band it is spare_KK_wB_KIND, with B the band (1
+to 3 from the south) and KK the group from the west. The tie nets are
+PREFIX_lo_a, PREFIX_lo_b, PREFIX_hi_a and PREFIX_hi_b, where PREFIX is spare_CC_RR
+or spare_KK_wB.
+
+A spare is known by its name together with its connections, never by its name
+alone. A free spare is a cell named spare_* whose every input is on a tie net of
+its own group, driven by that group's tie cell, and none of whose outputs has a
+load. A tie cell is free while every load on its net is a free spare of its group.
+A spare that a fix has used therefore counts as functional logic from then on, and
+a stray cell with a spare-like name is not taken for a spare.
+
+The scan stitch leaves the spare flops out of the chains, and the do-not-touch
+mark keeps every spare out of the timing and hold repairs. The fill takes only the
+sites that the groups leave free. Our own checks tell a free spare by the
+connection rule:
+
+* The scan check wants every scan flop on a chain, except a free spare flop.
+* Recovery and removal leave out the reset pin of a free spare flop, which is on a
+  tie net, and time that of a used one like any other.
+* The pin slack check leaves out the scan enable of a free spare flop and times
+  that of a used one.
+* Cell growth counts the free groups, tie cells included, and the spares used by
+  a fix on lines of their own, and checks their sum against the floorplan log. A
+  spare input on a rail or on another group's tie net fails, and so does a stray
+  cell with a spare-like name, which no class takes.
+* The floorplan check measures each placed cell's distance to the middle of the
+  nearest group's free logic cells, and does not measure the free spares. It fails
+  over 140 um, which the grid step of at most 200 um allows (the farthest cell is
+  135.9 um from a group on the routed trial).
+
+A flop taken from a group joins a clock leaf, a reset net and the scan enable
+tree of its domain, and a scan chain. Spare cell reach lists for every group and
+clock domain what the group's flop would take, by these rules:
+
+* Clock. The flop takes the nearest leaf within 300 um that has fewer than 8
+  sinks and whose slew estimate stays under 140 ps with the flop added. Failing
+  that, the group's own buf, or inv_b where the branch net is inverted, becomes a
+  new leaf that drives the flop alone, hung on a branch net of the domain with
+  fewer than 8 loads. Failing both, the group is out of reach for that domain, and
+  the table names the nearest group that has reach. A neighbour's leaf is often
+  full (406 of the 584 core_clk leaves drive 8 sinks, and so do all three of
+  tx_clk1's).
+* Reset. The flop takes the nearest reset net of its domain with fewer than 8
+  loads, or else the group's buf as a new leaf on a net of the reset tree with
+  room. The core_clk trees cover the whole core, so there the nearest net with
+  room is taken at any distance.
+* Scan enable. The flop takes the nearest net of the scan_en tree with fewer than
+  8 loads. These are the nets fed from the scan_en pin through the delay cell and
+  the tree's buffers. The neighbour's own net will seldom do, because 2,372 of the
+  2,848 nets that drive scan enable pins in the trial already have 8 loads.
+* Chain. The flop joins the chain of a core_clk flop beside it. It takes SCD from
+  that flop's Q, and its own Q drives the SCD that the flop drove before.
+
+Spare cell reach takes each group on its own, so two flops that name the same
+net need room for both.
+
+Using a group
+~~~~~~~~~~~~~
+
+A metal-only fix is made by a script on the release's routed database. The
+script clears the do-not-touch mark on the cells and nets that it uses, connects
+them, and leaves every input that the fix does not need on the group's tie nets.
+It moves no cell and adds none. The nets that it touches are then routed again
+incrementally on Metal1 to Metal5. The fix is checked by comparing every base
+layer and TopMetal1 with the release's GDS. The script and that comparison come
+with the first fix, and neither is part of this release.
+
+Group mix
+~~~~~~~~~
+
+We sized the mix on two fixes, each mapped by hand as a metal patch on release
+1.3's routed netlist with the nets already there. The difference of two
+synthesized netlists asks for far more, because synthesis builds the shared terms
+anew. For the first fix it came to 35 gates, 4 buffers and a flop per port in
+R18.
+
+Nets and cells below are named as in release 1.3's routed netlist. Release 1.4
+keeps the names that synthesis gave, but its layout names the buffer, clock, reset
+and scan nets anew, so a name can stand for another net there (``net13598``
+carries port 0's reset-seen signal in the trial). Where the trial's net differs,
+it is given after release 1.3's, as read from the trial's routed netlist. A spare
+flop's clock, reset, scan enable and chain exist only with the groups, so they are
+named from the trial. Where the layout has put a hold buffer in front of a pin
+that a patch takes over, the patch drives that buffer's input, to keep the hold
+fix. In the trial no pin below has one.
+
+Groups and wire are those of the trial, and each part takes the group that needs
+the least new wire. The new wire of a part is the sum of the Manhattan distances
+from the centre of its group to the nearest pin of each net that it joins and to
+each pin that it takes over, each rounded to 1 um.
+
+**Receive after a clear.** Here the rule of Receive after a clear (release 1.1)
+is mapped as if release 1.3 lacked it. Each port takes one flop and three gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 14 20
+
+   * - Spare kind (master)
+     - Inputs, port 0 / port 1
+     - Output
+     - Replaces
+   * - ``flop`` (sg13g2_sdfrbp_1)
+     - D from ``inv_a``. CLK, RESET_B, SCD and SCE as below
+     - idle seen
+     - none
+   * - ``o21ai`` (sg13g2_o21ai_1)
+     - A1 idle seen. A2 ``_018336_`` / ``_005608_`` (word with RX_DV low and no
+       FIFO fault). B1 ``net13573`` / ``net13598`` (``rx_reset_seen_n``, low
+       during the clear), in the trial ``net13542`` / ``net13656``
+     - next state, inverted
+     - none
+   * - ``inv_a`` (sg13g2_inv_2)
+     - the ``o21ai`` output
+     - next state, to the flop's D
+     - none
+   * - ``a21oi`` (sg13g2_a21oi_1)
+     - A1 ``_035605_`` / ``_018331_`` (nibble 0x5 with no error). A2 idle seen.
+       B1 ``u_port_rx0.state_q[0]`` / ``u_port_rx1.state_q[0]``
+     - HUNT term
+     - ``_086885_`` B1 / ``_069611_`` B1
+
+The flop's next state is (idle seen or an idle word) and not the clear, so a clear
+or a core reset clears it and the first idle word sets it. The a21oi gives the
+inverse of (nibble 0x5 and idle seen, or ``state_q[0]``), and its output takes
+over the pin that brings the HUNT branch into the receive state machine's next
+state. Without the rule that pin would be driven by a NOR of the nibble and
+``state_q[0]``. With the patch it sees the same function as release 1.3's own gate
+(``_086884_`` / ``_069610_``).
+
+The flop's clock, reset, scan enable and chain follow the rules above. Spare cell
+reach names ``clock_tap_33_cluster_0_net`` for both groups, and that leaf has room
+for one flop. Port 0 takes it and port 1 takes the next leaf that the rule gives
+spare_07_01, which by that page's measure lies 46 um from the group, where port
+0's next leaf would lie 175 um away. Every release flip-flop of ``u_core_reset``
+holds the same value, so port 1's flop can take the nearest reset net with room,
+which belongs to output 9's tree, although output 8 resets the rest of the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - Port 0
+     - Port 1
+   * - Group
+     - spare_06_01
+     - spare_07_01
+   * - Cells
+     - spare_06_01_flop, spare_06_01_o21ai, spare_06_01_inv_a,
+       spare_06_01_a21oi
+     - spare_07_01_flop, spare_07_01_o21ai, spare_07_01_inv_a,
+       spare_07_01_a21oi
+   * - Clock
+     - ``clock_tap_33_cluster_0_net``, 117 um, 8 sinks with the flop, slew
+       estimate 80 ps
+     - ``clock_tap_33_cluster_4_net``, 53 um, 8 sinks with the flop, slew
+       estimate 65 ps
+   * - Reset
+     - ``reset_tree_8_1_0_4_0_net``, 13 um, 8 loads with the flop
+     - ``reset_tree_9_1_0_0_4_net``, 33 um, 8 loads with the flop
+   * - Scan enable
+     - ``net14021``, 9 um, 5 loads with the flop
+     - ``net16756``, 24 um, 7 loads with the flop
+   * - Chain
+     - SCD from ``u_port_rx0.key_ready_q`` (17 um), Q to the SCD of
+       ``u_port_tx0.check_q[10]$_DFFE_PP0P_`` (34 um)
+     - SCD from ``u_buffer_manager.u_copy1.write_count_q[8]`` (8 um), Q to the
+       SCD of ``u_buffer_manager.u_copy1.write_count_q[6]$_DFFE_PP0P_`` (28 um)
+   * - Gates
+     - 27 um to ``_018336_``, 30 um to ``net13542``, 59 um to ``_035605_``,
+       47 um to ``state_q[0]``, 56 um to the B1 pin of ``_086885_``
+     - 137 um to ``_005608_``, 7 um to ``net13656``, 156 um to ``_018331_``,
+       138 um to ``state_q[0]``, 153 um to the B1 pin of ``_069611_``
+   * - New wire
+     - 409 um
+     - 737 um
+
+Spare cell reach measures clock and reset nets to the box around their pins, so
+its distances for them are shorter than the ones here. Port 1's logic lies
+between four groups, and spare_07_01 needs the least wire to its gates' nets
+(about 590 um, against about 800 um from spare_07_00 or spare_08_01).
+
+**Send-list enable.** In ``send_pointer``, ``restart`` sets ``fetching_q`` and
+moves the pointer to the first word of its list. ``send_list`` drives ``restart``
+from ``cycle_start``, so this happens at every cycle start, whatever the host has
+written. The pointer's miss counter (``u_misses``) counts every search response
+with no hit, and only a core reset clears it. The time base runs from reset
+(time_run resets to 1), so a host that writes the lists late finds
+PORTn_SEND_MISSES counting misses from the SRAM's power-up contents.
+
+The RTL has no send-list enable. CONTROL in ``host_regs`` holds port0_enable,
+port1_enable, time_run, sync_auto, sync_port and forward_nonrt, and none of them
+reaches ``send_list``. The nearest is portN_enable (``control_q[N]``, reset 0),
+which so far gates only the receive side of port N. The fix therefore gates
+pointer N's fetch start and miss count with portN_enable. A host must then write
+send list N before it sets portN_enable, and port N sends no provider frame in a
+cycle that starts with the bit clear. Each pointer takes three gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 14 20
+
+   * - Spare kind (master)
+     - Inputs, pointer 0 / pointer 1
+     - Output
+     - Replaces
+   * - ``mux2`` (sg13g2_mux2_1)
+     - A0 ``u_host_regs.control_q[0]`` / ``u_host_regs.control_q[1]``. A1
+       ``_041382_`` / ``_034321_`` (next state of ``fetching_q``). S
+       ``_010659_`` (``cycle_start`` inverted)
+     - next state of ``fetching_q``
+     - D of ``u_send_list.u_pointer0.fetching_q$_DFFE_PP0P_`` /
+       ``u_send_list.u_pointer1.fetching_q$_DFFE_PP0P_``
+   * - ``nand2_a`` (sg13g2_nand2_1)
+     - A ``_009807_`` / ``_009808_`` (response with no hit). B ``net18299``
+       (``u_host_regs.control_q[0]`` through two inverters, in the trial
+       ``net18403``) / ``u_host_regs.control_q[1]``
+     - miss, inverted
+     - none
+   * - ``inv_a`` (sg13g2_inv_2)
+     - the ``nand2_a`` output
+     - miss
+     - D of ``u_send_list.u_pointer0.u_misses.event_q$_DFF_PP0_`` /
+       ``u_send_list.u_pointer1.u_misses.event_q$_DFF_PP0_``
+
+The old next state of ``fetching_q`` is high at every cycle start, so the mux2
+loads the enable there and passes the old value at all other times. Its select is
+inverted, so the enable is on A0. The buffer output of ``cycle_start`` that the
+old gates use (``net5926``) already drives 8 loads, while ``_010659_`` has room.
+Both fetch flops are nearest to spare_06_09, which has one mux2, so pointer 1
+takes the group's o21ai and inverter instead. The o21ai gets A1 ``_010659_``, A2
+``u_host_regs.control_q[1]`` and B1 ``_034321_``, and the inverter drives the
+flop's D, which is exact for the same reason. The miss counters' event flops were
+placed about 1,070 to 1,090 um (along x and y) south of the pointers, so the fix
+takes a second group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 24 42
+
+   * - Part
+     - Group
+     - Cells
+     - New wire
+   * - fetch start, pointer 0
+     - spare_06_09
+     - spare_06_09_mux2
+     - 1,055 um (780 um to ``control_q[0]``, 80 um to ``_041382_``, 112 um to
+       ``_010659_``, 83 um to the flop's D)
+   * - fetch start, pointer 1
+     - spare_06_09
+     - spare_06_09_o21ai, spare_06_09_inv_a
+     - 1,056 um (799 um to ``control_q[1]``, 71 um to ``_034321_``, 112 um to
+       ``_010659_``, 74 um to the flop's D)
+   * - miss count, pointer 0
+     - spare_06_04
+     - spare_06_04_nand2_a, spare_06_04_inv_a
+     - 559 um (295 um to ``_009807_``, 81 um to ``net18403``, 183 um to the
+       flop's D)
+   * - miss count, pointer 1
+     - spare_06_04
+     - spare_06_04_nand2_b, spare_06_04_inv_b
+     - 888 um (170 um to ``_009808_``, 497 um to ``control_q[1]``, 221 um to
+       the flop's D)
+
+The enables run about 800 um from ``host_regs`` to spare_06_09 and 500 um to
+spare_06_04, where pointer 0 takes ``net18403``, a copy of ``control_q[0]`` that
+already runs south. A group's buf on the way can repeat them where their slew
+needs it. In the trial the driver of ``_009807_`` stands about 400 um from its
+event flop, so most of pointer 0's miss wire replaces the route that the net has
+now. The fetch gate alone already keeps the counters still while the bit is
+clear, because a miss needs a search and a search needs a fetched word. The miss
+gate only changes the count in the cycle in which the host clears the bit, at the
+cost of the second group.
+
+Every net that the two fixes join has at most 8 loads after the patch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 34 20
+
+   * - Net, release 1.3
+     - Loads
+     - Net, trial
+     - Loads
+   * - ``_018336_``
+     - 4
+     - ``_018336_``
+     - 4
+   * - ``_005608_``
+     - 4
+     - ``_005608_``
+     - 4
+   * - ``net13573``
+     - 4
+     - ``net13542``
+     - 7
+   * - ``net13598``
+     - 7
+     - ``net13656``
+     - 3
+   * - ``_035605_``
+     - 3
+     - ``_035605_``
+     - 3
+   * - ``_018331_``
+     - 3
+     - ``_018331_``
+     - 3
+   * - ``u_port_rx0.state_q[0]``
+     - 8
+     - ``u_port_rx0.state_q[0]``
+     - 8
+   * - ``u_port_rx1.state_q[0]``
+     - 8
+     - ``u_port_rx1.state_q[0]``
+     - 8
+   * - none
+     -
+     - ``clock_tap_33_cluster_0_net``
+     - 8
+   * - none
+     -
+     - ``clock_tap_33_cluster_4_net``
+     - 8
+   * - none
+     -
+     - ``reset_tree_8_1_0_4_0_net``
+     - 8
+   * - none
+     -
+     - ``reset_tree_9_1_0_0_4_net``
+     - 8
+   * - none
+     -
+     - ``net14021``
+     - 5
+   * - none
+     -
+     - ``net16756``
+     - 7
+   * - ``u_host_regs.control_q[0]``
+     - 4
+     - ``u_host_regs.control_q[0]``
+     - 4
+   * - ``net18299``
+     - 2
+     - ``net18403``
+     - 2
+   * - ``u_host_regs.control_q[1]``
+     - 3
+     - ``u_host_regs.control_q[1]``
+     - 5
+   * - ``_010659_``
+     - 6
+     - ``_010659_``
+     - 5
+
+A net whose flop pin moves to a spare output (``_041382_``, ``_034321_``,
+``_009807_`` and ``_009808_``) keeps one load, the spare's input. The chain flops'
+Q nets keep their count, because the next flop's SCD moves to the spare flop's Q.
+
+Neither fix needs a cell that its group lacks, so the mix stays as it is. Had
+both pointers used the mux2, spare_06_09 would have been one mux2 short. Neither
+fix uses the buf, the nand3, the two nor2 or the xor2. They stay for other fixes:
+the buf repeats a long patch net such as the enables above, a nor2 makes the
+second half of an AND or OR built from two inverting gates (two NORs give the
+receive fix's next state from the active-high clear), the nand3 takes a
+three-input term in one cell, and the xor2 makes a compare or count bit that
+would otherwise take four gates. The pairs of inv, nand2 and nor2 let one group
+serve both ports or both pointers where they sit together, as the miss gates do in
+spare_06_04.
 
 
 Clock tree
@@ -1160,6 +1616,10 @@ routed block of the frozen RTL and outline.
      - 93,496 cells, 62.1%
      - 62% within a point
      - R23, R24
+   * - Placed cells and utilization, release 1.4 with 111 spare groups
+     - 95,226 cells, 62.5%
+     - 62% within a point
+     - R25, R26
    * - Static drop in the block, both stripe ends fed, worst stripe
      - 13.1 mV
      - 16 mV share of 32 mV
@@ -1537,6 +1997,14 @@ are what the tester's timing of those pins needs. The fanout and slew repair
 buffers the read nets of the context table and the host registers to the
 library's fanout limit of 8, as in every release.
 
+Release 1.4 adds two classes, the free spare groups with their tie cells (1,887
+cells, 23,362 um2) and the spares that a fix has used (none yet). Against release
+1.3's routed block (2,031,290 um2 by this count) the other classes lost 1,284 um2
+in all. The fanout and slew repair took 2,086 um2 less and the logic that the
+setup repair rebuilt 425 um2 less, while its rebuffering took 1,912 um2 more, and
+no other class moved by more than 440 um2. The routed block takes 2,053,369 um2
+(R25).
+
 Outline
 ~~~~~~~
 
@@ -1555,7 +2023,9 @@ routed 48-entry block of R06 measured: a core of 2,741.28 by 1,958.04 um in a di
 of 2,766.72 by 1,980.72 um. The block routed at 61.9% on it (R07). Gating then
 took about 138,000 um2 of cells out, and release 1.2 routed at 59.4% (R21).
 Release 1.3 takes A from the routed block of its area recovery on that outline,
-2.0319 mm2 (R22).
+2.0319 mm2 (R22). Release 1.4 keeps that outline. Its spare cells add 23,362 um2,
+and the routed block takes 2.0534 mm2 and 62.5% of the core, inside the band, so
+the outline was not derived again (R25).
 
 .. list-table::
    :header-rows: 1

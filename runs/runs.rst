@@ -3,11 +3,12 @@ Runs
 
 One line per run that decided something; the record of each is beside this table.
 
-``signoff.csv`` beside them is written by the sign-off command (a whole run with ``--record``)
-and holds the main figures against which every later run is compared. A release run cannot
-record, so a whole run with ``--record`` on the release's layout comes first. It holds release
-1.3's figures on the new outline (R24); release 1.2's are in its commit (R21), and release 1.1's
-rows, named ``valance_irt-eco``, stay in that release's commit.
+``signoff.csv`` beside them is written by the sign-off command (a run with ``--record``) and
+holds the main figures against which every later run is compared. A release run cannot
+record, so a run with ``--record`` on the release's layout comes first. It holds release 1.4's
+figures, renewed from trial B of R25 by the groups that give them (design, placement, routing,
+slack, power, constrained, exceptions); earlier releases' figures are in their commits, and
+release 1.1's rows, named ``valance_irt-eco``, stay in that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,11 @@ rows, named ``valance_irt-eco``, stay in that release's commit.
      - n/a
      - 0 (main and extra decks)
      - 2.031 cells (62.1%), 56.5 mW, 93,496 cells, die 5.232 mm2
+   * - R25 spare cells on release 1.3's outline
+     - two routed trials (106 and 111 groups), sign-off's layout groups, DRC and LVS on the first, own checks and faults on the second
+     - +0.413 (B, func slow)
+     - 0
+     - +0.108 fast
+     - 1 track (global route)
+     - 0 (router, main deck on A)
+     - 2.053 cells (62.5%), 56.6 mW, 95,226 cells

@@ -8,6 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_growth import GrowthError, read_lef as read_cells  # noqa: E402
 from spare_rule import CONSTANT, TIE_OUTPUTS, Spares, group_of  # noqa: E402
 
 CHAINS = 16
@@ -24,33 +25,11 @@ class ScanError(Exception):
 
 def read_lef(paths):
     """Pin directions of every master"""
-    masters = {}
-    for path in paths:
-        name = pin = None
-        try:
-            lef = open(path)
-        except OSError as error:
-            raise ScanError(f"cannot read {path}: {error.strerror}")
-        with lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    masters[name] = {}
-                elif name and words[0] == "PIN":
-                    pin = words[1]
-                elif name and pin and words[0] == "DIRECTION":
-                    masters[name][pin] = words[1]
-                elif words[0] == "END" and len(words) > 1:
-                    if words[1] == pin:
-                        pin = None
-                    elif words[1] == name:
-                        name = None
-    if not masters:
-        raise ScanError("no cell in the LEF files")
-    return masters
+    try:
+        cells = read_cells(paths)
+    except (GrowthError, OSError) as error:
+        raise ScanError(f"LEF: {error}")
+    return {name: cell["pins"] for name, cell in cells.items()}
 
 
 def unescape(name):
