@@ -96,8 +96,48 @@ foreach line [split $report \n] {
     set failed 1
   }
 }
+# A free spare flop has its clock on its group's tie net, so its clock pin is unclocked. It is
+# known by its connections: every input on a tie cell of its own group and no output loaded.
+proc free_spare_flop {pin_name} {
+  if {![regexp {^(spare_\d\d_(?:\d\d|w\d))_flop/CLK$} $pin_name -> group]} {
+    return 0
+  }
+  set cell [get_cells ${group}_flop]
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      if {$net eq ""} {
+        return 0
+      }
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] != 1 || ![regexp "^${group}_tie(lo|hi)_\[ab\]/" [get_full_name [lindex $drivers 0]]]} {
+        return 0
+      }
+    } elseif {$direction eq "output" && $net ne ""} {
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
+          [llength [get_ports -quiet -of_objects $net]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set unexpected {}
+set spare_flops 0
 dict for {kind names} $items {
+  if {[string match unclocked* $kind]} {
+    set kept {}
+    foreach name $names {
+      if {[free_spare_flop $name]} {
+        incr spare_flops
+      } else {
+        lappend kept $name
+      }
+    }
+    set names $kept
+  }
   set patterns [expr {[dict exists $expected $kind] ? [dict get $expected $kind] : {}}]
   foreach name $names {
     set hits [lmap pattern $patterns { expr {[string match $pattern $name] ? $pattern : [continue]} }]
@@ -124,6 +164,7 @@ if {[dict exists $items unconstrained]} {
   }
 }
 puts "check_setup: [llength [concat {*}[dict values $items]]] items in [dict size $items] kinds, [llength $unexpected] unexpected"
+puts "spare flops left out: $spare_flops free, their clocks on their groups' tie nets"
 dict for {kind names} $items {
   puts "check_setup $kind: [join [lrange $names 0 5]][expr {[llength $names] > 6 ? " and [expr {[llength $names] - 6}] more" : ""}]"
 }
