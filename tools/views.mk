@@ -158,7 +158,7 @@ views-check-sdc: $(VIEWS_CHECK_SDC_FILES) $(VIEWS_V)
 	failed=0; for mode in func shift; do \
 	  VIEWS_MODE=$$mode VIEWS_SDC=$(VIEWS_CHECK_SDC)/$$mode.sdc VIEWS_NETLIST=$(VIEWS_V) VIEWS_LIBS="$(VIEWS_LIBS_slow_1p08V_125C)" \
 	    sta -no_init -no_splash -exit scripts/check_sdc.tcl > $(VIEWS_DIR)/check_sdc_$$mode.log 2>&1; \
-	  status=$$?; grep -E '^(read|clock|check_setup|unexpected|SDC)' $(VIEWS_DIR)/check_sdc_$$mode.log; \
+	  status=$$?; grep -E '^(read|clock|check_setup|unexpected|spare|SDC)' $(VIEWS_DIR)/check_sdc_$$mode.log; \
 	  { test $$status -eq 0 && grep -q "^SDC PASS $$mode" $(VIEWS_DIR)/check_sdc_$$mode.log; } \
 	    || { grep -q '^SDC FAIL' $(VIEWS_DIR)/check_sdc_$$mode.log || echo "SDC FAIL $$mode: exit $$status"; failed=1; }; \
 	done; exit $$failed
