@@ -2,11 +2,32 @@ Valance-IRT integration notes
 =============================
 
 Valance-IRT is one hardened block, ``valance_irt``, of 2,703.36 by 1,935.36 um
-(5.23 mm2) from release 1.3. The outline follows the routed cell area, as the
+(5.23 mm2) from release 1.3, with spare cells in its base layers from release 1.4. The outline follows the routed cell area, as the
 Valance-IRT specification derives it in section Sizes and margins. Its pins are on
 the edges that face its neighbours, its supply is on TopMetal1, and TopMetal2 is
 left to the top. The pins and registers are described in the Valance-IRT interface
 description.
+
+
+Changes for the top in release 1.4
+----------------------------------
+
+Release 1.4 has release 1.3's function, die, pins, supply stripes and abstract, so the top
+keeps its placement of the block, its power connection and its routing to the pins. The timing
+views, netlist, SPEF and GDS are renewed. The placer spread the logic around the spare groups,
+so the builder's reg_clk tree came out longer: the mean reg_clk arrival at the registers rises
+from 0.518 to 0.606 ns at the slow corner, and a top that balances reg_clk to this block
+(section Clocks) balances it to the new figure. core_clk's falls from 1.872 to 1.867 ns.
+
+The base layers now carry 111 groups of spare cells, 17 cells each, on a grid of at most 200 um
+over the standard-cell area and on the three logic bands of the west column (the Valance-IRT
+specification, section Spare cells, and ``doc/images/spare_groups.png``). Their inputs are held
+by tie cells of their own groups and their outputs are open, so they draw only leakage. A
+functional fix found after the masks are made is built from these cells by changing Metal1 to
+Metal5 and their vias inside the block. The TopMetal1 grid and the abstract stay as they are, and
+such a fix comes to the top as new timing views, netlist, SPEF and GDS for a block of the same
+outline and pins. The netlist view lists the spare cells like any other cells; the netlist
+equivalence check proves it equal to the RTL with them in.
 
 
 Changes for the top in release 1.3
@@ -454,7 +475,7 @@ view of each corner, for an ideal edge at the pin. A slower edge adds to it. At
 the pins' 1.0 ns transition limit the late figures grow by about 0.3 ns (release 1.0
 read 2.451 ns at the slow corner against 2.158 ns for an ideal edge). The rx and tx
 clocks need no balancing, but their insertion is listed for the top's own timing of
-the MII pins. The figures are release 1.3's views (R24).
+the MII pins. The figures are release 1.4's views (R26).
 
 .. list-table:: Insertion from the pin to the registers, early to late (ns)
    :header-rows: 1
@@ -465,33 +486,33 @@ the MII pins. The figures are release 1.3's views (R24).
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - ``core_clk``
-     - 1.527 to 1.965
-     - 0.945 to 1.217
-     - 0.628 to 0.792
+     - 1.559 to 1.957
+     - 0.966 to 1.211
+     - 0.640 to 0.788
    * - ``reg_clk``
-     - 0.401 to 0.488
-     - 0.260 to 0.317
-     - 0.181 to 0.221
+     - 0.503 to 0.636
+     - 0.321 to 0.407
+     - 0.220 to 0.277
    * - ``rx_clk0``
-     - 0.214 to 0.273
-     - 0.140 to 0.181
-     - 0.100 to 0.128
-   * - ``rx_clk1``
-     - 0.215 to 0.274
-     - 0.141 to 0.182
+     - 0.216 to 0.276
+     - 0.141 to 0.183
      - 0.100 to 0.129
+   * - ``rx_clk1``
+     - 0.202 to 0.248
+     - 0.132 to 0.164
+     - 0.094 to 0.115
    * - ``tx_clk0``
-     - 0.308 to 0.377
-     - 0.198 to 0.245
-     - 0.139 to 0.169
+     - 0.310 to 0.360
+     - 0.199 to 0.233
+     - 0.138 to 0.161
    * - ``tx_clk1``
-     - 0.320 to 0.371
-     - 0.203 to 0.240
-     - 0.139 to 0.165
+     - 0.276 to 0.326
+     - 0.181 to 0.214
+     - 0.128 to 0.150
 
 The mean arrival at the registers, which the core_clk and reg_clk budgets count
-from, is 1.872 ns for core_clk and 0.518 ns for reg_clk at the slow corner
-(release 1.2: 1.867 and 0.886 ns), so the top balances reg_clk to the new figure.
+from, is 1.867 ns for core_clk and 0.606 ns for reg_clk at the slow corner
+(release 1.3: 1.872 and 0.518 ns), so the top balances reg_clk to the new figure.
 ``scripts/compare_timing_models.py`` prints the table from the three views.
 
 

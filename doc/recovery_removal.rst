@@ -1,4 +1,4 @@
-.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/rel13/build/layout/results/ihp-sg13g2/valance_irt/eco (6_final.odb sha256 0bc641b853cb), sources at commit 4933374.
+.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/rel14/build/layout/results/ihp-sg13g2/valance_irt/eco (6_final.odb sha256 87703da59c6e), sources at commit ffe7a24.
 
 Valance-IRT recovery and removal report
 =======================================
@@ -18,6 +18,11 @@ session for each mode and corner, with the clock tree propagated and the mode's 
 read as sign-off reads them. A reset pin counts as checked when it has both a recovery and a
 removal check. The reset of an end is the register or input that starts its worst path, with
 the reset inputs that clear that register in parentheses.
+
+The 111 free spare flip-flops are left out of every count. A spare is free while its
+inputs stay on its group's tie nets and its outputs have no load, so its reset is held low and
+has nothing to time. A spare flip-flop that an ECO has used is functional logic and is checked
+like any other.
 
 Corners
 -------
@@ -58,52 +63,52 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Removal fast (ns)
    * - ``core_clk``
      - 17155
-     - +5.227
-     - +6.194
-     - +6.749
-     - +1.083
-     - +0.641
-     - +0.398
+     - +5.313
+     - +6.248
+     - +6.770
+     - +1.104
+     - +0.665
+     - +0.415
    * - ``reg_clk``
      - 88
-     - +15.035
-     - +16.879
-     - +17.926
-     - +0.625
-     - +0.359
-     - +0.216
+     - +17.162
+     - +18.180
+     - +18.747
+     - +0.806
+     - +0.472
+     - +0.290
    * - ``rx_clk0``
      - 64
-     - +37.914
-     - +38.626
-     - +39.033
-     - +0.718
-     - +0.416
-     - +0.251
+     - +38.076
+     - +38.729
+     - +39.098
+     - +1.025
+     - +0.602
+     - +0.367
    * - ``rx_clk1``
      - 64
-     - +37.998
-     - +38.668
-     - +39.060
-     - +0.990
-     - +0.577
-     - +0.344
+     - +38.183
+     - +38.807
+     - +39.156
+     - +0.896
+     - +0.523
+     - +0.315
    * - ``tx_clk0``
      - 21
-     - +38.320
-     - +38.888
-     - +39.201
-     - +0.746
-     - +0.428
-     - +0.256
+     - +38.266
+     - +38.851
+     - +39.177
+     - +1.012
+     - +0.596
+     - +0.363
    * - ``tx_clk1``
      - 21
-     - +37.945
-     - +38.634
-     - +39.036
-     - +0.871
-     - +0.506
-     - +0.308
+     - +37.589
+     - +38.415
+     - +38.896
+     - +0.839
+     - +0.489
+     - +0.299
 
 .. list-table:: Worst recovery ends, func
    :header-rows: 1
@@ -116,92 +121,92 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +5.227
-     - ``u_event_log.mem_en_q[1]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
+     - +5.313
+     - ``u_time_base.capture_pin_q$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - typical
-     - +6.194
-     - ``u_event_log.mem_en_q[1]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
+     - +6.248
+     - ``u_time_base.capture_pin_q$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - fast
-     - +6.749
-     - ``u_event_log.mem_en_q[1]$_DFF_PP0_/RESET_B``
+     - +6.770
+     - ``u_prov1.rdata[16]$_DFF_PP0_/RESET_B``
      - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +15.035
-     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
+     - +17.162
+     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - typical
-     - +16.879
-     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
+     - +18.180
+     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - fast
-     - +17.926
-     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
+     - +18.747
+     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +37.914
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
+     - +38.076
+     - ``u_rx_fifo0.wr_bin_q[2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +38.626
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
+     - +38.729
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +39.033
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
+     - +39.098
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +37.998
-     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +38.183
+     - ``u_rx_fifo1.storage_q[2][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +38.668
-     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +38.807
+     - ``u_rx_fifo1.storage_q[2][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +39.060
-     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +39.156
+     - ``u_rx_fifo1.storage_q[2][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +38.320
-     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
+     - +38.266
+     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +38.888
-     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
+     - +38.851
+     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
-     - +39.201
-     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
+     - +39.177
+     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +37.945
+     - +37.589
      - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +38.634
+     - +38.415
      - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +39.036
+     - +38.896
      - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
@@ -216,93 +221,93 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +1.083
-     - ``u_context_table.g_quadrant[0].g_entry[2].u_entry.io_length[1]$_DFF_PP0_/RESET_B``
+     - +1.104
+     - ``u_context_table.g_quadrant[3].key[9]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[6]$_DFF_PN0_`` (``core_rst_n``)
+   * - ``core_clk``
+     - typical
+     - +0.665
+     - ``u_context_table.g_quadrant[0].g_entry[3].u_entry.cc[12]$_DFFE_PP0P_/RESET_B``
      - ``u_core_reset.release_q[0]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
-     - typical
-     - +0.641
-     - ``u_context_table.g_quadrant[2].g_entry[10].u_entry.ratio_exp[3]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[5]$_DFF_PN0_`` (``core_rst_n``)
-   * - ``core_clk``
      - fast
-     - +0.398
-     - ``u_context_table.g_quadrant[2].g_entry[10].u_entry.ratio_exp[3]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[5]$_DFF_PN0_`` (``core_rst_n``)
+     - +0.415
+     - ``u_context_table.g_quadrant[0].g_entry[3].u_entry.cc[12]$_DFFE_PP0P_/RESET_B``
+     - ``u_core_reset.release_q[0]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +0.625
-     - ``u_host_port.req_addr[15]$_DFFE_PP0P_/RESET_B``
+     - +0.806
+     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - typical
-     - +0.359
-     - ``u_host_port.req_addr[15]$_DFFE_PP0P_/RESET_B``
+     - +0.472
+     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - fast
-     - +0.216
-     - ``u_host_port.req_addr[15]$_DFFE_PP0P_/RESET_B``
+     - +0.290
+     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +0.718
-     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +1.025
+     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +0.416
-     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +0.602
+     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +0.251
-     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +0.367
+     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +0.990
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +0.896
+     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +0.577
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +0.523
+     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +0.344
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +0.315
+     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +0.746
-     - ``u_tx_fifo0.rd_bin_q[3]$_DFFE_PP0P_/RESET_B``
+     - +1.012
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +0.428
-     - ``u_tx_fifo0.rd_bin_q[3]$_DFFE_PP0P_/RESET_B``
+     - +0.596
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
-     - +0.256
-     - ``u_tx_fifo0.rd_bin_q[3]$_DFFE_PP0P_/RESET_B``
+     - +0.363
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +0.871
-     - ``u_mii_tx1.tx_en$_DFF_PP0_/RESET_B``
+     - +0.839
+     - ``u_mii_tx1.txd[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +0.506
-     - ``u_mii_tx1.tx_en$_DFF_PP0_/RESET_B``
+     - +0.489
+     - ``u_mii_tx1.txd[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +0.308
-     - ``u_mii_tx1.tx_en$_DFF_PP0_/RESET_B``
+     - +0.299
+     - ``u_mii_tx1.txd[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
 Shift mode
@@ -324,52 +329,52 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Removal fast (ns)
    * - ``core_clk``
      - 17167
-     - +23.349
-     - +25.802
-     - +27.161
-     - +0.652
-     - +0.387
-     - +0.259
+     - +23.894
+     - +26.143
+     - +27.387
+     - +0.995
+     - +0.580
+     - +0.358
    * - ``reg_clk``
      - 91
-     - +20.253
-     - +23.924
-     - +25.976
-     - +2.248
-     - +1.360
-     - +0.882
+     - +22.803
+     - +25.494
+     - +26.988
+     - +2.295
+     - +1.391
+     - +0.903
    * - ``rx_clk0``
      - 67
-     - +24.323
-     - +26.393
-     - +27.541
-     - +2.035
-     - +1.248
-     - +0.826
+     - +23.929
+     - +26.144
+     - +27.366
+     - +1.491
+     - +0.903
+     - +0.589
    * - ``rx_clk1``
      - 67
-     - +24.278
-     - +26.350
-     - +27.513
-     - +2.045
-     - +1.254
-     - +0.831
+     - +24.428
+     - +26.467
+     - +27.593
+     - +1.514
+     - +0.922
+     - +0.604
    * - ``tx_clk0``
      - 24
-     - +24.053
-     - +26.237
-     - +27.439
-     - +2.112
-     - +1.294
-     - +0.853
+     - +24.738
+     - +26.656
+     - +27.714
+     - +1.583
+     - +0.960
+     - +0.624
    * - ``tx_clk1``
      - 24
-     - +23.835
-     - +26.067
-     - +27.323
-     - +2.290
-     - +1.401
-     - +0.922
+     - +24.059
+     - +26.220
+     - +27.438
+     - +1.687
+     - +1.015
+     - +0.651
 
 .. list-table:: Worst recovery ends, shift
    :header-rows: 1
@@ -382,92 +387,92 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +23.349
-     - ``u_context_table.g_quadrant[0].g_entry[7].u_entry.send$_DFF_PP0_/RESET_B``
+     - +23.894
+     - ``u_context_table.rb_word1_q[20]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +25.802
-     - ``u_context_table.g_quadrant[0].g_entry[7].u_entry.send$_DFF_PP0_/RESET_B``
+     - +26.143
+     - ``u_context_table.g_quadrant[0].g_entry[8].u_entry.action[0]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +27.161
-     - ``u_context_table.g_quadrant[0].g_entry[7].u_entry.send$_DFF_PP0_/RESET_B``
+     - +27.387
+     - ``u_context_table.g_quadrant[0].g_entry[8].u_entry.action[0]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +20.253
-     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
+     - +22.803
+     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - typical
-     - +23.924
-     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
+     - +25.494
+     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - fast
-     - +25.976
-     - ``u_host_port.host_rdata[7]$_DFFE_PP0P_/RESET_B``
+     - +26.988
+     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
      - slow
-     - +24.323
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
+     - +23.929
+     - ``u_rx_fifo0.wr_bin_q[2]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk0``
      - typical
-     - +26.393
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
+     - +26.144
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk0``
      - fast
-     - +27.541
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[0]$_DFF_PP0_/RESET_B``
-     - ``core_rst_n``
+     - +27.366
+     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
+     - ``rx_rst0_n``
    * - ``rx_clk1``
      - slow
-     - +24.278
-     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +24.428
+     - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``rx_clk1``
      - typical
-     - +26.350
-     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +26.467
+     - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``rx_clk1``
      - fast
-     - +27.513
-     - ``u_rx_fifo1.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +27.593
+     - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``tx_clk0``
      - slow
-     - +24.053
-     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
+     - +24.738
+     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk0``
      - typical
-     - +26.237
-     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
+     - +26.656
+     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk0``
      - fast
-     - +27.439
-     - ``u_mii_tx0.txd[1]$_DFF_PP0_/RESET_B``
+     - +27.714
+     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk1``
      - slow
-     - +23.835
+     - +24.059
      - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
    * - ``tx_clk1``
      - typical
-     - +26.067
+     - +26.220
      - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
    * - ``tx_clk1``
      - fast
-     - +27.323
+     - +27.438
      - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
 
@@ -482,93 +487,93 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +0.652
+     - +0.995
      - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +0.387
+     - +0.580
      - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +0.259
+     - +0.358
      - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +2.248
+     - +2.295
      - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``reg_rst_n``
    * - ``reg_clk``
      - typical
-     - +1.360
+     - +1.391
      - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``reg_rst_n``
    * - ``reg_clk``
      - fast
-     - +0.882
+     - +0.903
      - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``reg_rst_n``
    * - ``rx_clk0``
      - slow
-     - +2.035
-     - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
+     - +1.491
+     - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
      - typical
-     - +1.248
-     - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
+     - +0.903
+     - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
      - fast
-     - +0.826
-     - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``rx_rst0_n``
+     - +0.589
+     - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
    * - ``rx_clk1``
      - slow
-     - +2.045
-     - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - +1.514
+     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - typical
-     - +1.254
-     - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
-   * - ``rx_clk1``
-     - fast
-     - +0.831
-     - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
-   * - ``tx_clk0``
-     - slow
-     - +2.112
-     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
-   * - ``tx_clk0``
-     - typical
-     - +1.294
-     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
-   * - ``tx_clk0``
-     - fast
-     - +0.853
-     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
-   * - ``tx_clk1``
-     - slow
-     - +2.290
-     - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
-   * - ``tx_clk1``
-     - typical
-     - +1.401
-     - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
-   * - ``tx_clk1``
-     - fast
      - +0.922
-     - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+   * - ``rx_clk1``
+     - fast
+     - +0.604
+     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+   * - ``tx_clk0``
+     - slow
+     - +1.583
+     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+   * - ``tx_clk0``
+     - typical
+     - +0.960
+     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+   * - ``tx_clk0``
+     - fast
+     - +0.624
+     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+   * - ``tx_clk1``
+     - slow
+     - +1.687
+     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+   * - ``tx_clk1``
+     - typical
+     - +1.015
+     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+   * - ``tx_clk1``
+     - fast
+     - +0.651
+     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
 
 First stages of the synchronizers
@@ -605,224 +610,224 @@ In the shift mode these pins have ordinary recovery and removal checks and are c
    * - ``u_core_reset.release_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.262
-     - +5.079
-     - +6.072
+     - +3.950
+     - +5.514
+     - +6.373
      - none
    * - ``u_core_reset.release_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.262
-     - +5.079
-     - +6.072
+     - +3.800
+     - +5.419
+     - +6.311
      - none
    * - ``u_core_reset.release_q[2]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.472
-     - +5.206
-     - +6.153
+     - +3.991
+     - +5.540
+     - +6.391
      - none
    * - ``u_core_reset.release_q[3]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.459
-     - +5.200
-     - +6.149
+     - +3.955
+     - +5.517
+     - +6.375
      - none
    * - ``u_core_reset.release_q[4]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.628
-     - +5.301
-     - +6.215
+     - +4.148
+     - +5.628
+     - +6.446
      - none
    * - ``u_core_reset.release_q[5]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.629
-     - +5.301
-     - +6.215
+     - +4.148
+     - +5.629
+     - +6.447
      - none
    * - ``u_core_reset.release_q[6]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.847
-     - +5.441
-     - +6.304
+     - +4.385
+     - +5.779
+     - +6.544
      - none
    * - ``u_core_reset.release_q[7]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.844
-     - +5.439
-     - +6.303
+     - +4.385
+     - +5.778
+     - +6.542
      - none
    * - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.591
-     - +5.891
-     - +6.590
+     - +4.928
+     - +6.105
+     - +6.749
      - none
    * - ``u_core_reset.release_q[9]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.393
-     - +5.770
-     - +6.512
+     - +4.591
+     - +5.897
+     - +6.615
      - none
    * - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +5.348
-     - +6.354
-     - +6.897
+     - +5.000
+     - +6.159
+     - +6.795
      - none
    * - ``u_core_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +5.345
-     - +6.353
-     - +6.896
+     - +5.000
+     - +6.159
+     - +6.795
      - none
    * - ``u_reg_clear_sync.meta_q$_DFF_PP0_/D``
      - ``reg_rst_n``
      - 8.0
-     - +5.361
-     - +6.370
-     - +6.919
+     - +5.331
+     - +6.345
+     - +6.901
      - none
    * - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.185
-     - +5.643
-     - +6.430
+     - +4.535
+     - +5.864
+     - +6.591
      - none
    * - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.185
-     - +5.643
-     - +6.430
+     - +4.536
+     - +5.864
+     - +6.591
      - none
    * - ``u_reg_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.185
-     - +5.643
-     - +6.430
+     - +4.535
+     - +5.864
+     - +6.591
      - none
    * - ``u_rx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst0_n``
      - 8.0
-     - +4.831
-     - +6.034
-     - +6.698
+     - +5.148
+     - +6.223
+     - +6.817
      - none
    * - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.539
-     - +6.470
-     - +6.964
+     - +4.988
+     - +6.118
+     - +6.723
      - none
    * - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.539
-     - +6.470
-     - +6.964
+     - +4.989
+     - +6.119
+     - +6.723
      - none
    * - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.539
-     - +6.469
-     - +6.964
+     - +4.988
+     - +6.118
+     - +6.723
      - none
    * - ``u_rx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst1_n``
      - 8.0
-     - +5.106
-     - +6.194
-     - +6.797
+     - +4.838
+     - +6.031
+     - +6.692
      - none
    * - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.533
-     - +6.460
-     - +6.959
+     - +5.516
+     - +6.450
+     - +6.951
      - none
    * - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.533
-     - +6.460
-     - +6.959
+     - +5.516
+     - +6.450
+     - +6.951
      - none
    * - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.533
-     - +6.460
-     - +6.959
+     - +5.516
+     - +6.450
+     - +6.951
      - none
    * - ``u_tx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst0_n``
      - 8.0
-     - +4.997
+     - +5.014
      - +6.143
-     - +6.773
+     - +6.768
      - none
    * - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +4.829
-     - +6.030
-     - +6.675
+     - +5.462
+     - +6.418
+     - +6.933
      - none
    * - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +4.829
-     - +6.029
-     - +6.675
+     - +5.462
+     - +6.418
+     - +6.933
      - none
    * - ``u_tx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +4.829
-     - +6.029
-     - +6.675
+     - +5.462
+     - +6.418
+     - +6.933
      - none
    * - ``u_tx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst1_n``
      - 8.0
-     - +5.084
-     - +6.189
-     - +6.799
+     - +5.043
+     - +6.158
+     - +6.775
      - none
    * - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +4.886
-     - +6.056
-     - +6.687
+     - +5.507
+     - +6.447
+     - +6.952
      - none
    * - ``u_tx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +4.886
-     - +6.056
-     - +6.687
+     - +5.507
+     - +6.446
+     - +6.952
      - none
    * - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +4.886
-     - +6.056
-     - +6.687
+     - +5.507
+     - +6.447
+     - +6.952
      - none

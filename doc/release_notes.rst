@@ -1,3 +1,106 @@
+Valance-IRT release 1.4
+=======================
+
+Release 1.4 is release 1.3 with spare cells in its base layers. A fix found after the masks
+are made can now be built by changing only Metal1 to Metal5 and their vias, with the TopMetal1
+grid and the abstract as they are. The RTL, the testbench, the outline, the pins, the grid, the
+clock tree's rules, the power goal and every locked limit are release 1.3's (the
+specification's section Spare cells).
+
+What changed
+------------
+
+- 111 groups of 17 cells (23,362 um2 in all) stand on a grid of at most 200 um over the
+  standard-cell area, with a row of their own on the centre line of each of the west column's
+  three logic bands. A group holds two inverters, a buffer, two nand2, a nand3, two nor2, a
+  mux2, an a21oi, an o21ai, an xor2, a scan flop with asynchronous reset, and four tie cells.
+  Every input is on a tie cell of its group and every output is open. The groups are fixed
+  before global placement, and the scan stitch, the repairs and the fill leave them alone.
+- The mix is derived from two fixes, each mapped by hand on release 1.3's routed netlist: the
+  receive rule after a clear (release 1.1's), and a send-list enable for the rule that is still
+  open. Each fits the group nearest its logic.
+- The own checks tell a free spare by its name and its connections. The scan check traces
+  every chain in the netlist, recovery, removal and pin slack leave the 111 free spare flops
+  out and print the count, cell growth gives free and used spares classes of their own, and the
+  floorplan check fails where a placed cell lies over 140 um from a group. Four new planted
+  faults show each change.
+- ``make spare-reach`` lists for every group the clock leaf, reset net, scan enable net and
+  chain that a flop built there would take, and holds ``doc/spare_reach.rst`` to the routed
+  block. ``make spare-map`` draws the groups.
+
+What the top must change
+------------------------
+
+The die, the pins, the supply stripes and the abstract are release 1.3's, so the top keeps its
+placement, power connection and routing. The timing views are renewed, and the mean reg_clk
+arrival at the registers rises from 0.518 to 0.606 ns at the slow corner, so a top that balances
+reg_clk to this block balances it to the new figure. A later metal-only fix changes Metal1 to
+Metal5 and their vias inside the block and comes to the top as new timing views, netlist and GDS.
+
+What it cost
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Cell area, utilization
+     - 2.031 mm2, 62.10%
+     - 2.053 mm2, 62.54%
+   * - Placed cells
+     - 93,496
+     - 95,226 (1,887 spare cells)
+   * - Power, typical (mW)
+     - 56.495
+     - 56.573
+   * - Setup (func, slow) and hold (fast)
+     - +0.165 / +0.107 ns
+     - +0.413 / +0.108 ns
+   * - core_clk skew, sign-off, and worst clock-pin slew
+     - 0.415 ns, 122.5 ps
+     - 0.360 ns, 126.3 ps
+   * - Static drop, fed at both stripe ends
+     - 3.371 mV
+     - 3.405 mV
+   * - Routed wire
+     - 7.502 m
+     - 7.519 m
+
+The spares cost 0.44 point of utilization and 0.08 mW. The placer spread
+the logic around the fixed groups, and the worst setup path moved from the host read-back to
+the search into a port response, with 0.25 ns more margin.
+
+Sign-off
+--------
+
+Release 1.4 is commit ffe7a24. A run with ``--record`` on trial B of R25, whose routed DEF the
+release rebuilt byte for byte, wrote ``runs/signoff.csv`` first. From a clean checkout of the
+release commit with an empty build folder, ``make signoff`` rebuilt every stage and gave SIGNOFF
+PASS at the release bars with an empty pending list (31 groups, the nineteen own checks caught
+as faults, the goals on power, die area and drop met, the record met), and every own check
+passed after it: scan shift through all 16 chains with the 111 free spare flops left out,
+unknowns after reset, recovery and removal in func and shift at three corners, the pin slack,
+the clock report, the gate slew, the floorplan check with every cell within 140 um of a group,
+the pin sequence and order, the cell growth count, the spare reach table and both clock stop
+sweeps of 253 points (1 h 5 min on four cores beside the extra decks). ``make views`` wrote and
+read back every view and passed the top trial (R26). A first cut, commit 0ee45a5, rebuilt the
+same layout but failed the views' SDC read-back on the spare flops' tied clock pins, and was
+stopped for the fix. The kit's extra DRC decks were started on the release's own GDS beside the release run (R26).
+
+Unchecked and open
+------------------
+
+Nothing is open in ``signoff/pending``. No metal-only fix has been built from a group yet: the
+fix's script and a comparison of every base layer and TopMetal1 with the release's GDS come
+with the first fix (review item R6). The port and host clocks reach only the groups near their
+own logic, and a flop on a new leaf from a group's buffer is estimated, not timed. Mutant 13
+still survives sign-off's mutant check within the bar, the duty of the enables is that of the
+bench's workload, and the density of TopMetal1 is left to the top's fill, as in every release.
+
+
 Valance-IRT release 1.3
 =======================
 
@@ -296,3 +399,155 @@ Six clock-stop points fail on the RTL and on the routed netlist (R09), mutant 13
 sign-off's mutant check within its bar (R10), the bench's runs took 44 s in the release run
 against sign-off's 40 s (35 s alone), the top owes the fill on TopMetal1 and TopMetal2, and the
 views' weaknesses are listed in the README's status.
+
+
+Figures by release
+==================
+
+Each release's figures against the specification's targets, from its release run. Slow corner
+is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 11 11 11 11 12 12
+
+   * - Target (from the specification)
+     - Limit
+     - Release 1.0 (91e41c8, R17)
+     - Release 1.1 (a931e2b, R19)
+     - Release 1.2 (6149985, R21)
+     - Release 1.3 (4933374, R24)
+     - Release 1.4 (ffe7a24, R26)
+   * - Power, typical corner, workload activity
+     - goal 60 mW (release 1.2)
+     - 125.9 mW
+     - 125.9 mW
+     - 56.9 mW (clock network 32.1, flip-flops 23.5)
+     - 56.5 mW (clock network 31.8, flip-flops 23.5)
+     - 56.6 mW (clock network 31.9, flip-flops 23.4)
+   * - core_clk frequency, func, slow corner with 5% OCV
+     - 125 MHz (8.0 ns), setup uncertainty 0.24 ns
+     - setup WNS +0.472 ns
+     - setup WNS +0.466 ns
+     - setup WNS +0.530 ns
+     - setup WNS +0.165 ns
+     - setup WNS +0.413 ns
+   * - Hold, every corner, hold uncertainty 50 ps
+     - 0 ns
+     - +0.108 ns (fast), shift +0.108 ns
+     - +0.108 ns (fast), shift +0.108 ns
+     - +0.108 ns (fast), shift +0.108 ns
+     - +0.107 ns (fast), shift +0.107 ns
+     - +0.108 ns (fast), shift +0.108 ns
+   * - core_clk insertion
+     - 2.7 ns
+     - 2.221 ns worst, 1.944 ns mean (slow)
+     - 2.221 ns worst, 1.945 ns mean
+     - 1.956 ns worst, 1.867 ns mean
+     - 2.026 ns worst, 1.872 ns mean
+     - 2.020 ns worst, 1.867 ns mean
+   * - Skew in every domain
+     - 0.6 ns
+     - core_clk 0.453 ns (own), 0.450 ns (sign-off)
+     - 0.453 ns (own), 0.450 ns (sign-off)
+     - core_clk 0.319 ns (own), 0.334 ns (sign-off); gated and plain sinks within one spread
+     - core_clk 0.399 ns (own), 0.415 ns (sign-off)
+     - core_clk 0.355 ns (own), 0.360 ns (sign-off)
+   * - Recovery and removal on every asynchronous reset, all corners
+     - 0 ns
+     - func removal +0.266 ns, shift +0.274 ns
+     - func +0.266 ns, shift +0.293 ns
+     - recovery +5.008 ns (core_clk, slow); func removal +0.250 ns, shift removal +0.357 ns (own report, both at fast)
+     - recovery +5.227 ns (core_clk, slow); func removal +0.216 ns, shift removal +0.259 ns (own report, both at fast)
+     - recovery +5.313 ns (core_clk, slow); func removal +0.290 ns, shift removal +0.358 ns (own report, both at fast)
+   * - Clock-pin slew at typical, gate outputs included
+     - 150 ps
+     - 143.5 ps
+     - 143.5 ps
+     - 123.5 ps (sign-off); gate nets at most 131.8 ps (own, 140 ps bar)
+     - 122.5 ps (sign-off); gate nets at most 132.6 ps (own)
+     - 126.3 ps (sign-off); gate nets at most 135.7 ps (own)
+   * - Static IR drop per rail
+     - 3%
+     - 0.07%
+     - 0.07%
+     - 0.05% (0.61 mV)
+     - 0.28% (3.37 mV), fed at both ends of every stripe; goal 16 mV
+     - 0.28% (3.41 mV), fed at both ends of every stripe
+   * - Utilization on a 1.4:1 rectangle
+     - 62% (within a point)
+     - 61.9%
+     - 61.96%
+     - 59.40%, same core
+     - 62.10% on the new core
+     - 62.54% on release 1.3's core, spare cells included
+   * - Outline (locked goal)
+     - die at most 5,481,000 um2
+     - 5,480,097.6 um2
+     - same
+     - same, pins from the pin order
+     - 5,231,975 um2 (goal 5,232,100), pins in the committed order
+     - 5,231,975 um2, as release 1.3
+   * - Signals on Metal1 to Metal5, TopMetal2 empty
+     - 
+     - met
+     - met
+     - router and floorplan check
+     - router and floorplan check
+     - router and floorplan check
+   * - Bridge delay (last frame-ID nibble to decision)
+     - 12 cycles
+     - 5 cycles
+     - 5 cycles
+     - 5 cycles
+     - 5 cycles
+     - 5 cycles
+   * - Commit of a 1,440-byte frame
+     - 200 cycles
+     - 11 cycles
+     - 11 cycles
+     - 11 cycles
+     - 11 cycles
+     - 11 cycles
+   * - Bench time, all runs together
+     - 40 s
+     - 35.0 s (11 runs)
+     - 33.9 s (12 runs)
+     - 38.8 s in the R21 run beside other groups, 34.9 s in the recording run (12 runs)
+     - 29.9 s in the R24 run (12 runs)
+     - 26.5 s in the R26 run (12 runs)
+   * - Clock stop at any point of the bus cycle
+     - no RT_CLASS_3 loss, no slip, next frame accepted
+     - 241 points, 6 listed misses
+     - 253 points pass
+     - 253 points pass on the RTL and on the routed netlist; a receive port without the idle rule fails
+     - 253 points pass on the RTL and on the routed netlist
+     - 253 points pass on the RTL and on the routed netlist
+   * - Placed cells
+     - about 108,000 (planned)
+     - 108,139
+     - 108,190
+     - 93,950 (synthesis 69,819, 12,699 gated flip-flops, 3,750 gate copies)
+     - 93,496 (synthesis 69,819, 12,699 gated flip-flops, 3,735 gate copies)
+     - 95,226 (synthesis 69,819, 1,887 spare cells)
+   * - Router DRC, antennas, LVS
+     - 0
+     - 0, 0, clean
+     - 0, 0, clean
+     - 0, 0, clean
+     - 0, 0, clean
+     - 0, 0, clean
+   * - Kit DRC, main deck
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Kit DRC, extra decks 0 to 5
+     - 0
+     - 0 in every deck (R08)
+     - 0 in every deck on the released GDS (862 rules, run after the release, R19)
+     - 0 in every deck on the release's own GDS (862 rules, run in the next job, R21)
+     - 0 in every deck (862 rules) on a GDS equal to the release's but for its dates, run beside the release (R24)
+     - running on the release's own GDS (R26)

@@ -836,8 +836,9 @@ signal pins, moves to the nearest place on the rows where a group fits. A point
 inside an SRAM moves to the nearest such place too, so that the logic along the
 SRAM's edge keeps a group. It is dropped where that place falls in a band, whose
 row serves it, or where a group already stands within half a grid step (about
-96 um) of it. On the trial layout the floorplan log reports 111 groups, 15 of them
-on the bands, with 1,887 cells and 23,362.2 um2 in all. Five of them
+96 um) of it. On the trial layout (trial B of R25, whose routed block is release
+1.4's byte for byte) the floorplan log reports 111 groups, 15 of them on the bands,
+with 1,887 cells and 23,362.2 um2 in all. Five of them
 (spare_09_09 to spare_13_09) come from grid points inside the two event-log SRAMs
 and stand at their west and south edges. The release record compares the
 block's figures with and without the spares.
@@ -2312,4 +2313,8 @@ targets and report the insertion and skew of every clock domain and the core res
 trees. A scan shift simulation flushes every chain of the routed netlist, a
 four-state simulation checks that no control output is unknown after the shortest
 resets, and the recovery and removal check writes the Valance-IRT recovery and
-removal report, per domain in func and shift at the slow, typical and fast corners.
+removal report, per domain in func and shift at the slow, typical and fast corners. From
+release 1.4 these checks tell a free spare cell by its connections (section Spare
+cells): the scan check also traces every chain in the netlist, the floorplan check
+measures each cell's distance to the nearest spare group, and ``make spare-reach``
+holds the table of Spare cell reach to the routed block.

@@ -213,3 +213,11 @@ release 1.1's rows, named ``valance_irt-eco``, stay in that release's commit.
      - 1 track (global route)
      - 0 (router, main deck on A)
      - 2.053 cells (62.5%), 56.6 mW, 95,226 cells
+   * - R26 release 1.4, commit ffe7a24
+     - every stage rebuilt from a clean checkout, sign-off at the release bars, own checks, sweeps, views, extra decks
+     - +0.413 (func slow)
+     - 0
+     - +0.108 fast
+     - 1 track (global route)
+     - 0 (main deck)
+     - 2.053 cells (62.5%), 56.6 mW, 95,226 cells, die 5.232 mm2
