@@ -88,7 +88,7 @@ the pin sequence and order, the cell growth count, the spare reach table and bot
 sweeps of 253 points (1 h 5 min on four cores beside the extra decks). ``make views`` wrote and
 read back every view and passed the top trial (R26). A first cut, commit 0ee45a5, rebuilt the
 same layout but failed the views' SDC read-back on the spare flops' tied clock pins, and was
-stopped for the fix. The kit's extra DRC decks were started on the release's own GDS beside the release run (R26).
+stopped for the fix. The kit's extra DRC decks ran to the end on the release's own GDS beside the release run: 862 rules, no violation (R26).
 
 Unchecked and open
 ------------------
@@ -550,4 +550,4 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 0 in every deck on the released GDS (862 rules, run after the release, R19)
      - 0 in every deck on the release's own GDS (862 rules, run in the next job, R21)
      - 0 in every deck (862 rules) on a GDS equal to the release's but for its dates, run beside the release (R24)
-     - running on the release's own GDS (R26)
+     - 0 in every deck on the release's own GDS (862 rules, run beside the release, R26)

@@ -139,12 +139,23 @@ The placement-stage comparison is in R25.
 Extra DRC decks
 ---------------
 
-The kit's extra DRC decks were started on the release's own GDS from the release checkout once its layout was written (``signoff run signoff/valance_irt_extra.toml --only drc -j 6``), beside the sign-off run.
+The kit's extra DRC decks were started on the release's own GDS from the release checkout once its layout was written (``signoff run signoff/valance_irt_extra.toml --only drc -j 6``), beside the sign-off run. They ran to the end in 1 h 55 min:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6906 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   gds/wires: 0 shapes of the database are missing from the GDS
+   gds/cells: 0 cells differ between the GDS and the database
+   deck: ran 862 KLayout rules; markers in .../signoff/extra_decks/drc
+   figures: drc_violations=0
 
 Not run or open
 ---------------
 
 No metal-only fix was built from a group (review item R6). A first local CI run on commit
 ffe7a24 beside the release run and the decks ran out of memory in the layout sign-off groups,
-after the bench, mutants, layout and floorplan checks had passed; it was run again afterwards
-(see below).
+after the bench, mutants, layout and floorplan checks had passed. Run again once the release run
+had ended, ``.ci/run`` on a clean clone of ffe7a24 with an empty HOME passed in 1,387 s, the
+spare reach table included.

@@ -219,5 +219,5 @@ release 1.1's rows, named ``valance_irt-eco``, stay in that release's commit.
      - 0
      - +0.108 fast
      - 1 track (global route)
-     - 0 (main deck)
+     - 0 (main and extra decks)
      - 2.053 cells (62.5%), 56.6 mW, 95,226 cells, die 5.232 mm2

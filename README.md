@@ -20,9 +20,10 @@ are mapped in `doc/images/spare_groups.png` (`make spare-map`).
 
 Release 1.4 is commit ffe7a24, signed off in run R26: from a clean checkout with an empty
 build folder, `make signoff` rebuilt every stage and gave SIGNOFF PASS at the release bars with
-an empty pending list, and every own check and both clock stop sweeps passed after it. The
-figures below are that run's. Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical
-1.20 V, 25 C. Earlier releases' figures are in the release notes.
+an empty pending list, every own check and both clock stop sweeps passed after it, and the kit's
+extra DRC decks ran clean on the release's own GDS. The figures below are that run's. Slow
+corner is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C. Earlier releases' figures
+are in the release notes.
 
 | Target (from the specification) | Limit | Release 1.4 (ffe7a24, R26) | Status |
 | --- | --- | --- | --- |
@@ -45,20 +46,23 @@ figures below are that run's. Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 
 | Placed cells | about 108,000 (planned) | 95,226 (synthesis 69,819, spare cells 1,887) | reported |
 | Router DRC, antennas, LVS | 0 | 0, 0, clean | met |
 | Kit DRC, main deck | 0 | 0 | met |
-| Kit DRC, extra decks 0 to 5 | 0 | running on the release's own GDS (862 rules), started beside the release run (R26) | open |
+| Kit DRC, extra decks 0 to 5 | 0 | 0 in every deck on the release's own GDS (862 rules), run beside the release (R26) | met |
 
 ## Status
 
-Closed in release 1.4: spare cells in the base layers. 111 groups of 17 cells stand on a grid
-of at most 200 um and on the west column's three logic bands, each input on a tie cell of its
-group and each output open, so a later fix changes only Metal1 to Metal5 and their vias. The
-mix is derived from two fixes mapped by hand on release 1.3's netlist (the specification's
-section Spare cells), and `make spare-reach` lists the clock, reset and scan enable nets that a
-flop built in each group would take. The own checks tell a free spare by its connections, and
-four new planted faults show it. The block keeps release 1.3's outline, pins, grid and every
-limit: utilization rose from 62.10 to 62.54% and power from 56.495 to 56.573 mW, and setup
-improved from +0.165 to +0.413 ns (R25). The review found S1 to S4 in the plan and R1 to R10 in
-the written section and the first trial, all fixed but R6. The pending list is empty.
+Closed in release 1.4: spare cells in the base layers. 111 groups of 17 cells stand on a grid of
+at most 200 um and on the west column's three logic bands, each input on a tie cell of its group
+and each output open, so a later fix changes only Metal1 to Metal5 and their vias. The mix is
+derived from two fixes mapped by hand on release 1.3's netlist (the specification's section
+Spare cells), and `make spare-reach` lists the clock, reset and scan enable nets that a flop
+built in each group would take. The own checks tell a free spare by its connections, and four
+new planted faults show it. The block keeps release 1.3's outline, pins, grid and every limit:
+utilization rose from 62.10 to 62.54% and power from 56.495 to 56.573 mW, and setup improved
+from +0.165 to +0.413 ns (R25). The builder's reg_clk tree came out longer on the new placement,
+so the top balances reg_clk to a mean arrival of 0.606 ns in place of 0.518 ns. The review found
+S1 to S4 in the plan and R1 to R10 in the written section and the first trial, all fixed but R6.
+The pending list is empty. CI (`.ci/run`) on a clean clone of the release commit with an empty
+HOME passed in 1,387 s.
 
 Closed in earlier releases, with their figures in the release notes: the full-size RTL with 48
 context entries, its bench, coverage and mutants (1.0), the receive rule after a clear (1.1),
