@@ -284,7 +284,7 @@ Identification and control
      - RW
      - 0x00000024
      - [0] port0_enable, [1] port1_enable, [2] time_run, [3] sync_auto,
-       [4] sync_port, [5] forward_nonrt
+       [4] sync_port, [5] forward_nonrt, [6] send0_enable, [7] send1_enable
    * - 0x0003
      - STATUS
      - RO
@@ -300,6 +300,26 @@ While portN_enable is 0, frames that start on port N are ignored and not counted
 time_run stops and starts the time base. With sync_auto set, the offset measured
 from each sync frame received on port sync_port is applied as a step.
 forward_nonrt enables the forwarding of frames whose EtherType is not 0x8892.
+
+sendN_enable starts send list N. Send-list pointer N samples its bit at every
+cycle start. A bus cycle that starts with the bit set runs list N as described
+under Schedule memory. A cycle that starts with the bit clear reads no word of
+list N, so it issues no search for port N, port N sends no provider frame of its
+own list and PORTN_SEND_MISSES does not count. The bit is sampled only at the
+cycle start, so clearing it in mid-cycle lets the rest of that cycle's list run.
+The rule goes by the cycle in which a search is issued: a word due in the last
+few core cycles of a bus cycle is answered in the first cycles of the next one,
+and it then sends its frame or counts its miss whatever the bit is in that next
+cycle. Only ``core_rst_n`` clears the two bits. A host reset, a receive or
+transmit reset, a receive clear, the port enables and a clock stop leave them as
+they are.
+
+The schedule SRAM comes up with undefined contents. The host therefore writes
+send list N, and the context entries that its words name, before it sets
+sendN_enable, and it sets the bit again after each core reset. Since the port
+enables start only the receive side, a port can forward frames and take sync
+while its send list is still being written. A read-modify-write of CONTROL
+keeps both bits, because they read back as written.
 
 Interrupts
 ~~~~~~~~~~
@@ -965,6 +985,12 @@ Requests that meet
      - the pointer goes first. A host write to a send-list word takes effect in
        this cycle if the pointer has not yet read the word, else in the next
        cycle
+   * - host write of CONTROL that changes sendN_enable, near a cycle start
+     - the new value applies from the first cycle start after the core clock
+       edge that loads CONTROL. A cycle start at that same edge still sees the
+       old value
+   * - host clears sendN_enable while a word of list N is queued or searched
+     - the cycle's list runs to its end, and the next cycle reads no word
    * - host writes the phase schedule
      - used from the next cycle start if written before the last 1,000 ns of
        the cycle. Within those 1,000 ns the order is free
