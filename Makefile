@@ -1,10 +1,13 @@
 # Valance-IRT build: bench, synthesis, layout and sign-off
 #
-#   make test        bench and design checks (the command CI runs first)
+#   make test        bench and design checks on the patched copy (the command CI runs first)
+#   make test-base   the same on release 1.4's RTL and bench
 #   make synth       gate netlist at the slow corner
 #   make place       floorplan, scan, power grid and placement, placed DEF
-#   make route       clock tree, routing, fill and the ECO stage, routed DEF and GDS
-#   make equiv-routed  the ECO stage's netlist proved equal to the RTL
+#   make route       clock tree, routing, fill and the repair stage (release 1.4), then the metal-only
+#                    ECO of release 1.5, routed DEF and GDS of each
+#   make equiv-routed  release 1.4's routed netlist proved equal to the RTL (eco-equiv: release 1.5's)
+#   make compare-gds  release 1.5's GDS against release 1.4's, layer by layer
 #   make check-arbiter  the provider arbitration rule through the bench, in the RTL
 #   make ci          everything CI runs
 #   make signoff     the whole sign-off run at the release bars, the project's own scripts and the
@@ -24,11 +27,15 @@
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
-SIGNOFF_CONFIG := signoff/valance_irt.toml
+SIGNOFF_CONFIG := signoff/valance_irt_eco.toml
+SIGNOFF_BASE_CONFIG := signoff/valance_irt.toml
 SIGNOFF_OUT := build/signoff
 
-# The signed-off layout is the ECO stage's result
-ROUTED_RESULTS := build/layout/results/ihp-sg13g2/valance_irt/eco
+# Release 1.5 is release 1.4's routed block (the repair stage's variant eco) with the metal-only ECO
+# of eco/ (variant send_enable), and its design is the patched copy of rtl/ and tb/.
+RELEASE14_RESULTS := build/layout/results/ihp-sg13g2/valance_irt/eco
+ROUTED_RESULTS := build/layout/results/ihp-sg13g2/valance_irt/send_enable
+CHECK_DESIGN ?= eco/design.json
 CHECK_LAYOUT ?= $(ROUTED_RESULTS)
 VIEWS_LAYOUT ?= $(ROUTED_RESULTS)
 
@@ -38,13 +45,17 @@ include tools/checks.mk
 include tools/views.mk
 include tools/clockstop.mk
 include tools/power.mk
+include tools/eco.mk
 
 .PHONY: pin-order pin-sequence pin-order-update top-trial picture spare-map test test-mutants place route early check-floorplan check-routed-floorplan clock-report gate-slew routed-spef layout-signoff ci signoff clean
 
-test:
+test: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
 
-test-mutants:
+test-base:
+	signoff run $(SIGNOFF_BASE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test_base
+
+test-mutants: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(SIGNOFF_OUT)/mutants
 
 place: synth
@@ -55,16 +66,18 @@ route: place
 	$(MAKE) layout-final
 	$(MAKE) layout-route-def
 	$(MAKE) layout-eco
+	$(MAKE) eco-route
 
+# Release 1.4's placement, from which the ECO's block keeps every cell
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_BASE_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 check-floorplan: place
 	$(MAKE) layout-check
 
 # The same targets on the routed block, where utilization must be within a point of 62%
 check-routed-floorplan: route
-	$(MAKE) layout-check LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
+	$(MAKE) layout-check LAYOUT_VARIANT=$(SPARE_ECO_VARIANT) LAYOUT_STAGE=6_final
 
 clock-report: route
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
@@ -80,16 +93,16 @@ routed-spef: route
 	$(MAKE) layout-spef TIMING_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb
 
 # The layout's own sign-off groups on the routed block: what CI holds every landing to
-layout-signoff: route
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
+layout-signoff: route eco-synth
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv,frozen \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach
+ci: test test-base check-arbiter test-mutants route equiv-routed eco-equiv early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach compare-gds
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
-	$(MAKE) layout-image LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
-	convert build/layout/reports/ihp-sg13g2/valance_irt/eco/6_final.png -resize 800x doc/images/layout.png
+	$(MAKE) layout-image LAYOUT_VARIANT=$(SPARE_ECO_VARIANT) LAYOUT_STAGE=6_final
+	convert build/layout/reports/ihp-sg13g2/valance_irt/$(SPARE_ECO_VARIANT)/6_final.png -resize 800x doc/images/layout.png
 
 # Map of the spare groups on the routed block (bands blue, grid red), 800 pixels wide
 spare-map:
@@ -188,11 +201,12 @@ signoff: routed-spef
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
 	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
 	$(MAKE) -o route gate-slew
-	$(MAKE) layout-check LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
+	$(MAKE) layout-check LAYOUT_VARIANT=$(SPARE_ECO_VARIANT) LAYOUT_STAGE=6_final
 	$(MAKE) pin-sequence
 	$(MAKE) pin-order
 	$(MAKE) cell-growth
 	$(MAKE) spare-reach
+	$(MAKE) compare-gds
 	$(MAKE) clockstop
 	$(MAKE) clockstop CLOCKSTOP_NETLIST=$(ROUTED_RESULTS)/6_final.v CLOCKSTOP_JOBS=6 CLOCKSTOP_DIR=build/clockstop_netlist
 
@@ -220,7 +234,8 @@ CHECK_STITCH_LOG ?= $(CHECK_LOGS)/3_1_place_gp_skip_io.log $(CHECK_LOGS)/3_3_pla
 CHECK_SPEF ?=
 CHECK_MODE ?= func
 CHECK_SDC ?= constraints/$(CHECK_MODE).sdc
-RESET_X_DESIGN ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))$(1)))')
+RESET_X_DESIGN ?= $(call DESIGN_FILES,["files"])
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TYPICAL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -248,6 +263,24 @@ RESET_PORTS := core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n
 
 # Stops with a message when an input is missing
 need = for file in $(1); do test -s $$file || { echo "CHECK FAIL: missing $$file"; exit 1; }; done
+
+# Release 1.5's GDS against release 1.4's, both from this build: the layers below Metal1, the
+# layers above Metal5 and every placed cell unchanged, the Metal1 to Metal5 and Via1 to Via4 masks
+# listed
+COMPARE_GDS_REFERENCE ?= $(RELEASE14_RESULTS)/6_final.gds
+COMPARE_GDS_NEW       ?= $(ROUTED_RESULTS)/6_final.gds
+COMPARE_GDS_REPORT    ?= build/compare_gds/compare_gds.txt
+PYTHON_EXE            ?= python3
+
+.PHONY: compare-gds
+
+compare-gds:
+	@$(call need,$(COMPARE_GDS_REFERENCE) $(COMPARE_GDS_NEW))
+	rm -f $(COMPARE_GDS_REPORT)
+	mkdir -p $(dir $(COMPARE_GDS_REPORT))
+	timeout 600 $(PYTHON_EXE) scripts/compare_gds.py $(COMPARE_GDS_REFERENCE) $(COMPARE_GDS_NEW) $(COMPARE_GDS_REPORT); \
+	  status=$$?; tail -n 1 $(COMPARE_GDS_REPORT) 2>/dev/null | grep -q '^COMPARE GDS' || echo "COMPARE GDS FAIL: the run stopped (exit $$status)"; \
+	  test $$status -eq 0 && tail -n 1 $(COMPARE_GDS_REPORT) | grep -q '^COMPARE GDS PASS'
 
 .PHONY: checks check-scan check-reset-x check-recovery check-recovery-slow check-recovery-typical check-recovery-fast \
   check-recovery-modes recovery-report check-arbiter
@@ -322,7 +355,7 @@ pin-slack:
 
 pin-slack-routed:
 	$(MAKE) pin-slack PIN_SLACK_DB=build/layout/results/ihp-sg13g2/valance_irt/base/6_final.odb \
-	  PIN_SLACK_SPEF=$(ROUTED_RESULTS)/6_0_routed PIN_SLACK_NAME=routed
+	  PIN_SLACK_SPEF=$(RELEASE14_RESULTS)/6_0_routed PIN_SLACK_NAME=routed
 
 # Cells that the layout adds to the synthesized netlist, by class, on the ECO stage's DEF unless
 # GROWTH_DEF names another. It fails on a cell that no class takes, on a remainder and on a class
@@ -347,16 +380,17 @@ cell-growth:
 # The bench with a checker bound into each prov_arbiter. Sign-off's bench may not reach inside the
 # design, so the binding lives here. ARBITER_RTL puts a stand-in arbiter in place of the RTL's, as the
 # bad case in tests/cases.
-ARBITER_RTL ?= rtl/prov_arbiter.sv
+ARBITER_RTL ?= $(filter %/prov_arbiter.sv,$(RESET_X_DESIGN))
 ARBITER_RUNS ?= workload forward sync search host watchdog sendlist resets allresets clockstop nonrt rxrelease
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(call DESIGN_FILES,["bench"]["files"])
+BENCH_INCLUDE := $(call DESIGN_FILES,["bench"]["inc"])
 
 check-arbiter:
-	@$(call need,$(RESET_X_DESIGN) $(SRAM_MODELS) $(BENCH_FILES) $(ARBITER_RTL) tb/prov_arbiter_check.sv)
+	@$(call need,$(RESET_X_DESIGN) $(SRAM_MODELS) $(BENCH_FILES) $(ARBITER_RTL) $(BENCH_INCLUDE)/prov_arbiter_check.sv)
 	rm -rf $(CHECK_DIR)/arbiter
 	mkdir -p $(CHECK_DIR)/arbiter
-	printf '%s\n' +define+FUNCTIONAL +incdir+tb tests/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) \
-	  $(patsubst rtl/prov_arbiter.sv,$(ARBITER_RTL),$(RESET_X_DESIGN)) $(BENCH_FILES) tb/prov_arbiter_check.sv \
+	printf '%s\n' +define+FUNCTIONAL +incdir+$(BENCH_INCLUDE) tests/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	  $(patsubst %/prov_arbiter.sv,$(ARBITER_RTL),$(RESET_X_DESIGN)) $(BENCH_FILES) $(BENCH_INCLUDE)/prov_arbiter_check.sv \
 	  > $(CHECK_DIR)/arbiter/files.f
 	for run in $(ARBITER_RUNS); do \
 	  log=$(CHECK_DIR)/arbiter/$$run.log; \
@@ -384,12 +418,12 @@ CLOCKSTOP_FAULT ?=
 CLOCKSTOP_NETLIST ?=
 CLOCKSTOP_POINTS ?= tests/clockstop_points.txt
 CLOCKSTOP_MISSES ?= tests/clockstop_misses.txt
-CLOCKSTOP_INCLUDE ?= tb
-CLOCKSTOP_RTL = $(if $(CLOCKSTOP_FAULT),$(CLOCKSTOP_DIR)/rtl,rtl)
-CLOCKSTOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CLOCKSTOP_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-CLOCKSTOP_DESIGN = $(if $(CLOCKSTOP_NETLIST),$(CLOCKSTOP_DIR)/cells.v rtl/irt_pkg.sv $(CLOCKSTOP_NETLIST),\
-  $(patsubst rtl/%,$(CLOCKSTOP_RTL)/%,$(CLOCKSTOP_RTL_FILES)))
+CLOCKSTOP_INCLUDE ?= $(BENCH_INCLUDE)
+CLOCKSTOP_RTL_FILES = $(RESET_X_DESIGN)
+CLOCKSTOP_RTL = $(if $(CLOCKSTOP_FAULT),$(CLOCKSTOP_DIR)/rtl,$(patsubst %/,%,$(dir $(firstword $(CLOCKSTOP_RTL_FILES)))))
+CLOCKSTOP_BENCH_FILES = $(BENCH_FILES)
+CLOCKSTOP_DESIGN = $(if $(CLOCKSTOP_NETLIST),$(CLOCKSTOP_DIR)/cells.v $(firstword $(CLOCKSTOP_RTL_FILES)) $(CLOCKSTOP_NETLIST),\
+  $(patsubst $(dir $(firstword $(CLOCKSTOP_RTL_FILES)))%,$(CLOCKSTOP_RTL)/%,$(CLOCKSTOP_RTL_FILES)))
 
 .PHONY: clockstop
 
@@ -397,7 +431,7 @@ clockstop:
 	@$(call need,$(SRAM_MODELS) $(CLOCKSTOP_POINTS) $(CLOCKSTOP_MISSES) $(CLOCKSTOP_FAULT) $(CLOCKSTOP_NETLIST))
 	rm -rf $(CLOCKSTOP_DIR)
 	mkdir -p $(CLOCKSTOP_DIR)
-	$(if $(CLOCKSTOP_FAULT),cp -r rtl $(CLOCKSTOP_DIR)/rtl && patch -s -d $(CLOCKSTOP_DIR) -p1 < $(CLOCKSTOP_FAULT))
+	$(if $(CLOCKSTOP_FAULT),cp -r $(dir $(firstword $(CLOCKSTOP_RTL_FILES))) $(CLOCKSTOP_DIR)/rtl && patch -s -d $(CLOCKSTOP_DIR) -p1 < $(CLOCKSTOP_FAULT))
 	$(if $(CLOCKSTOP_NETLIST),$(call CELL_MODELS,$(CLOCKSTOP_DIR)/cells.v))
 	printf '%s\n' +define+FUNCTIONAL +incdir+$(CLOCKSTOP_INCLUDE) tests/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(CLOCKSTOP_DESIGN) \
 	  $(CLOCKSTOP_BENCH_FILES) > $(CLOCKSTOP_DIR)/files.f

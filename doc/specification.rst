@@ -426,8 +426,15 @@ cycle time 0 to its red end, and its green phase from there to the cycle end.
 
 Each send-list word holds the frame ID, the send offset in nanoseconds within the
 cycle, the reduction ratio exponent and the phase, a last flag and a valid flag.
-Words are in increasing send offset. At each cycle start each pointer restarts at
-its list's first word. A word with valid clear, or the word after the one marked
+Words are in increasing send offset. At each cycle start pointer N loads
+CONTROL.sendN_enable into its fetch flag and restarts at its list's first word. A
+cycle that starts with the bit clear reads no word of list N, so it searches
+nothing for port N, sends none of the list's frames and counts no miss. The bit
+is sampled only there, so a bit cleared in mid-cycle lets the cycle's list run to
+its end, and a search issued before a cycle start still ends with its send or its
+miss after it, whatever the bit. Both bits are cleared by the core reset alone.
+The SRAM's words are undefined after power-up, so the host writes the list and
+its entries before it sets the bit. A word with valid clear, or the word after the one marked
 last, ends the list. A word whose phase does not match this cycle's counter is
 skipped at once, so a list of mixed ratios and phases loses no frame. For a due
 word the pointer waits until the cycle time reaches the send offset and then
@@ -958,12 +965,17 @@ Using a group
 ~~~~~~~~~~~~~
 
 A metal-only fix is made by a script on the release's routed database. The
-script clears the do-not-touch mark on the cells and nets that it uses, connects
-them, and leaves every input that the fix does not need on the group's tie nets.
-It moves no cell and adds none. The nets that it touches are then routed again
-incrementally on Metal1 to Metal5. The fix is checked by comparing every base
-layer and TopMetal1 with the release's GDS. The script and that comparison come
-with the first fix, and neither is part of this release.
+script takes each cell that it uses only while the connection rule still finds it
+free, clears its do-not-touch mark, connects it, and leaves every input that the
+fix does not need on the group's tie nets. It moves no cell, adds none and resizes
+none, and it runs no placement and no repair. The nets whose pins change are
+routed again on Metal2 to Metal5 (Metal1 in the pins), and every other net keeps
+its wiring. To hold them, the script copies each other net's shapes onto it as
+special wiring, which both routers take as fixed, and sets the net's own wire
+aside until the changed nets are routed. The fix is checked by comparing the
+GDS with the release's layer by layer: every layer below Metal1 and every layer
+above Metal5 must be unchanged, together with every placed cell. Release 1.5 is
+the first fix built this way (Send-list enables below).
 
 Group mix
 ~~~~~~~~~
@@ -1271,6 +1283,154 @@ three-input term in one cell, and the xor2 makes a compare or count bit that
 would otherwise take four gates. The pairs of inv, nand2 and nor2 let one group
 serve both ports or both pointers where they sit together, as the miss gates do in
 spare_06_04.
+
+
+Send-list enables
+~~~~~~~~~~~~~~~~~
+
+Release 1.5 builds the send-list fix from the spare groups of release 1.4, on its
+routed database, as it would be built after the masks are made. Its function is
+given in Send lists and phase schedule. The group mix above gated each pointer
+with portN_enable. That bit already starts the receive side, so a device that
+must forward and take sync before its lists exist could not keep its own sends
+off (review item E1), and the fix takes two bits of its own, send0_enable and
+send1_enable in CONTROL bits 6 and 7. With no fetch there is no search and no
+miss, so no miss gate is built.
+
+Nets and cells are named as in release 1.4's routed netlist. Wire is counted as in
+the group mix above.
+
+**CONTROL bits.** CONTROL's flops load ``wdata_q`` through the clock gate
+``clockgate$_17`` (and its copy), whose enable ``_049359_`` is the CONTROL write.
+A spare flop takes an ungated leaf, so a mux2 holds its value outside that write.
+The read data reach ``misc_rdata_q[6]`` and ``[7]`` through a21oi_2 gates
+(``_103854_``, ``_103830_``) whose A2 input (``_049593_``, ``_049596_``) is low
+when another register drives the bit and whose B1 masks writes. ``_049432_``
+decodes the CONTROL address, so the patch ANDs A2 with the inverse of
+(``_049432_`` and the bit). At the CONTROL address every other term of bits 6 and
+7 is 0, so the pin then carries the bit alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Spare kind (master)
+     - Inputs
+     - Output
+   * - ``flop`` (sg13g2_sdfrbp_1)
+     - D from the mux2. CLK, RESET_B, SCE and SCD as below
+     - ``u_host_regs.control_q[6]`` / ``[7]``
+   * - ``mux2`` (sg13g2_mux2_1)
+     - A0 the flop's Q. A1 ``net9131`` / ``net9678`` (copies of ``wdata_q[6]`` and
+       ``wdata_q[7]``). S ``_049359_``
+     - the flop's D
+   * - bit 6: ``nand2_a``, ``nand2_b``, ``inv_b``
+     - ``nand2_a``: ``_049432_``, bit 6. ``nand2_b``: ``_049593_``, ``nand2_a``.
+       ``inv_b``: ``nand2_b``
+     - A2 of ``_103854_``
+   * - bit 7: ``inv_a``, ``a21oi``
+     - ``inv_a``: ``_049596_``. ``a21oi``: A1 ``_049432_``, A2 bit 7, B1 ``inv_a``
+     - A2 of ``_103830_``
+
+The two flops stand in the groups next to CONTROL and take the clock leaf, the
+core reset net and the scan enable net that Spare cell reach lists for core_clk.
+Both reset nets belong to output 9 of ``u_core_reset``, which resets
+``host_regs``. Each flop joins the chain behind a flop of its own clock leaf, so
+the shift step into it sees no skew, and the step out of it sees the skew that
+the chain had there before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - send0_enable
+     - send1_enable
+   * - Group
+     - spare_07_06
+     - spare_08_06
+   * - Clock
+     - ``clock_tap_49_cluster_0_net``, 34 um, 8 sinks with the flop
+     - ``clock_tap_51_cluster_0_net``, 76 um, 8 sinks with the flop
+   * - Reset
+     - ``reset_tree_9_1_3_0_4_net``, 15 um, 8 loads with the flop
+     - ``reset_tree_9_1_4_0_0_net``, 14 um, 8 loads with the flop
+   * - Scan enable
+     - ``net14577``, 15 um, 4 loads with the flop
+     - ``net15655``, 10 um, 7 loads with the flop
+   * - Chain
+     - SCD from ``u_time_base.fraction_q[7]`` (29 um), Q to the SCD of
+       ``u_time_base.fraction_q[9]`` (33 um)
+     - SCD from ``u_context_table.g_quadrant[2].key[40]`` (73 um), Q to the SCD
+       of ``u_time_base.cycle_counter[15]`` (99 um)
+
+The read-back gates of both bits sit in spare_08_06, 81 to 85 um from the
+a22oi gates that drive A2. A first mapping took bit 6's read-back from
+spare_07_06 on the nor4 input (A1), 138 um from its driver, and sign-off read
+1.021 ns of slew there against the 1.0 ns limit.
+
+**Fetch flags.** In spare_06_09, as in the group mix: the mux2 for pointer 0
+(A0 the enable, A1 ``_041382_``, S ``_010659_``) and the o21ai with ``inv_a`` for
+pointer 1 (A1 ``_010659_``, A2 the enable, B1 ``_034321_``), each driving the D
+of its ``fetching_q``. The old next state is 1 at every cycle start, so the
+enable takes its place there and nowhere else.
+
+**Repeaters.** The fetch gates lie about 770 um (bit 6) and 960 um (bit 7) from
+the flops. A spare sdfrbp_1 driving that alone would be near the 1.0 ns slew
+limit at the slow corner (review item E2), so each enable passes through the buf
+of a group about half way: spare_06_07 for bit 6 (380 um from the flop, 386 um to
+spare_06_09) and spare_07_08 for bit 7 (573 um and 384 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Part
+     - Group
+     - New wire
+   * - send0_enable flop and hold
+     - spare_07_06
+     - 273 um (34 to the clock, 15 to the reset, 15 to the scan enable, 29 and
+       33 for the chain, 99 to ``net9131``, 48 to ``_049359_``)
+   * - send1_enable flop and hold
+     - spare_08_06
+     - 507 um (76, 14, 10, 73 and 99, 80 to ``net9678``, 155 to ``_049359_``)
+   * - read-back, bit 6
+     - spare_08_06
+     - 575 um (154 to ``_049432_``, 85 to ``_049593_``, 144 to ``_103854_``,
+       192 to bit 6)
+   * - read-back, bit 7
+     - spare_08_06
+     - 378 um (154, 81 to ``_049596_``, 143 to ``_103830_``)
+   * - repeaters
+     - spare_06_07, spare_07_08
+     - 766 um and 957 um
+   * - fetch flags
+     - spare_06_09
+     - 265 um and 264 um (to ``_041382_`` or ``_034321_``, 113 to
+       ``_010659_``, and the flop's D)
+
+The fix takes 14 cells from 5 groups and about 4.0 mm of new wire. After it no
+net has more than 8 loads: the two clock leaves and the two reset nets have 8,
+``_049432_`` has 8, ``_010659_`` 5, ``_049359_`` 4, each enable 4 (the hold mux,
+the read-back, the repeater and the next flop's SCD), and the chain nets keep
+their count because the next SCD moves to the spare flop's Q.
+
+The nets routed again are the 42 whose pins change, and this is the ECO's goal
+for rerouted nets:
+
+* 14 new nets: the two enables (named ``u_host_regs.control_q[6]`` and ``[7]``
+  after the RTL's registers), the two hold outputs, the two repeated enables,
+  five read-back nets and three fetch nets.
+* 17 nets that gain or lose a pin: ``_049359_``, ``_049432_``, ``_049593_``,
+  ``_049596_``, ``net9131``, ``net9678``, ``_010659_``, ``_041382_``,
+  ``_034321_``, the two clock leaves, the two reset nets, the two scan enable nets
+  and the Q nets of ``fraction_q[7]`` and ``key[40]``.
+* 11 tie nets that lose loads: ``lo_a`` of all five groups, ``hi_a`` of
+  spare_06_09, spare_07_06 and spare_08_06, ``hi_b`` of spare_06_09 and
+  spare_08_06, and ``lo_b`` of spare_08_06.
+
+The ECO stage (``make eco-route``) makes each connection above in this order.
 
 
 Clock tree

@@ -57,8 +57,9 @@ proc connect {inst_name pin_name net_name} {
 
 # Spares of the fix. Each must still be free, and loses its do-not-touch mark.
 set eco_cells {
-  spare_07_06_flop spare_07_06_mux2 spare_07_06_inv_a spare_07_06_a21oi spare_06_07_buf
-  spare_08_06_flop spare_08_06_mux2 spare_08_06_inv_a spare_08_06_a21oi spare_07_08_buf
+  spare_07_06_flop spare_07_06_mux2 spare_06_07_buf
+  spare_08_06_flop spare_08_06_mux2 spare_08_06_inv_a spare_08_06_a21oi
+  spare_08_06_nand2_a spare_08_06_nand2_b spare_08_06_inv_b spare_07_08_buf
   spare_06_09_mux2 spare_06_09_o21ai spare_06_09_inv_a
 }
 foreach name $eco_cells {
@@ -93,17 +94,6 @@ connect spare_07_06_mux2 X send0_enable_next
 connect spare_07_06_flop SCD {u_time_base.fraction_q\[7\]}
 connect {u_time_base.fraction_q\[9\]$_DFFE_PP0P_} SCD {u_host_regs.control_q\[6\]}
 
-# Read-back into misc_rdata_q[6]. _052577_ is low when another register drives bit 6, and
-# _049432_ decodes the CONTROL address, so the a21oi pulls the same pin low for CONTROL with
-# the bit set. The gate after it applies the write's mask.
-connect spare_07_06_inv_a A _052577_
-connect spare_07_06_inv_a Y rdata6_terms
-connect spare_07_06_a21oi A1 _049432_
-connect spare_07_06_a21oi A2 {u_host_regs.control_q\[6\]}
-connect spare_07_06_a21oi B1 rdata6_terms
-connect spare_07_06_a21oi Y rdata6_no_term
-connect _103854_ A1 rdata6_no_term
-
 # send1_enable, CONTROL bit 7, in spare_08_06 (net9678 is a copy of wdata_q[7])
 connect spare_08_06_flop CLK clock_tap_51_cluster_0_net
 connect spare_08_06_flop RESET_B reset_tree_9_1_4_0_0_net
@@ -116,13 +106,27 @@ connect spare_08_06_mux2 S _049359_
 connect spare_08_06_mux2 X send1_enable_next
 connect spare_08_06_flop SCD {u_context_table.g_quadrant\[2\].key\[40\]}
 connect {u_time_base.cycle_counter\[15\]$_DFF_PP0_} SCD {u_host_regs.control_q\[7\]}
-connect spare_08_06_inv_a A _052553_
+
+# Read-back into misc_rdata_q[6] and [7], both in spare_08_06 beside the read multiplexer's last
+# gates. _049593_ and _049596_ are low when another register drives the bit, and _049432_ decodes
+# the CONTROL address, so the patch pulls the same pin low for CONTROL with the bit set. The last
+# gate applies the write's mask as before.
+connect spare_08_06_nand2_a A _049432_
+connect spare_08_06_nand2_a B {u_host_regs.control_q\[6\]}
+connect spare_08_06_nand2_a Y rdata6_select_n
+connect spare_08_06_nand2_b A _049593_
+connect spare_08_06_nand2_b B rdata6_select_n
+connect spare_08_06_nand2_b Y rdata6_terms
+connect spare_08_06_inv_b A rdata6_terms
+connect spare_08_06_inv_b Y rdata6_no_term
+connect _103854_ A2 rdata6_no_term
+connect spare_08_06_inv_a A _049596_
 connect spare_08_06_inv_a Y rdata7_terms
 connect spare_08_06_a21oi A1 _049432_
 connect spare_08_06_a21oi A2 {u_host_regs.control_q\[7\]}
 connect spare_08_06_a21oi B1 rdata7_terms
 connect spare_08_06_a21oi Y rdata7_no_term
-connect _103830_ A1 rdata7_no_term
+connect _103830_ A2 rdata7_no_term
 
 # Each enable is repeated about half way to the send pointers.
 connect spare_06_07_buf A {u_host_regs.control_q\[6\]}
