@@ -230,7 +230,9 @@ CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/6_final.v
 CHECK_DB ?= $(CHECK_LAYOUT)/6_final.odb
 CHECK_LOGS ?= build/layout/logs/ihp-sg13g2/valance_irt/base
-CHECK_STITCH_LOG ?= $(CHECK_LOGS)/3_1_place_gp_skip_io.log $(CHECK_LOGS)/3_3_place_gp.log
+# The ECO stage's log names the spare flops that it put into chains.
+CHECK_ECO_LOG ?= $(if $(filter $(ROUTED_RESULTS),$(CHECK_LAYOUT)),build/layout/logs/ihp-sg13g2/valance_irt/$(SPARE_ECO_VARIANT)/6_0_eco.log)
+CHECK_STITCH_LOG ?= $(CHECK_LOGS)/3_1_place_gp_skip_io.log $(CHECK_LOGS)/3_3_place_gp.log $(CHECK_ECO_LOG)
 CHECK_SPEF ?=
 CHECK_MODE ?= func
 CHECK_SDC ?= constraints/$(CHECK_MODE).sdc
@@ -352,6 +354,22 @@ pin-slack:
 	    timeout 1800 $(ROUTED_TIMER) scripts/pin_slack.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(group|spare|FAIL|PIN SLACK)' $$log; grep -q '^PIN SLACK' $$log || { echo "PIN SLACK FAIL: $$log stopped"; status=1; }; \
 	done; done; exit $$status
+
+# The ECO's new paths (the CONTROL write into the send enables, the enables into the fetch flags
+# and into the read data) at every corner in func, with the slew at the fetch gates
+.PHONY: eco-paths
+eco-paths:
+	@$(call need,$(CHECK_DB) $(CORNER_SPEF_slow) $(CORNER_SPEF_typical) $(CORNER_SPEF_fast))
+	mkdir -p $(CHECK_DIR)
+	@status=0; for corner in slow typical fast; do \
+	  log=$(CHECK_DIR)/eco_paths_$$corner.log; \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; spef=$(CORNER_SPEF_slow);; \
+	    typical) libs="$(CORNER_LIBS_typical)"; spef=$(CORNER_SPEF_typical);; \
+	    fast) libs="$(CORNER_LIBS_fast)"; spef=$(CORNER_SPEF_fast);; esac; \
+	  CHECK_MODE=func CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/func.sdc \
+	    CHECK_SPEF=$$spef timeout 1800 $(ROUTED_TIMER) scripts/eco_paths.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(path|slew|ECO PATHS)' $$log; grep -q '^ECO PATHS' $$log || { echo "ECO PATHS FAIL: $$log stopped"; status=1; }; \
+	done; exit $$status
 
 pin-slack-routed:
 	$(MAKE) pin-slack PIN_SLACK_DB=build/layout/results/ihp-sg13g2/valance_irt/base/6_final.odb \

@@ -1379,7 +1379,10 @@ enable takes its place there and nowhere else.
 the flops. A spare sdfrbp_1 driving that alone would be near the 1.0 ns slew
 limit at the slow corner (review item E2), so each enable passes through the buf
 of a group about half way: spare_06_07 for bit 6 (380 um from the flop, 386 um to
-spare_06_09) and spare_07_08 for bit 7 (573 um and 384 um).
+spare_06_09) and spare_07_08 for bit 7 (573 um and 384 um). With the flop driving
+the first half itself, a first route read 0.80 and 0.91 ns at the repeaters'
+inputs at the slow corner, so each enable also leaves its own group through that
+group's buf, and the flop's Q then drives only short wire.
 
 .. list-table::
    :header-rows: 1
@@ -1402,26 +1405,26 @@ spare_06_09) and spare_07_08 for bit 7 (573 um and 384 um).
    * - read-back, bit 7
      - spare_08_06
      - 378 um (154, 81 to ``_049596_``, 143 to ``_103830_``)
-   * - repeaters
-     - spare_06_07, spare_07_08
+   * - buffers and repeaters
+     - spare_07_06, spare_08_06, spare_06_07, spare_07_08
      - 766 um and 957 um
    * - fetch flags
      - spare_06_09
      - 265 um and 264 um (to ``_041382_`` or ``_034321_``, 113 to
        ``_010659_``, and the flop's D)
 
-The fix takes 14 cells from 5 groups and about 4.0 mm of new wire. After it no
+The fix takes 16 cells from 5 groups and about 4.0 mm of new wire. After it no
 net has more than 8 loads: the two clock leaves and the two reset nets have 8,
 ``_049432_`` has 8, ``_010659_`` 5, ``_049359_`` 4, each enable 4 (the hold mux,
-the read-back, the repeater and the next flop's SCD), and the chain nets keep
+the read-back, the group's buf and the next flop's SCD), and the chain nets keep
 their count because the next SCD moves to the spare flop's Q.
 
-The nets routed again are the 42 whose pins change, and this is the ECO's goal
+The nets routed again are the 44 whose pins change, and this is the ECO's goal
 for rerouted nets:
 
-* 14 new nets: the two enables (named ``u_host_regs.control_q[6]`` and ``[7]``
-  after the RTL's registers), the two hold outputs, the two repeated enables,
-  five read-back nets and three fetch nets.
+* 16 new nets: the two enables (named ``u_host_regs.control_q[6]`` and ``[7]``
+  after the RTL's registers), the two hold outputs, the two buffered and the two
+  repeated enables, five read-back nets and three fetch nets.
 * 17 nets that gain or lose a pin: ``_049359_``, ``_049432_``, ``_049593_``,
   ``_049596_``, ``net9131``, ``net9678``, ``_010659_``, ``_041382_``,
   ``_034321_``, the two clock leaves, the two reset nets, the two scan enable nets

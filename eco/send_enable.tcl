@@ -55,10 +55,30 @@ proc connect {inst_name pin_name net_name} {
   $net setDoNotTouch $marked
 }
 
+# Puts a spare flop into a scan chain behind a flop, ahead of the scan input that this flop drove
+proc join_chain {flop previous} {
+  set block [ord::get_db_block]
+  set chain_net [[[$block findInst $previous] findITerm Q] getNet]
+  set next {}
+  foreach iterm [$chain_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend next [$iterm getInst]
+    }
+  }
+  if {[llength $next] != 1} {
+    error "ECO: $previous drives [llength $next] scan inputs"
+  }
+  set flop_net [[[$block findInst $flop] findITerm Q] getNet]
+  connect $flop SCD [$chain_net getName]
+  connect [[lindex $next 0] getName] SCD [$flop_net getName]
+  puts "ECO: spare flop $flop joins the chain behind [string map {\\ {}} $previous],\
+    ahead of [string map {\\ {}} [[lindex $next 0] getName]]"
+}
+
 # Spares of the fix. Each must still be free, and loses its do-not-touch mark.
 set eco_cells {
-  spare_07_06_flop spare_07_06_mux2 spare_06_07_buf
-  spare_08_06_flop spare_08_06_mux2 spare_08_06_inv_a spare_08_06_a21oi
+  spare_07_06_flop spare_07_06_mux2 spare_07_06_buf spare_06_07_buf
+  spare_08_06_flop spare_08_06_mux2 spare_08_06_buf spare_08_06_inv_a spare_08_06_a21oi
   spare_08_06_nand2_a spare_08_06_nand2_b spare_08_06_inv_b spare_07_08_buf
   spare_06_09_mux2 spare_06_09_o21ai spare_06_09_inv_a
 }
@@ -90,9 +110,8 @@ connect spare_07_06_mux2 A1 net9131
 connect spare_07_06_mux2 S _049359_
 connect spare_07_06_mux2 X send0_enable_next
 
-# The flop joins the chain behind fraction_q[7], a flop of its own clock leaf.
-connect spare_07_06_flop SCD {u_time_base.fraction_q\[7\]}
-connect {u_time_base.fraction_q\[9\]$_DFFE_PP0P_} SCD {u_host_regs.control_q\[6\]}
+# Each flop joins the chain behind a flop of its own clock leaf.
+join_chain spare_07_06_flop {u_time_base.fraction_q\[7\]$_DFFE_PP0P_}
 
 # send1_enable, CONTROL bit 7, in spare_08_06 (net9678 is a copy of wdata_q[7])
 connect spare_08_06_flop CLK clock_tap_51_cluster_0_net
@@ -104,8 +123,7 @@ connect spare_08_06_mux2 A0 {u_host_regs.control_q\[7\]}
 connect spare_08_06_mux2 A1 net9678
 connect spare_08_06_mux2 S _049359_
 connect spare_08_06_mux2 X send1_enable_next
-connect spare_08_06_flop SCD {u_context_table.g_quadrant\[2\].key\[40\]}
-connect {u_time_base.cycle_counter\[15\]$_DFF_PP0_} SCD {u_host_regs.control_q\[7\]}
+join_chain spare_08_06_flop {u_context_table.g_quadrant\[2\].key\[40\]$_DFF_PP0_}
 
 # Read-back into misc_rdata_q[6] and [7], both in spare_08_06 beside the read multiplexer's last
 # gates. _049593_ and _049596_ are low when another register drives the bit, and _049432_ decodes
@@ -128,10 +146,16 @@ connect spare_08_06_a21oi B1 rdata7_terms
 connect spare_08_06_a21oi Y rdata7_no_term
 connect _103830_ A2 rdata7_no_term
 
-# Each enable is repeated about half way to the send pointers.
-connect spare_06_07_buf A {u_host_regs.control_q\[6\]}
+# Each enable leaves its group through the group's buf and is repeated about half way to the send
+# pointers. The flop alone would drive 380 to 570 um to the repeater at up to 0.91 ns of slew at
+# the slow corner, against the 1.0 ns limit.
+connect spare_07_06_buf A {u_host_regs.control_q\[6\]}
+connect spare_07_06_buf X send0_enable_buffered
+connect spare_06_07_buf A send0_enable_buffered
 connect spare_06_07_buf X send0_enable_repeated
-connect spare_07_08_buf A {u_host_regs.control_q\[7\]}
+connect spare_08_06_buf A {u_host_regs.control_q\[7\]}
+connect spare_08_06_buf X send1_enable_buffered
+connect spare_07_08_buf A send1_enable_buffered
 connect spare_07_08_buf X send1_enable_repeated
 
 # Fetch flags in spare_06_09. The old next state is 1 at every cycle start, so the enable takes

@@ -219,7 +219,7 @@ def structure(netlist, masters):
     if odd_plain:
         problems.append(f"{len(odd_plain)} plain flops that are no synchronizer or release stage, "
                         f"such as {', '.join(odd_plain[:4])}")
-    return chains, problems, free_spare_flops, kept_plain
+    return chains, problems, free_spare_flops, kept_plain, spares
 
 
 def main():
@@ -245,6 +245,7 @@ def main():
 
     # Lengths that the stitching reported, where a later stitch replaces an earlier one
     stitched = {}
+    joined = {}
     for layout_log in args.layout_logs:
         try:
             with open(layout_log) as handle:
@@ -253,23 +254,48 @@ def main():
             sys.exit(f"SCAN FAIL: {error}")
         for chain, clock, length in re.findall(r"Scan chain (\d+) on (\S+): (\d+) flops", layout):
             stitched[int(chain)] = (clock, int(length))
+        for flop, previous, following in re.findall(
+                r"^ECO: spare flop (\S+) joins the chain behind (\S+), ahead of (\S+)$", layout, re.M):
+            joined[flop] = (previous, following)
 
     # Chains of the netlist
     try:
         masters = read_lef(args.lef)
         netlist = Netlist(args.netlist, masters)
-        chains, problems, free_spare_flops, kept_plain = structure(netlist, masters)
+        chains, problems, free_spare_flops, kept_plain, spares = structure(netlist, masters)
     except ScanError as error:
         sys.exit(f"SCAN FAIL: {error}")
 
-    print(f"{'chain':>5} {'clock':<9} {'stitched':>8} {'shifted':>8} {'netlist':>8}")
+    # A spare flop that an ECO put into a chain makes that chain one flop longer than stitched, and
+    # must stand where the ECO's log says. A used spare flop that no log names is a failure.
+    added = {}
     for chain in range(CHAINS):
-        clock, expected = stitched.get(chain, ("-", None))
+        flops = chains[chain][0]
+        for index, flop in enumerate(flops):
+            if not group_of(flop, netlist.cells[flop]) or spares.is_free(flop):
+                continue
+            if flop not in joined:
+                failures.append(f"chain {chain}: spare flop {flop} is in the chain, and no ECO log names it")
+                continue
+            neighbours = (flops[index - 1] if index > 0 else None, flops[index + 1] if index + 1 < len(flops) else None)
+            if neighbours != joined[flop]:
+                failures.append(f"chain {chain}: spare flop {flop} stands between {neighbours[0]} and "
+                                f"{neighbours[1]}, the ECO log says {joined[flop][0]} and {joined[flop][1]}")
+            added[chain] = added.get(chain, 0) + 1
+            joined[flop] = None
+    for flop, place in joined.items():
+        if place is not None:
+            failures.append(f"spare flop {flop} of the ECO log is in no chain")
+
+    print(f"{'chain':>5} {'clock':<9} {'stitched':>8} {'ECO':>4} {'shifted':>8} {'netlist':>8}")
+    for chain in range(CHAINS):
+        clock, base = stitched.get(chain, ("-", None))
+        expected = None if base is None else base + added.get(chain, 0)
         length = shifted.get(chain)
         flops, end = chains[chain]
         traced = len(flops) if end == f"scan_in[{chain}]" else None
-        print(f"{chain:>5} {clock:<9} {expected if expected else '-':>8} {length if length else '-':>8} "
-              f"{traced if traced else '-':>8}")
+        print(f"{chain:>5} {clock:<9} {base if base else '-':>8} {added.get(chain, 0):>4} "
+              f"{length if length else '-':>8} {traced if traced else '-':>8}")
         if expected is None:
             failures.append(f"chain {chain}: no length in the layout log")
         elif clock != CLOCKS[chain]:
@@ -281,7 +307,7 @@ def main():
         elif traced is None:
             failures.append(f"chain {chain}: the netlist's chain ends at {end} after {len(flops)} flops")
         elif expected is not None and length != expected:
-            failures.append(f"chain {chain}: {length} flops shifted, {expected} stitched")
+            failures.append(f"chain {chain}: {length} flops shifted, {expected} stitched and joined")
         elif length != traced:
             failures.append(f"chain {chain}: {length} flops shifted, {traced} in the netlist")
     failures += problems
@@ -293,7 +319,8 @@ def main():
     if failures:
         print(f"SCAN FAIL: {len(failures)} problems")
         sys.exit(1)
-    print(f"SCAN PASS: {CHAINS} chains, {sum(shifted.values())} flops, {free_spare_flops} free spare flops left out")
+    print(f"SCAN PASS: {CHAINS} chains, {sum(shifted.values())} flops, {sum(added.values())} spare flops joined by an ECO, "
+          f"{free_spare_flops} free spare flops left out")
 
 
 if __name__ == "__main__":

@@ -87,7 +87,7 @@ except = ["spare_07_06_flop", "spare_08_06_flop"]
 reason = "the two send-enable flops are spare flops that join core_clk leaves with room, so they are new sinks of the clock tree"
 
 # The ECO's own targets: no cell added, removed, moved or resized, and no net routed again beyond
-# the mapping's 42 (the new cells' nets, the nets that gained or lost a pin, and the tie nets that
+# the mapping's 44 (the new cells' nets, the nets that gained or lost a pin, and the tie nets that
 # lost loads).
 [[goal]]
 figure = "cells_added"
@@ -107,7 +107,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 44
 
 [[mode]]
 name = "func"
