@@ -34,7 +34,7 @@ SIGNOFF_OUT := build/signoff
 # Release 1.5 is release 1.4's routed block (the repair stage's variant eco) with the metal-only ECO
 # of eco/ (variant send_enable), and its design is the patched copy of rtl/ and tb/.
 RELEASE14_RESULTS := build/layout/results/ihp-sg13g2/valance_irt/eco
-ROUTED_RESULTS := build/layout/results/ihp-sg13g2/valance_irt/send_enable
+ROUTED_RESULTS ?= build/layout/results/ihp-sg13g2/valance_irt/send_enable
 CHECK_DESIGN ?= eco/design.json
 CHECK_LAYOUT ?= $(ROUTED_RESULTS)
 VIEWS_LAYOUT ?= $(ROUTED_RESULTS)
@@ -77,7 +77,7 @@ check-floorplan: place
 
 # The same targets on the routed block, where utilization must be within a point of 62%
 check-routed-floorplan: route
-	$(MAKE) layout-check LAYOUT_VARIANT=$(SPARE_ECO_VARIANT) LAYOUT_STAGE=6_final
+	$(MAKE) layout-check LAYOUT_VARIANT=$(notdir $(ROUTED_RESULTS)) LAYOUT_STAGE=6_final
 
 clock-report: route
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
@@ -201,7 +201,7 @@ signoff: routed-spef
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
 	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
 	$(MAKE) -o route gate-slew
-	$(MAKE) layout-check LAYOUT_VARIANT=$(SPARE_ECO_VARIANT) LAYOUT_STAGE=6_final
+	$(MAKE) layout-check LAYOUT_VARIANT=$(notdir $(ROUTED_RESULTS)) LAYOUT_STAGE=6_final
 	$(MAKE) pin-sequence
 	$(MAKE) pin-order
 	$(MAKE) cell-growth
@@ -231,7 +231,7 @@ CHECK_NETLIST ?= $(CHECK_LAYOUT)/6_final.v
 CHECK_DB ?= $(CHECK_LAYOUT)/6_final.odb
 CHECK_LOGS ?= build/layout/logs/ihp-sg13g2/valance_irt/base
 # The ECO stage's log names the spare flops that it put into chains.
-CHECK_ECO_LOG ?= $(if $(filter $(ROUTED_RESULTS),$(CHECK_LAYOUT)),build/layout/logs/ihp-sg13g2/valance_irt/$(SPARE_ECO_VARIANT)/6_0_eco.log)
+CHECK_ECO_LOG ?= $(if $(filter %/$(SPARE_ECO_VARIANT),$(CHECK_LAYOUT)),build/layout/logs/ihp-sg13g2/valance_irt/$(SPARE_ECO_VARIANT)/6_0_eco.log)
 CHECK_STITCH_LOG ?= $(CHECK_LOGS)/3_1_place_gp_skip_io.log $(CHECK_LOGS)/3_3_place_gp.log $(CHECK_ECO_LOG)
 CHECK_SPEF ?=
 CHECK_MODE ?= func
@@ -399,7 +399,7 @@ cell-growth:
 # design, so the binding lives here. ARBITER_RTL puts a stand-in arbiter in place of the RTL's, as the
 # bad case in tests/cases.
 ARBITER_RTL ?= $(filter %/prov_arbiter.sv,$(RESET_X_DESIGN))
-ARBITER_RUNS ?= workload forward sync search host watchdog sendlist resets allresets clockstop nonrt rxrelease
+ARBITER_RUNS ?= $(patsubst +test=%,%,$(call DESIGN_FILES,["bench"]["plusargs"]))
 BENCH_FILES := $(call DESIGN_FILES,["bench"]["files"])
 BENCH_INCLUDE := $(call DESIGN_FILES,["bench"]["inc"])
 

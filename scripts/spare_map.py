@@ -2,9 +2,13 @@
 """Map of the spare groups on the routed block, drawn with ImageMagick."""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_rule import Spares  # noqa: E402
 
 
 def main():
@@ -33,8 +37,10 @@ def main():
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     macros = []
     groups = {}
+    masters = {}
     for name, master, x, y, orient in re.findall(
             r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
+        masters[name.replace("\\", "")] = master
         x, y = float(x) / units, float(y) / units
         if master in sizes:
             macros.append((name.split(".")[0], x, y) + sizes[master])
@@ -43,6 +49,22 @@ def main():
             groups.setdefault(match.group(1), []).append((x, y))
     if not macros or not groups:
         sys.exit(f"SPARE MAP FAIL: {len(macros)} macros and {len(groups)} spare groups in {args.def_file}")
+
+    # Groups with a cell that a fix has used, by the connection rule
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    pins = {}
+    net_pins = {}
+    for entry in re.split(r"\n\s*- ", nets)[1:]:
+        net = entry.split(None, 1)[0].replace("\\", "")
+        for cell, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ", 1)[0]):
+            cell = cell.replace("\\", "")
+            net_pins.setdefault(net, []).append((cell, pin))
+            pins.setdefault(cell, {})[pin] = net
+    spares = Spares(masters, pins, net_pins)
+    used = {}
+    for name in masters:
+        if name.startswith("spare_") and name in spares.named and not spares.is_free(name):
+            used.setdefault(spares.named[name][0], []).append(name)
 
     scale = args.width / (die[2] - die[0])
     height = round((die[3] - die[1]) * scale)
@@ -63,8 +85,14 @@ def main():
         px, py = point(cx, cy)
         colour = "blue" if "_w" in name else "red"
         draw += ["-fill", colour, "-stroke", "none", "-draw", f"rectangle {px - 3},{py - 3} {px + 3},{py + 3}"]
+        if name in used:
+            draw += ["-fill", "none", "-stroke", "green", "-strokewidth", "2",
+                     "-draw", f"rectangle {px - 7},{py - 7} {px + 7},{py + 7}", "-strokewidth", "1"]
     subprocess.run(["convert", "-size", f"{args.width}x{height}", "xc:white"] + draw + [args.out], check=True)
-    print(f"SPARE MAP: {len(groups)} groups, {len(macros)} macros, written to {args.out}")
+    for name, cells in sorted(used.items()):
+        print(f"used in {name}: {', '.join(sorted(cells))}")
+    print(f"SPARE MAP: {len(groups)} groups, {len(used)} with used cells ({sum(len(c) for c in used.values())} cells), "
+          f"{len(macros)} macros, written to {args.out}")
 
 
 if __name__ == "__main__":
