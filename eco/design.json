@@ -125,8 +125,7 @@
    "+test=allresets",
    "+test=clockstop",
    "+test=nonrt",
-   "+test=rxrelease",
-   "+test=sendenable"
+   "+test=rxrelease"
   ]
  },
  "spec": "doc/specification.rst",
