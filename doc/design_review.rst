@@ -545,10 +545,12 @@ reviewed with cases worked on the trial, which gave R1 to R10.
        moves cells, and no check compares a fix's base layers with the
        release's.
      - medium
-     - Open. The Spare cells section gives the procedure, and the fix's script
-       and a comparison of every base layer and TopMetal1 with the release's
-       GDS come with the first fix.
-     - The first metal-only fix
+     - Closed in release 1.5: the send-list enables are built by a script on
+       the routed database that adds, moves and resizes no cell, and the GDS is
+       compared with the release's layer by layer.
+     - Release 1.5's ECO configuration (goals of 0 cells added, removed, moved
+       and resized), make compare-gds (planted faults compare_gds_cell_moved and
+       compare_gds_topmetal_added)
    * - R7
      - The send-list mapping put the mux2's select on ``net5926``, which
        already drives 8 loads.
@@ -579,3 +581,64 @@ reviewed with cases worked on the trial, which gave R1 to R10.
      - A used spare flop with its reset and scan enable still tied, built from
        the routed database, fails both.
      - Planted fault recovery_used_spare_flop
+
+
+Release 1.5: send-list enables as a metal-only ECO
+--------------------------------------------------
+
+Release 1.5 builds the send-list enables from release 1.4's spare groups on its
+routed database. The plan was reviewed against the requirements, release 1.4's
+RTL, bench, constraints, specification and interface description, and the sign-off
+command's notes on ECOs, which gave E1 to E3. The written mapping, the ECO script,
+its configuration and the routed ECO block were then reviewed with cases worked
+through them, which gave the rows after E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - E1
+     - Gating each send pointer with portN_enable, which already starts the
+       receive side, means that a device that writes CONTROL = 0x27 at power-up
+       to forward and take sync walks the SRAM's power-up words from the first
+       cycle start, and a host that follows the new order can neither forward
+       nor sync until its lists exist.
+     - high
+     - Two bits of their own, send0_enable and send1_enable (CONTROL bits 6 and
+       7, reset 0 by the core reset, read back), each a spare flop with a hold
+       mux2 and a read-back term.
+     - The send-list run's send-enable part (port enables set, frames forwarded
+       and sync taken with the send enables clear and the lists stale or
+       unwritten; a read-modify-write of CONTROL that keeps both bits)
+   * - E2
+     - The fetch gates take the enables 770 to 960 um from the flops. A spare
+       sdfrbp_1 driving that alone is near the 1.0 ns slew limit at the slow
+       corner.
+     - medium
+     - Each enable leaves its group through the group's buf and passes a second
+       group's buf about half way (a first route with the half-way buf alone
+       read 0.91 ns at its input).
+     - Sign-off's slew check; make eco-paths (0.40 ns worst at the slow corner)
+   * - E3
+     - A word due near the end of a bus cycle is searched in the next one, so
+       "a cycle that starts with the bit clear counts no miss" fails at the
+       boundary.
+     - low
+     - The rule goes by the cycle in which a search is issued, in the interface
+       description and the bench's model.
+     - The send-list run's case with a word due at 31,216 ns and 31,240 ns whose
+       bit is cleared
+   * - E4
+     - The first mapping took bit 6's read-back from the nor4 input of
+       ``_103854_``, 138 um from spare_07_06, and sign-off read 1.021 ns of slew
+       on ``_052577_`` against the 1.0 ns limit.
+     - medium
+     - Both read-back terms sit in spare_08_06 on the a22oi inputs (A2), 81 to
+       85 um from their drivers.
+     - Sign-off's slew check on the ECO block
+
