@@ -9,6 +9,30 @@ left to the top. The pins and registers are described in the Valance-IRT interfa
 description.
 
 
+Changes for the top in release 1.5
+----------------------------------
+
+Release 1.5 is release 1.4's routed block with a fix built from its spare cells in Metal1 to
+Metal5 and Via1 to Via4 alone. The die, the pins and their order, the supply stripes, the
+abstract and every placed cell are release 1.4's, so the top keeps its placement of the block,
+its power connection and its routing to the pins, and the masks below Metal1 and from TopVia1 up
+are unchanged. The timing views, netlist, SPEF and GDS are renewed.
+
+* CONTROL has two new bits, send0_enable (bit 6) and send1_enable (bit 7), both 0 after
+  ``core_rst_n``. A send list runs only in bus cycles that start with its bit set (interface
+  description, section Identification and control). Host software for release 1.4 that writes
+  CONTROL = 0x27 still forwards and takes sync, but sends no provider frame until it also sets
+  the bits, so it must write 0xE7 (or 0x67 or 0xA7 for one port) once the lists are in place.
+* The host's order after power-up and after each ``core_rst_n``: write the phase schedule, the
+  send lists and the context entries that they name, then set the send enables. The port enables
+  may be set earlier, for forwarding and sync.
+* Chains 4 and 6 are one flip-flop longer (1,550), since each send enable is a spare flop that
+  joined a chain. The longest chain takes 1,550 shift cycles.
+* The mask layers that differ from release 1.4's GDS are Metal1 to Metal5 and Via1 to Via4.
+  Every other layer and every placed cell is the same, checked by ``make compare-gds``, and the
+  abstract LEF written from the block equals release 1.4's.
+
+
 Changes for the top in release 1.4
 ----------------------------------
 
@@ -624,13 +648,11 @@ synchronizer stages that are bounded by a maximum delay instead.
   needed, but a restart after the sleep should go through ``reg_rst_n`` in the
   same way as a PHY clock.
 * The SRAMs keep their contents through every reset. After power-up the host must
-  write the send lists, phase schedule and entries before it enables the ports.
-* The send pointers read their list heads at every cycle start, whether the ports
-  are enabled or not, so the host should write the first word of each send list
-  (valid clear for an empty list) within the first bus cycle, 31.25 us after
-  ``core_rst_n`` rises. A head read before that holds whatever the SRAM powered up
-  with and can count a send miss, so take SEND_MISSES as a base only after the
-  lists are written.
+  write the phase schedule, the send lists and their entries before it sets the send
+  enables (CONTROL bits 6 and 7), and after each ``core_rst_n`` it sets them again.
+  While a send enable is clear its pointer reads nothing, so a list that holds the
+  SRAM's power-up words counts no send miss and sends no frame. The port enables
+  start the receive side only and can be set before the lists exist.
 * From release 1.1 a port takes a frame only after it has seen RX_DV low once
   after its reset, so a PHY that comes out of reset in mid-frame, or holds RX_DV
   high while the port's reset ends, loses that frame and none after it. A frame
@@ -653,13 +675,14 @@ shift. ``scan_en`` has its own buffer tree inside the block. Each ``scan_in`` an
 period in shift. In func the block gives them only 2 ns, so the top must hold
 them still outside test.
 
-The layout stitches 17,263 flip-flops, and the scan shift check of the routed
-netlist shifts exactly these lengths. The longest chain takes 1,549 shift cycles,
-62 us at 25 MHz. From release 1.2 most core_clk flip-flops sit behind clock gates
+The layout stitches 17,263 flip-flops, and release 1.5's fix puts its two spare
+flops into chains 4 and 6. The scan shift check of the routed netlist shifts exactly
+these lengths. The longest chain takes 1,550 shift cycles, 62 us at 25 MHz. From release 1.2 most core_clk flip-flops sit behind clock gates
 whose test enable is ``scan_en``, so every gate is open while ``scan_en`` is high
 and the chains shift as before. In capture, with ``scan_en`` low, a gated
 flip-flop takes its clock only when its functional enable is high, as in func.
-Releases 1.0 and 1.1 had chains 0 and 5 at 1,548 and chain 15 at 85 or 86.
+Releases 1.0 and 1.1 had chains 0 and 5 at 1,548 and chain 15 at 85 or 86, and
+releases 1.2 to 1.4 had every core_clk chain at 1,549.
 
 .. list-table::
    :header-rows: 1
@@ -668,9 +691,12 @@ Releases 1.0 and 1.1 had chains 0 and 5 at 1,548 and chain 15 at 85 or 86.
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0 to 10
+   * - 0 to 3, 5, 7 to 10
      - core_clk
      - 1,549
+   * - 4 and 6
+     - core_clk
+     - 1,550
    * - 11
      - rx_clk0
      - 56

@@ -319,7 +319,10 @@ send list N, and the context entries that its words name, before it sets
 sendN_enable, and it sets the bit again after each core reset. Since the port
 enables start only the receive side, a port can forward frames and take sync
 while its send list is still being written. A read-modify-write of CONTROL
-keeps both bits, because they read back as written.
+keeps both bits, because they read back as written. The bits are new in
+release 1.5, whose CONFIG still reads version 0x0100. Release 1.4 reads them as
+0 and ignores a write to them, so software can tell the two apart by setting a
+bit and reading it back.
 
 Interrupts
 ~~~~~~~~~~
