@@ -641,4 +641,16 @@ through them, which gave the rows after E3.
      - Both read-back terms sit in spare_08_06 on the a22oi inputs (A2), 81 to
        85 um from their drivers.
      - Sign-off's slew check on the ECO block
+   * - E5
+     - The interface description said that a cycle start at the edge that
+       loads CONTROL still sees the old value, but a cycle start is a pulse of
+       one core cycle with two edges. A load at the rise that starts the pulse
+       is already seen by the pointers, which take the bits at the rise that
+       ends it.
+     - low
+     - The row names the rise that ends the ``app_cycle_start`` pulse, and
+       says that the order is free for a write within about 3 core cycles of a
+       cycle start, since the host cannot place a write on one core cycle.
+     - The send-list run's loads one core cycle before, at and one core cycle
+       after the rise that ends the pulse
 

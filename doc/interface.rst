@@ -989,9 +989,12 @@ Requests that meet
        this cycle if the pointer has not yet read the word, else in the next
        cycle
    * - host write of CONTROL that changes sendN_enable, near a cycle start
-     - the new value applies from the first cycle start after the core clock
-       edge that loads CONTROL. A cycle start at that same edge still sees the
-       old value
+     - the pointers take the bits at the core_clk rise that ends the
+       ``app_cycle_start`` pulse. A CONTROL load at or before the rise that
+       starts the pulse applies to that bus cycle, and a load at the rise that
+       ends it, or later, applies from the next. The host cannot place a write
+       on one core cycle, so for a write within about 3 core cycles of a cycle
+       start the order is free
    * - host clears sendN_enable while a word of list N is queued or searched
      - the cycle's list runs to its end, and the next cycle reads no word
    * - host writes the phase schedule
