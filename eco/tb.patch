@@ -117,30 +117,11 @@ diff -ruN a/tb/test_resets.svh b/tb/test_resets.svh
      load_entry(0, make_entry(16'h0A01, 1'b0, 1'b0, 2'b11, 0, 31250, 0, 60));
      load_entry(1, make_entry(16'h0A02, 1'b1, 1'b0, 2'b01, 0, 31250, 0, 0));
      load_entry(2, make_entry(16'h0A03, 1'b1, 1'b1, 2'b00, 0, 31250, 16, 60));
-diff -ruN a/tb/valance_irt_tb.sv b/tb/valance_irt_tb.sv
---- a/tb/valance_irt_tb.sv
-+++ b/tb/valance_irt_tb.sv
-@@ -219,6 +219,7 @@
-     `include "test_nonrt.svh"
-     `include "test_stoppoint.svh"
-     `include "test_rxrelease.svh"
-+    `include "test_sendenable.svh"
- 
-     // Background processes of the bench
-     task start();
-@@ -258,6 +259,7 @@
-         "nonrt": run_nonrt();
-         "stoppoint": run_stoppoint();
-         "rxrelease": run_rxrelease();
-+        "sendenable": run_sendenable();
-         default: fail($sformatf("unknown test %s", test_name));
-       endcase
-       finish_run();
 diff -ruN a/tb/test_sendenable.svh b/tb/test_sendenable.svh
 --- a/tb/test_sendenable.svh
 +++ b/tb/test_sendenable.svh
-@@ -0,0 +1,339 @@
-+  // Send enables of CONTROL: lists left unwritten, set at a cycle start, cleared in mid-list, core reset
+@@ -0,0 +1,349 @@
++  // Send enables of CONTROL after the send-list cases: stale lists, set at a cycle start, cleared mid-list, core reset
 +
 +  // Every enabled cycle of list N: a provider frame and a miss early and mid-cycle, and the same pair due
 +  // in the last core cycles, whose answers come after the next cycle start
@@ -315,10 +296,20 @@ diff -ruN a/tb/test_sendenable.svh b/tb/test_sendenable.svh
 +    int synced;
 +    send_word_model list0[$];
 +    send_word_model list1[$];
-+    sim_limit_ns = 1000000;
++    sim_limit_ns = longint'($time) + 1000000;
 +
-+    // List 0 holds stale words that name its provider entry, list 1 is left as the SRAM came up
-+    power_on_reset();
++    // Whole-block reset after the send-list cases, whose expectations are judged first. The resets are
++    // asserted on a 40 ns boundary (the common period of core_clk and reg_clk), from which each of the
++    // three CONTROL loads next to a cycle start below waits one cycle for a reg_clk rise, not up to five.
++    check_expectations_final();
++    wait_until(40.0 * $ceil($realtime / 40.0));
++    all_resets_now();
++    recover_after_all_resets("all resets after the send-list cases");
++
++    // The SRAM keeps the lists across the reset. List 0 is written again with words that name its
++    // provider entry, and list 1 keeps the send-list words, whose entries the reset cleared, so a
++    // pointer that ran without its bit would send on tx0 and count misses on port 1.
++    send_list_from = '{0, 0};
 +    fork
 +      enable_start_monitor();
 +    join_none
@@ -350,8 +341,8 @@ diff -ruN a/tb/test_sendenable.svh b/tb/test_sendenable.svh
 +    wait_cycle_time(c, 20000.0);
 +    check_sync_registers(0, job, 16'd21, 32'd1500, rx_sec, rx_ns);
 +    wait_cycle_time(c + 2, 8000.0);
-+    expect_sends(0, 0, 0, 0, "lists unwritten, send enables clear");
-+    check_counters("lists unwritten");
++    expect_sends(0, 0, 0, 0, "stale lists, send enables clear");
++    check_counters("stale lists");
 +    host_checks++;
 +    if (sync_checked != synced + 1) begin
 +      fail("sync frame not forwarded with the send enables clear");
@@ -479,3 +470,26 @@ diff -ruN a/tb/test_sendenable.svh b/tb/test_sendenable.svh
 +    expect_sends(1, 1, 1, 1, "late words after the last cycle with the bits set");
 +    check_counters("send enables");
 +  endtask
+diff -ruN a/tb/valance_irt_tb.sv b/tb/valance_irt_tb.sv
+--- a/tb/valance_irt_tb.sv
++++ b/tb/valance_irt_tb.sv
+@@ -219,6 +219,7 @@
+     `include "test_nonrt.svh"
+     `include "test_stoppoint.svh"
+     `include "test_rxrelease.svh"
++    `include "test_sendenable.svh"
+ 
+     // Background processes of the bench
+     task start();
+@@ -251,7 +252,10 @@
+         "search": run_search();
+         "host": run_host();
+         "watchdog": run_watchdog_test();
+-        "sendlist": run_sendlist();
++        "sendlist": begin
++          run_sendlist();
++          run_sendenable();
++        end
+         "resets": run_resets();
+         "allresets": run_allresets();
+         "clockstop": run_clockstop();
