@@ -2408,8 +2408,9 @@ Verification
 
 The self-checking testbench and its reference model were written from this
 document and the Valance-IRT interface description by an author other than the
-RTL's. Release 1.0's bench has the eleven runs below, and release 1.1 adds the
-twelfth, rxrelease. Together they take under 40 s in the sign-off simulator, and
+RTL's. Release 1.0's bench has the eleven runs below, release 1.1 adds the
+twelfth, rxrelease, and release 1.5 adds a part to sendlist, since sign-off allows
+twelve runs. Together they take under 40 s in the sign-off simulator, and
 about a minute with the build.
 
 .. list-table::
@@ -2449,7 +2450,13 @@ about a minute with the build.
    * - sendlist
      - mixed reduction ratios and phases on one list, send misses, and on each
        port a transmit reset just before a send and one held over a cycle start
-       with TX_EN and STATUS checked
+       with TX_EN and STATUS checked. From release 1.5 a second part follows a
+       whole-block reset: stale lists with the send enables clear and the port
+       enables set (no send and no miss for two bus cycles while frames are
+       forwarded and sync is taken), the enables loaded one core cycle before,
+       at and after a cycle start, cleared in mid-list, cleared before a word due
+       at the end of a cycle is answered, each port's bit alone, a
+       read-modify-write of CONTROL, and a core reset with the bits set
    * - nonrt
      - slot 1 ownership, unmatched 0x8892 frames, PTCP delay frames, a peer
        transmitter in reset, and red-phase changes at the cycle start
@@ -2480,4 +2487,8 @@ removal report, per domain in func and shift at the slow, typical and fast corne
 release 1.4 these checks tell a free spare cell by its connections (section Spare
 cells): the scan check also traces every chain in the netlist, the floorplan check
 measures each cell's distance to the nearest spare group, and ``make spare-reach``
-holds the table of Spare cell reach to the routed block.
+holds the table of Spare cell reach to the routed block. For release 1.5 the scan
+check takes the spare flops that the ECO's log names as joined to their chains, the
+ECO's new paths are timed at every corner (``make eco-paths``), and the GDS is
+compared with release 1.4's layer by layer (``make compare-gds``). Each existing
+run sets the send enables where it relies on sends.
