@@ -97,7 +97,7 @@ layout-signoff: route eco-synth
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv,frozen \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test test-base check-arbiter test-mutants route equiv-routed eco-equiv early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach compare-gds
+ci: test test-base check-arbiter test-mutants route equiv-routed eco-equiv early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach compare-gds eco-paths
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
@@ -207,6 +207,7 @@ signoff: routed-spef
 	$(MAKE) cell-growth
 	$(MAKE) spare-reach
 	$(MAKE) compare-gds
+	$(MAKE) eco-paths
 	$(MAKE) clockstop
 	$(MAKE) clockstop CLOCKSTOP_NETLIST=$(ROUTED_RESULTS)/6_final.v CLOCKSTOP_JOBS=6 CLOCKSTOP_DIR=build/clockstop_netlist
 

@@ -1181,8 +1181,14 @@ set chain_text "The nearest chain flop is at most [um [lindex $chain_farthest 1]
   $fanout_limit loads."
 puts "summary scan enable: [string map {`` {}} $scan_text] [string map {`` {}} $chain_text]"
 
-set used_text [expr {[llength $used_flops] == 0 ? "The flop of every group is free." :
-  "The flop of [join [lmap name $used_flops {literal $name}] {, }] is no longer free, so an ECO there takes another flop."}]
+set used_names [join [lmap name $used_flops {literal $name}] { and }]
+if {[llength $used_flops] == 0} {
+  set used_text "The flop of every group is free."
+} elseif {[llength $used_flops] == 1} {
+  set used_text "The flop of $used_names is no longer free, so an ECO there takes another flop."
+} else {
+  set used_text "The flops of $used_names are no longer free, so an ECO there takes another group's flop."
+}
 set limit_ps [format %.0f [expr {1000 * $slew_limit}]]
 set margin_text [format %.0f [expr {1000 * $arrival_margin}]]
 
