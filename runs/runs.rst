@@ -6,9 +6,10 @@ One line per run that decided something; the record of each is beside this table
 ``signoff.csv`` beside them is written by the sign-off command (a run with ``--record``) and
 holds the main figures against which every later run is compared. A release run cannot
 record, so a run with ``--record`` on the release's layout comes first. It holds release 1.4's
-figures, renewed from trial B of R25 by the groups that give them (design, placement, routing,
-slack, power, constrained, exceptions); earlier releases' figures are in their commits, and
-release 1.1's rows, named ``valance_irt-eco``, stay in that release's commit.
+figures under ``valance_irt``, renewed from trial B of R25, and release 1.5's under
+``valance_irt-eco``, renewed from the third route of R27 by the groups that give them (bench,
+size, placement, routing, slack, power, constrained, exceptions, sdc). Earlier releases' figures
+are in their commits; release 1.1's ECO rows had the same name and stay in that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +222,11 @@ release 1.1's rows, named ``valance_irt-eco``, stay in that release's commit.
      - 1 track (global route)
      - 0 (main and extra decks)
      - 2.053 cells (62.5%), 56.6 mW, 95,226 cells, die 5.232 mm2
+   * - R27 send-list enables, metal-only ECO on release 1.4's block
+     - three routes of the ECO stage, sign-off on the third (every group but the bench-based ones), record
+     - +0.403 (func slow)
+     - 0
+     - +0.108 fast
+     - n/a (44 nets rerouted)
+     - 0 (router, main deck)
+     - 2.053 cells (62.5%), 56.6 mW, 95,226 cells, 16 spare cells used
