@@ -191,10 +191,11 @@ top-trial:
 	  grep -q '^TOP TRIAL' $(TOP_TRIAL_DIR)/trial.log || echo "TOP TRIAL FAIL: the trial stopped (exit $$status)"; \
 	  test $$status -eq 0 && grep -q '^TOP TRIAL PASS' $(TOP_TRIAL_DIR)/trial.log
 
-# The release run: every stage rebuilt, the release bars and the project's own checks as faults,
-# then the own checks and the clock stop sweep on the RTL and on the routed netlist.
+# The release run: release 1.4's block rebuilt and held to its routed DEF, the ECO applied, the
+# release bars and the project's own checks as faults on the ECO's block, then the own checks and
+# the clock stop sweep on the patched RTL and on the routed netlist.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: routed-spef
+signoff: routed-spef eco-synth
 	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks
 	$(MAKE) pin-slack
