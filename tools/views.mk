@@ -132,9 +132,13 @@ VIEWS_CHECK_NETLIST ?= $(VIEWS_V)
 VIEWS_CHECK_SPEF    ?= $(VIEWS_SPEF)
 
 # The netlist view against the RTL, with the routed block's equivalence job
+# The netlist view is release 1.5's, so it is proved against the patched copy and its synthesis.
+VIEWS_SYNTH_DIR ?= $(SPARE_ECO_SYNTH_DIR)
+VIEWS_RTL_FILES ?= $(SPARE_ECO_RTL_FILES)
 views-check-netlist: $(VIEWS_CHECK_NETLIST)
 	mkdir -p $(VIEWS_DIR)
 	$(MAKE) --no-print-directory equiv-routed EQUIV_ROUTED_NETLIST=$(VIEWS_CHECK_NETLIST) \
+	  SYNTH_DIR=$(VIEWS_SYNTH_DIR) RTL_FILES="$(VIEWS_RTL_FILES)" \
 	  EQUIV_ROUTED_DIR=$(VIEWS_DIR)/equiv EQUIV_THREADS=$(VIEWS_THREADS) > $(VIEWS_DIR)/check_netlist.log 2>&1; \
 	  status=$$?; tail -n 8 $(VIEWS_DIR)/check_netlist.log | cut -c1-300; \
 	  verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(VIEWS_DIR)/check_netlist.log || echo 'no verdict'); \
