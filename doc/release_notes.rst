@@ -1,3 +1,116 @@
+Valance-IRT release 1.5
+=======================
+
+Release 1.5 is release 1.4's routed block with one functional fix built from its spare cells.
+Each send list now runs only while its own bit in CONTROL is set, so a host that writes its lists
+after power-up sees no send and no miss from the SRAM's power-up contents, and a port can forward
+and take sync before its list exists. The fix changes only Metal1 to Metal5 and Via1 to Via4:
+every placed cell, the pins, the supply stripes and the abstract are release 1.4's. Release 1.4's
+RTL, bench, constraints and layout scripts are unchanged, and the build still makes release 1.4's
+routed block byte for byte before the ECO stage runs on it.
+
+What changed
+------------
+
+- CONTROL bits 6 and 7 are send0_enable and send1_enable: 0 after the core reset, written with
+  the rest of CONTROL and read back. Send pointer N loads its bit into its fetch flag at each
+  cycle start, so a cycle that starts with the bit clear fetches nothing, searches nothing,
+  sends no provider frame of list N and counts no miss. A search issued before a cycle start
+  still ends with its send or miss, and clearing a bit in mid-cycle lets that cycle's list run
+  out (interface description, section Identification and control).
+- The RTL change (host registers, send list, send pointer, top) and the bench change are patches
+  in ``eco/`` that the build applies to a copy. The bench's send-list run gains a second part
+  with the new cases, and every run that relies on sends sets the bits.
+- The fix is mapped by hand on release 1.4's routed netlist (the specification's section
+  Send-list enables): per bit a spare flop with a hold mux2, a read-back term into the read
+  multiplexer, the group's buf and a repeater half way, and in one group the two fetch gates.
+  16 cells of 5 groups, 44 nets routed again, about 4 mm of new wire.
+- The ECO stage (``make eco-route``) is a script on release 1.4's routed database. It takes each
+  cell only while the connection rule finds it free, connects it, and routes only the changed
+  nets: every other net's wire is held as fixed special wiring during the route and then takes
+  its own wire back. It adds, removes, moves and resizes no cell and runs no placement or repair.
+- The ECO has its own sign-off configuration with a frozen table (ports, pins, pin order,
+  outline, clock tree, placement and base layers kept, TopVia1 to TopMetal2 held, the two flops
+  as the only new clock sinks) and goals of no cell added, removed, moved or resized and at most
+  44 rerouted nets. ``make compare-gds`` compares the GDS with release 1.4's layer by layer, and
+  ``make eco-paths`` times the new paths at every corner.
+- The scan check takes the two spare flops as joined to chains 4 and 6 by the ECO's log, the
+  spare reach table and map show the used cells, and the views show the abstract unchanged.
+
+What the top must change
+------------------------
+
+Nothing in placement, power or routing. The timing views, netlist, SPEF and GDS are renewed.
+Host software must set the send enables (0xE7 in place of 0x27, or 0x67 or 0xA7 for one port)
+after writing its lists, and again after each core reset. Chains 4 and 6 are one flip-flop
+longer (1,550). The changed masks are Metal1 to Metal5 and Via1 to Via4.
+
+What it cost
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Setup (func, slow), hold (fast)
+     - +0.413 / +0.108 ns
+     - +0.403 / +0.108 ns
+   * - core_clk insertion worst and mean, skew (sign-off)
+     - 2.020 / 1.867 ns, 0.360 ns
+     - 2.020 / 1.867 ns, 0.360 ns
+   * - Clock-pin slew (typical), worst gate net
+     - 126.3 ps, 135.7 ps
+     - 126.3 ps, 135.7 ps
+   * - Recovery (slow), removal func / shift (fast)
+     - +5.313, +0.290 / +0.358 ns
+     - +5.313, +0.290 / +0.358 ns
+   * - Power, typical (mW), clock network
+     - 56.573, 31.898
+     - 56.591, 31.906
+   * - Static drop, fed at both stripe ends
+     - 3.405 mV
+     - 3.407 mV
+   * - Routed wire, vias
+     - 7.519 m, 802,163
+     - 7.523 m, 802,293
+   * - Spare cells free, used
+     - 1,887, 0
+     - 1,871, 16
+
+Sign-off
+--------
+
+Release 1.5 is commit 4a22f6d. A run with ``--record`` on the ECO's third route of R27, whose
+routed DEF the release rebuilt byte for byte, wrote release 1.5's rows of ``runs/signoff.csv``
+first. From a clean checkout of the release commit with an empty build folder, ``make signoff``
+rebuilt release 1.4's block, held its routed DEF to release 1.4's, applied the ECO and gave
+SIGNOFF PASS on the ECO's configuration at the release bars with an empty pending list (32
+groups, the twenty-one own checks caught as faults, the goals on power, die area, drop and the
+ECO's cells and nets met, the record met). Every own check passed after it: scan shift through
+all 16 chains with the two joined spare flops, unknowns after reset, recovery and removal in
+func and shift at three corners, the pin slack, the clock report, the gate slew, the floorplan
+check, the pin sequence and order, the cell growth count, the spare reach table, the GDS
+comparison, the ECO's paths and both clock stop sweeps of 253 points. ``make views`` wrote and
+read back every view, showed the abstract equal to release 1.4's and passed the top trial
+(R28). A first cut, commit 485b61a, passed the same run but its views proved the netlist against
+release 1.4's RTL and did not finish. The kit's extra DRC decks ran to the end on the ECO's GDS,
+which equals the release build's in every shape: 862 rules, no violation (R28).
+
+Unchecked and open
+------------------
+
+Nothing is open in ``signoff/pending``. CONFIG still reads version 0x0100, since the fix leaves
+the constants alone; software tells the releases apart by reading back a send enable. The bench
+places a CONTROL write on a core cycle by the simulator's exact handshake latency. The worst
+setup path lost 10 ps with no changed cell on it, not traced further. The port and host clocks
+reach only the groups near their own logic, mutant 13 survives sign-off's mutant check within
+the bar, the duty of the enables is that of the bench's workload, and the density of TopMetal1
+is left to the top's fill, as in every release.
+
+
 Valance-IRT release 1.4
 =======================
 
@@ -409,7 +522,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 11 11 11 11 12 12
+   :widths: 16 12 10 10 10 10 10 11 11
 
    * - Target (from the specification)
      - Limit
@@ -418,6 +531,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - Release 1.2 (6149985, R21)
      - Release 1.3 (4933374, R24)
      - Release 1.4 (ffe7a24, R26)
+     - Release 1.5 (4a22f6d, R28)
    * - Power, typical corner, workload activity
      - goal 60 mW (release 1.2)
      - 125.9 mW
@@ -425,6 +539,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 56.9 mW (clock network 32.1, flip-flops 23.5)
      - 56.5 mW (clock network 31.8, flip-flops 23.5)
      - 56.6 mW (clock network 31.9, flip-flops 23.4)
+     - 56.6 mW (clock network 31.9, flip-flops 23.5)
    * - core_clk frequency, func, slow corner with 5% OCV
      - 125 MHz (8.0 ns), setup uncertainty 0.24 ns
      - setup WNS +0.472 ns
@@ -432,12 +547,14 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - setup WNS +0.530 ns
      - setup WNS +0.165 ns
      - setup WNS +0.413 ns
+     - setup WNS +0.403 ns
    * - Hold, every corner, hold uncertainty 50 ps
      - 0 ns
      - +0.108 ns (fast), shift +0.108 ns
      - +0.108 ns (fast), shift +0.108 ns
      - +0.108 ns (fast), shift +0.108 ns
      - +0.107 ns (fast), shift +0.107 ns
+     - +0.108 ns (fast), shift +0.108 ns
      - +0.108 ns (fast), shift +0.108 ns
    * - core_clk insertion
      - 2.7 ns
@@ -446,12 +563,14 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 1.956 ns worst, 1.867 ns mean
      - 2.026 ns worst, 1.872 ns mean
      - 2.020 ns worst, 1.867 ns mean
+     - 2.020 ns worst, 1.867 ns mean
    * - Skew in every domain
      - 0.6 ns
      - core_clk 0.453 ns (own), 0.450 ns (sign-off)
      - 0.453 ns (own), 0.450 ns (sign-off)
      - core_clk 0.319 ns (own), 0.334 ns (sign-off); gated and plain sinks within one spread
      - core_clk 0.399 ns (own), 0.415 ns (sign-off)
+     - core_clk 0.355 ns (own), 0.360 ns (sign-off)
      - core_clk 0.355 ns (own), 0.360 ns (sign-off)
    * - Recovery and removal on every asynchronous reset, all corners
      - 0 ns
@@ -460,12 +579,14 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - recovery +5.008 ns (core_clk, slow); func removal +0.250 ns, shift removal +0.357 ns (own report, both at fast)
      - recovery +5.227 ns (core_clk, slow); func removal +0.216 ns, shift removal +0.259 ns (own report, both at fast)
      - recovery +5.313 ns (core_clk, slow); func removal +0.290 ns, shift removal +0.358 ns (own report, both at fast)
+     - as release 1.4, the two new reset pins included
    * - Clock-pin slew at typical, gate outputs included
      - 150 ps
      - 143.5 ps
      - 143.5 ps
      - 123.5 ps (sign-off); gate nets at most 131.8 ps (own, 140 ps bar)
      - 122.5 ps (sign-off); gate nets at most 132.6 ps (own)
+     - 126.3 ps (sign-off); gate nets at most 135.7 ps (own)
      - 126.3 ps (sign-off); gate nets at most 135.7 ps (own)
    * - Static IR drop per rail
      - 3%
@@ -474,6 +595,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 0.05% (0.61 mV)
      - 0.28% (3.37 mV), fed at both ends of every stripe; goal 16 mV
      - 0.28% (3.41 mV), fed at both ends of every stripe
+     - 0.28% (3.41 mV), fed at both ends of every stripe
    * - Utilization on a 1.4:1 rectangle
      - 62% (within a point)
      - 61.9%
@@ -481,12 +603,14 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 59.40%, same core
      - 62.10% on the new core
      - 62.54% on release 1.3's core, spare cells included
+     - 62.54%, release 1.4's cells
    * - Outline (locked goal)
      - die at most 5,481,000 um2
      - 5,480,097.6 um2
      - same
      - same, pins from the pin order
      - 5,231,975 um2 (goal 5,232,100), pins in the committed order
+     - 5,231,975 um2, as release 1.3
      - 5,231,975 um2, as release 1.3
    * - Signals on Metal1 to Metal5, TopMetal2 empty
      - 
@@ -495,8 +619,10 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - router and floorplan check
      - router and floorplan check
      - router and floorplan check
+     - router and floorplan check; the ECO changes Metal1 to Metal5 and Via1 to Via4 only
    * - Bridge delay (last frame-ID nibble to decision)
      - 12 cycles
+     - 5 cycles
      - 5 cycles
      - 5 cycles
      - 5 cycles
@@ -509,6 +635,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 11 cycles
      - 11 cycles
      - 11 cycles
+     - 11 cycles
    * - Bench time, all runs together
      - 40 s
      - 35.0 s (11 runs)
@@ -516,6 +643,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 38.8 s in the R21 run beside other groups, 34.9 s in the recording run (12 runs)
      - 29.9 s in the R24 run (12 runs)
      - 26.5 s in the R26 run (12 runs)
+     - 26.7 s in the R28 run (12 runs)
    * - Clock stop at any point of the bus cycle
      - no RT_CLASS_3 loss, no slip, next frame accepted
      - 241 points, 6 listed misses
@@ -523,6 +651,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 253 points pass on the RTL and on the routed netlist; a receive port without the idle rule fails
      - 253 points pass on the RTL and on the routed netlist
      - 253 points pass on the RTL and on the routed netlist
+     - 253 points pass on the patched RTL and on the routed netlist
    * - Placed cells
      - about 108,000 (planned)
      - 108,139
@@ -530,6 +659,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 93,950 (synthesis 69,819, 12,699 gated flip-flops, 3,750 gate copies)
      - 93,496 (synthesis 69,819, 12,699 gated flip-flops, 3,735 gate copies)
      - 95,226 (synthesis 69,819, 1,887 spare cells)
+     - 95,226, as release 1.4 (16 spare cells used by the ECO)
    * - Router DRC, antennas, LVS
      - 0
      - 0, 0, clean
@@ -537,7 +667,9 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 0, 0, clean
      - 0, 0, clean
      - 0, 0, clean
+     - 0, 0, clean
    * - Kit DRC, main deck
+     - 0
      - 0
      - 0
      - 0
@@ -551,3 +683,4 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 0 in every deck on the release's own GDS (862 rules, run in the next job, R21)
      - 0 in every deck (862 rules) on a GDS equal to the release's but for its dates, run beside the release (R24)
      - 0 in every deck on the release's own GDS (862 rules, run beside the release, R26)
+     - 0 in every deck (862 rules) on the ECO's GDS, equal to the release's in every shape (R28)
