@@ -1,4 +1,4 @@
-.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/rel14/build/layout/results/ihp-sg13g2/valance_irt/eco (6_final.odb sha256 87703da59c6e), sources at commit ffe7a24.
+.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/rel15b/build/layout/results/ihp-sg13g2/valance_irt/send_enable (6_final.odb sha256 0dee90b4d5ff), sources at commit 4a22f6d.
 
 Valance-IRT recovery and removal report
 =======================================
@@ -19,7 +19,7 @@ read as sign-off reads them. A reset pin counts as checked when it has both a re
 removal check. The reset of an end is the register or input that starts its worst path, with
 the reset inputs that clear that register in parentheses.
 
-The 111 free spare flip-flops are left out of every count. A spare is free while its
+The 109 free spare flip-flops are left out of every count. A spare is free while its
 inputs stay on its group's tie nets and its outputs have no load, so its reset is held low and
 has nothing to time. A spare flip-flop that an ECO has used is functional logic and is checked
 like any other.
@@ -62,7 +62,7 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Removal typical (ns)
      - Removal fast (ns)
    * - ``core_clk``
-     - 17155
+     - 17157
      - +5.313
      - +6.248
      - +6.770
@@ -328,50 +328,50 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Removal typical (ns)
      - Removal fast (ns)
    * - ``core_clk``
-     - 17167
-     - +23.894
-     - +26.143
-     - +27.387
+     - 17169
+     - +23.893
+     - +26.142
+     - +27.386
      - +0.995
      - +0.580
      - +0.358
    * - ``reg_clk``
      - 91
-     - +22.803
-     - +25.494
-     - +26.988
+     - +22.801
+     - +25.493
+     - +26.986
      - +2.295
      - +1.391
      - +0.903
    * - ``rx_clk0``
      - 67
-     - +23.929
+     - +23.928
      - +26.144
-     - +27.366
+     - +27.365
      - +1.491
      - +0.903
      - +0.589
    * - ``rx_clk1``
      - 67
-     - +24.428
+     - +24.427
      - +26.467
-     - +27.593
+     - +27.592
      - +1.514
      - +0.922
      - +0.604
    * - ``tx_clk0``
      - 24
-     - +24.738
+     - +24.736
      - +26.656
-     - +27.714
+     - +27.713
      - +1.583
      - +0.960
      - +0.624
    * - ``tx_clk1``
      - 24
-     - +24.059
-     - +26.220
-     - +27.438
+     - +24.058
+     - +26.219
+     - +27.436
      - +1.687
      - +1.015
      - +0.651
@@ -387,37 +387,37 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +23.894
+     - +23.893
      - ``u_context_table.rb_word1_q[20]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +26.143
+     - +26.142
      - ``u_context_table.g_quadrant[0].g_entry[8].u_entry.action[0]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +27.387
+     - +27.386
      - ``u_context_table.g_quadrant[0].g_entry[8].u_entry.action[0]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +22.803
+     - +22.801
      - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - typical
-     - +25.494
+     - +25.493
      - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - fast
-     - +26.988
+     - +26.986
      - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
      - slow
-     - +23.929
+     - +23.928
      - ``u_rx_fifo0.wr_bin_q[2]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk0``
@@ -427,12 +427,12 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - ``rx_rst0_n``
    * - ``rx_clk0``
      - fast
-     - +27.366
+     - +27.365
      - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk1``
      - slow
-     - +24.428
+     - +24.427
      - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``rx_clk1``
@@ -442,12 +442,12 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - ``rx_rst1_n``
    * - ``rx_clk1``
      - fast
-     - +27.593
+     - +27.592
      - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``tx_clk0``
      - slow
-     - +24.738
+     - +24.736
      - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk0``
@@ -457,22 +457,22 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - ``tx_rst0_n``
    * - ``tx_clk0``
      - fast
-     - +27.714
+     - +27.713
      - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``tx_rst0_n``
    * - ``tx_clk1``
      - slow
-     - +24.059
+     - +24.058
      - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
    * - ``tx_clk1``
      - typical
-     - +26.220
+     - +26.219
      - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
    * - ``tx_clk1``
      - fast
-     - +27.438
+     - +27.436
      - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``tx_rst1_n``
 
@@ -708,7 +708,7 @@ In the shift mode these pins have ordinary recovery and removal checks and are c
    * - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.536
+     - +4.535
      - +5.864
      - +6.591
      - none

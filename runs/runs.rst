@@ -230,3 +230,11 @@ are in their commits; release 1.1's ECO rows had the same name and stay in that 
      - n/a (44 nets rerouted)
      - 0 (router, main deck)
      - 2.053 cells (62.5%), 56.6 mW, 95,226 cells, 16 spare cells used
+   * - R28 release 1.5, commit 4a22f6d
+     - release 1.4's block rebuilt and held to its DEF, the ECO applied, sign-off at the release bars, own checks, sweeps, views, extra decks
+     - +0.403 (func slow)
+     - 0
+     - +0.108 fast
+     - n/a (44 nets rerouted)
+     - 0 (main and extra decks)
+     - 2.053 cells (62.5%), 56.6 mW, 95,226 cells, die 5.232 mm2
