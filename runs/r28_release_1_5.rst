@@ -68,7 +68,8 @@ Sign-off
    SIGNOFF PASS valance_irt-eco: 32 passed; not applicable: rebuilt, levels
    figures: bench_bridge_cycles=5 bench_commit_cycles=11 synth_cells=69894 die_area_um2=5.232e+06
             core_area_um2=5.122e+06 cell_area_um2=2.0534e+06 wire_length_um=7.5227e+06
-            power_mw=56.591 period_ns=8 se
+            power_mw=56.591 period_ns=8 setup_slack_ns=0.40311 hold_slack_ns=0.10766
+            timed_endpoints=1.1409e+05 exceptions=20 excepted_endpoints=762 max_delays_ns=8
 
 The goals are the locked ones and the project's: power at most 60 mW (56.591), die area at most
 5,232,100 um2 (5,231,975), static drop at most 16 mV (3.407 mV), and the ECO's no cell added,
