@@ -643,7 +643,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 38.8 s in the R21 run beside other groups, 34.9 s in the recording run (12 runs)
      - 29.9 s in the R24 run (12 runs)
      - 26.5 s in the R26 run (12 runs)
-     - 26.7 s in the R28 run (12 runs)
+     - 27.2 s in the R28 run (12 runs)
    * - Clock stop at any point of the bus cycle
      - no RT_CLASS_3 loss, no slip, next frame accepted
      - 241 points, 6 listed misses

@@ -43,7 +43,7 @@ releases' figures are in the release notes.
 | Signals on Metal1 to Metal5, TopMetal2 empty |  | router and floorplan check | met |
 | Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles | met |
 | Commit of a 1,440-byte frame | 200 cycles | 11 cycles | met |
-| Bench time, all runs together | 40 s | 26.7 s in the R28 run (12 runs) | met |
+| Bench time, all runs together | 40 s | 27.2 s in the R28 run (12 runs) | met |
 | Clock stop at any point of the bus cycle | no RT_CLASS_3 loss, no slip, next frame accepted | 253 points pass on the patched RTL and on the routed netlist | met |
 | Placed cells | about 108,000 (planned) | 95,226 (release 1.4's, 1,887 spare cells of which 16 used) | reported |
 | Router DRC, antennas, LVS | 0 | 0, 0, clean | met |
