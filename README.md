@@ -64,7 +64,8 @@ added, removed, moved or resized, ports, pins, placement, clock tree and base la
 TopVia1 to TopMetal2 held. The GDS comparison closes review item R6 of release 1.4. Setup lost
 10 ps (+0.413 to +0.403 ns) on release 1.4's worst path and power rose by 0.018 mW (R27). The
 review found E1 to E3 in the plan and E4 and E5 in the mapping and the written rule, all fixed.
-The pending list is empty. CI (`.ci/run`) on a clean clone with an empty HOME passed in 1,728 s on be35c4d, whose code is the release commit's.
+The pending list is empty. CI (`.ci/run`) on a clean clone with an empty HOME passed in
+1,728 s on be35c4d, whose code is the release commit's.
 
 Closed in earlier releases, with their figures in the release notes: the full-size RTL with 48
 context entries, its bench, coverage and mutants (1.0), the receive rule after a clear (1.1),
