@@ -1,13 +1,10 @@
 # Valance-IRT build: bench, synthesis, layout and sign-off
 #
-#   make test        bench and design checks on the patched copy (the command CI runs first)
-#   make test-base   the same on release 1.4's RTL and bench
+#   make test        bench and design checks (the command CI runs first)
 #   make synth       gate netlist at the slow corner
 #   make place       floorplan, scan, power grid and placement, placed DEF
-#   make route       clock tree, routing, fill and the repair stage (release 1.4), then the metal-only
-#                    ECO of release 1.5, routed DEF and GDS of each
-#   make equiv-routed  release 1.4's routed netlist proved equal to the RTL (eco-equiv: release 1.5's)
-#   make compare-gds  release 1.5's GDS against release 1.4's, layer by layer
+#   make route       clock tree, routing, fill and the repair stage, routed DEF and GDS
+#   make equiv-routed  the repair stage's netlist proved equal to the RTL
 #   make check-arbiter  the provider arbitration rule through the bench, in the RTL
 #   make ci          everything CI runs
 #   make signoff     the whole sign-off run at the release bars, the project's own scripts and the
@@ -27,15 +24,12 @@
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
-SIGNOFF_CONFIG := signoff/valance_irt_eco.toml
-SIGNOFF_BASE_CONFIG := signoff/valance_irt.toml
+SIGNOFF_CONFIG := signoff/valance_irt.toml
 SIGNOFF_OUT := build/signoff
 
-# Release 1.5 is release 1.4's routed block (the repair stage's variant eco) with the metal-only ECO
-# of eco/ (variant send_enable), and its design is the patched copy of rtl/ and tb/.
-RELEASE14_RESULTS := build/layout/results/ihp-sg13g2/valance_irt/eco
-ROUTED_RESULTS ?= build/layout/results/ihp-sg13g2/valance_irt/send_enable
-CHECK_DESIGN ?= eco/design.json
+# The signed-off layout is the repair stage's result
+ROUTED_RESULTS ?= build/layout/results/ihp-sg13g2/valance_irt/eco
+CHECK_DESIGN ?= design.json
 CHECK_LAYOUT ?= $(ROUTED_RESULTS)
 VIEWS_LAYOUT ?= $(ROUTED_RESULTS)
 
@@ -45,17 +39,13 @@ include tools/checks.mk
 include tools/views.mk
 include tools/clockstop.mk
 include tools/power.mk
-include tools/eco.mk
 
 .PHONY: pin-order pin-sequence pin-order-update top-trial picture spare-map test test-mutants place route early check-floorplan check-routed-floorplan clock-report gate-slew routed-spef layout-signoff ci signoff clean
 
-test: eco-src
+test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
 
-test-base:
-	signoff run $(SIGNOFF_BASE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test_base
-
-test-mutants: eco-src
+test-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(SIGNOFF_OUT)/mutants
 
 place: synth
@@ -66,11 +56,9 @@ route: place
 	$(MAKE) layout-final
 	$(MAKE) layout-route-def
 	$(MAKE) layout-eco
-	$(MAKE) eco-route
 
-# Release 1.4's placement, from which the ECO's block keeps every cell
 early: place
-	signoff run $(SIGNOFF_BASE_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 check-floorplan: place
 	$(MAKE) layout-check
@@ -93,16 +81,16 @@ routed-spef: route
 	$(MAKE) layout-spef TIMING_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb
 
 # The layout's own sign-off groups on the routed block: what CI holds every landing to
-layout-signoff: route eco-synth
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv,frozen \
+layout-signoff: route
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test test-base check-arbiter test-mutants route equiv-routed eco-equiv early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach compare-gds eco-paths
+ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
-	$(MAKE) layout-image LAYOUT_VARIANT=$(SPARE_ECO_VARIANT) LAYOUT_STAGE=6_final
-	convert build/layout/reports/ihp-sg13g2/valance_irt/$(SPARE_ECO_VARIANT)/6_final.png -resize 800x doc/images/layout.png
+	$(MAKE) layout-image LAYOUT_VARIANT=eco LAYOUT_STAGE=6_final
+	convert build/layout/reports/ihp-sg13g2/valance_irt/eco/6_final.png -resize 800x doc/images/layout.png
 
 # Map of the spare groups on the routed block (bands blue, grid red), 800 pixels wide
 spare-map:
@@ -191,11 +179,10 @@ top-trial:
 	  grep -q '^TOP TRIAL' $(TOP_TRIAL_DIR)/trial.log || echo "TOP TRIAL FAIL: the trial stopped (exit $$status)"; \
 	  test $$status -eq 0 && grep -q '^TOP TRIAL PASS' $(TOP_TRIAL_DIR)/trial.log
 
-# The release run: release 1.4's block rebuilt and held to its routed DEF, the ECO applied, the
-# release bars and the project's own checks as faults on the ECO's block, then the own checks and
-# the clock stop sweep on the patched RTL and on the routed netlist.
+# The release run: every stage rebuilt, the release bars and the project's own checks as faults,
+# then the own checks and the clock stop sweep on the RTL and on the routed netlist.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: routed-spef eco-synth
+signoff: routed-spef
 	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks
 	$(MAKE) pin-slack
@@ -207,8 +194,6 @@ signoff: routed-spef eco-synth
 	$(MAKE) pin-order
 	$(MAKE) cell-growth
 	$(MAKE) spare-reach
-	$(MAKE) compare-gds
-	$(MAKE) eco-paths
 	$(MAKE) clockstop
 	$(MAKE) clockstop CLOCKSTOP_NETLIST=$(ROUTED_RESULTS)/6_final.v CLOCKSTOP_JOBS=6 CLOCKSTOP_DIR=build/clockstop_netlist
 
@@ -232,9 +217,7 @@ CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/6_final.v
 CHECK_DB ?= $(CHECK_LAYOUT)/6_final.odb
 CHECK_LOGS ?= build/layout/logs/ihp-sg13g2/valance_irt/base
-# The ECO stage's log names the spare flops that it put into chains.
-CHECK_ECO_LOG ?= $(if $(filter %/$(SPARE_ECO_VARIANT),$(CHECK_LAYOUT)),build/layout/logs/ihp-sg13g2/valance_irt/$(SPARE_ECO_VARIANT)/6_0_eco.log)
-CHECK_STITCH_LOG ?= $(CHECK_LOGS)/3_1_place_gp_skip_io.log $(CHECK_LOGS)/3_3_place_gp.log $(CHECK_ECO_LOG)
+CHECK_STITCH_LOG ?= $(CHECK_LOGS)/3_1_place_gp_skip_io.log $(CHECK_LOGS)/3_3_place_gp.log
 CHECK_SPEF ?=
 CHECK_MODE ?= func
 CHECK_SDC ?= constraints/$(CHECK_MODE).sdc
@@ -267,24 +250,6 @@ RESET_PORTS := core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n
 
 # Stops with a message when an input is missing
 need = for file in $(1); do test -s $$file || { echo "CHECK FAIL: missing $$file"; exit 1; }; done
-
-# Release 1.5's GDS against release 1.4's, both from this build: the layers below Metal1, the
-# layers above Metal5 and every placed cell unchanged, the Metal1 to Metal5 and Via1 to Via4 masks
-# listed
-COMPARE_GDS_REFERENCE ?= $(RELEASE14_RESULTS)/6_final.gds
-COMPARE_GDS_NEW       ?= $(ROUTED_RESULTS)/6_final.gds
-COMPARE_GDS_REPORT    ?= build/compare_gds/compare_gds.txt
-PYTHON_EXE            ?= python3
-
-.PHONY: compare-gds
-
-compare-gds:
-	@$(call need,$(COMPARE_GDS_REFERENCE) $(COMPARE_GDS_NEW))
-	rm -f $(COMPARE_GDS_REPORT)
-	mkdir -p $(dir $(COMPARE_GDS_REPORT))
-	timeout 600 $(PYTHON_EXE) scripts/compare_gds.py $(COMPARE_GDS_REFERENCE) $(COMPARE_GDS_NEW) $(COMPARE_GDS_REPORT); \
-	  status=$$?; tail -n 1 $(COMPARE_GDS_REPORT) 2>/dev/null | grep -q '^COMPARE GDS' || echo "COMPARE GDS FAIL: the run stopped (exit $$status)"; \
-	  test $$status -eq 0 && tail -n 1 $(COMPARE_GDS_REPORT) | grep -q '^COMPARE GDS PASS'
 
 .PHONY: checks check-scan check-reset-x check-recovery check-recovery-slow check-recovery-typical check-recovery-fast \
   check-recovery-modes recovery-report check-arbiter
@@ -357,25 +322,9 @@ pin-slack:
 	  grep -E '^(group|spare|FAIL|PIN SLACK)' $$log; grep -q '^PIN SLACK' $$log || { echo "PIN SLACK FAIL: $$log stopped"; status=1; }; \
 	done; done; exit $$status
 
-# The ECO's new paths (the CONTROL write into the send enables, the enables into the fetch flags
-# and into the read data) at every corner in func, with the slew at the fetch gates
-.PHONY: eco-paths
-eco-paths:
-	@$(call need,$(CHECK_DB) $(CORNER_SPEF_slow) $(CORNER_SPEF_typical) $(CORNER_SPEF_fast))
-	mkdir -p $(CHECK_DIR)
-	@status=0; for corner in slow typical fast; do \
-	  log=$(CHECK_DIR)/eco_paths_$$corner.log; \
-	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; spef=$(CORNER_SPEF_slow);; \
-	    typical) libs="$(CORNER_LIBS_typical)"; spef=$(CORNER_SPEF_typical);; \
-	    fast) libs="$(CORNER_LIBS_fast)"; spef=$(CORNER_SPEF_fast);; esac; \
-	  CHECK_MODE=func CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/func.sdc \
-	    CHECK_SPEF=$$spef timeout 1800 $(ROUTED_TIMER) scripts/eco_paths.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(path|slew|ECO PATHS)' $$log; grep -q '^ECO PATHS' $$log || { echo "ECO PATHS FAIL: $$log stopped"; status=1; }; \
-	done; exit $$status
-
 pin-slack-routed:
 	$(MAKE) pin-slack PIN_SLACK_DB=build/layout/results/ihp-sg13g2/valance_irt/base/6_final.odb \
-	  PIN_SLACK_SPEF=$(RELEASE14_RESULTS)/6_0_routed PIN_SLACK_NAME=routed
+	  PIN_SLACK_SPEF=$(ROUTED_RESULTS)/6_0_routed PIN_SLACK_NAME=routed
 
 # Cells that the layout adds to the synthesized netlist, by class, on the ECO stage's DEF unless
 # GROWTH_DEF names another. It fails on a cell that no class takes, on a remainder and on a class

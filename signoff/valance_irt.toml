@@ -1,6 +1,4 @@
-# Valance-IRT sign-off configuration of release 1.4, the routed block that release 1.5's ECO starts
-# from. The own checks' commands name that block and release 1.4's design, since the Makefile's
-# defaults are release 1.5's.
+# Valance-IRT sign-off configuration: the implementation's part
 include = "signoff/valance_irt.limits.toml"
 design = "design.json"
 patience = 3
@@ -142,125 +140,125 @@ reason = "request fields and read data, held while their handshake level is up a
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/cases/cut_scan_chain.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v build/cut_scan_chain.v 3 && mv build/cut_scan_chain.v build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json check-scan"
+command = "make check-scan"
 says = "SCAN FAIL: 3 problems"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
 
 [[fault]]
 name = "scan_stitch_wrong"
 build = "python3 tests/cases/wrong_stitch.py build/layout/logs/ihp-sg13g2/valance_irt/base/3_3_place_gp.log build/wrong_stitch.log && mv build/wrong_stitch.log build/layout/logs/ihp-sg13g2/valance_irt/base/3_3_place_gp.log"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json check-scan"
+command = "make check-scan"
 says = "SCAN FAIL: 2 problems"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
 
 [[fault]]
 name = "scan_spare_flop_in_chain"
 build = "python3 tests/cases/spare_flop_in_chain.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v build/spare_flop_in_chain.v 4 spare_05_03_flop && mv build/spare_flop_in_chain.v build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json check-scan"
+command = "make check-scan"
 says = "FAIL chain 4: spare flop spare_05_03_flop cannot shift, CLK, RESET_B, SCE still on its group's tie net spare_05_03_lo_a"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
 
 [[fault]]
 name = "unreset_outputs"
 build = "cp tests/cases/unreset_outputs.sv rtl/unreset_outputs.sv && mv rtl/unreset_outputs.sv rtl/valance_irt.sv"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json check-reset-x"
+command = "make check-reset-x"
 says = "RESET X FAIL: unknown outputs in 128 of 128 core cycles"
 
 [[fault]]
 name = "bad_recovery"
 build = "{ cat constraints/func.sdc; grep -v '^source' tests/cases/bad_recovery.sdc; } > constraints/bad_recovery.sdc && mv constraints/bad_recovery.sdc constraints/func.sdc"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json check-recovery-slow"
+command = "make check-recovery-slow"
 says = "RECOVERY REMOVAL FAIL func slow"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef"]
 
 [[fault]]
 name = "recovery_used_spare_flop"
 build = "make layout-bad-used-spare BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb BAD_CASE_OUTPUT=build/used_spare_flop.odb && mv build/used_spare_flop.odb build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json check-recovery-slow"
+command = "make check-recovery-slow"
 says = "FAIL spare_08_04_flop/RESET_B (none) has no recovery or removal check"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef"]
 
 [[fault]]
 name = "sram_hold_short"
 build = "{ cat constraints/func.sdc; grep -v '^source' tests/cases/bad_pin_slack.sdc; } > constraints/bad_pin_slack.sdc && mv constraints/bad_pin_slack.sdc constraints/func.sdc"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json pin-slack"
+command = "make pin-slack"
 says = "PIN SLACK FAIL func slow"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_fast.spef"]
 
 [[fault]]
 name = "bad_clock_tree"
 build = "make layout-bad-clock-tree BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb BAD_CASE_OUTPUT=build/bad_clock_tree.odb && mv build/bad_clock_tree.odb build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json -o route clock-report"
+command = "make -o route clock-report"
 says = "skew reg_clk                 FAIL"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.spef"]
 
 [[fault]]
 name = "gate_net_overloaded"
 build = "make layout-bad-gate-net BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb BAD_CASE_OUTPUT=build/bad_gate_net.odb && mv build/bad_gate_net.odb build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json -o route gate-slew"
+command = "make -o route gate-slew"
 says = "GATE SLEW FAIL"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.spef"]
 
 [[fault]]
 name = "bad_floorplan"
 build = "make layout-bad-floorplan BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/base/3_place.def BAD_CASE_OUTPUT=build/bad_floorplan.def && mv build/bad_floorplan.def build/layout/results/ihp-sg13g2/valance_irt/base/3_place.def"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json -o place check-floorplan"
+command = "make -o place check-floorplan"
 says = "check_floorplan: 4 failed"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/base/3_place.def"]
 
 [[fault]]
 name = "bad_routed_floorplan"
 build = "make layout-bad-floorplan BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def BAD_CASE_OUTPUT=build/bad_floorplan.def && mv build/bad_floorplan.def build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json -o route check-routed-floorplan"
+command = "make -o route check-routed-floorplan"
 says = "check_floorplan: 4 failed"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
 
 [[fault]]
 name = "spare_group_missing"
 build = "python3 tests/cases/remove_spare_group.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def build/remove_spare_group.def spare_07_05 && mv build/remove_spare_group.def build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json -o route check-routed-floorplan"
+command = "make -o route check-routed-floorplan"
 says = "spare-distance FAIL"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
 
 [[fault]]
 name = "inverted_host_irq"
 build = "python3 tests/cases/invert_host_irq.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v build/invert_host_irq.v && mv build/invert_host_irq.v build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json -o build/synth/valance_irt.v equiv-routed"
+command = "make -o build/synth/valance_irt.v equiv-routed"
 says = "EQUIV ROUTED FAIL: no proof that the routed netlist equals the RTL (exit 1)"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v", "build/synth/hints/*"]
 
 [[fault]]
 name = "pin_order_swapped"
 build = "python3 tests/cases/bad_pin_order.py doc/pin_order.csv build/bad_pin_order.csv && mv build/bad_pin_order.csv doc/pin_order.csv"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json pin-order"
+command = "make pin-order"
 says = "PIN ORDER FAIL"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
 
 [[fault]]
 name = "pin_sequence_swapped"
 build = "python3 tests/cases/bad_pin_order.py doc/pin_order.csv build/bad_pin_order.csv && mv build/bad_pin_order.csv doc/pin_order.csv"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json pin-sequence"
+command = "make pin-sequence"
 says = "PIN SEQUENCE FAIL"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"]
 
 [[fault]]
 name = "cell_growth_unclassed"
 build = "python3 tests/cases/add_spare_buffer.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def build/add_spare_buffer.def && mv build/add_spare_buffer.def build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json cell-growth"
+command = "make cell-growth"
 says = "CELL GROWTH FAIL: 1 added cells have no class"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def", "build/synth/valance_irt.v", "build/layout/logs/ihp-sg13g2/valance_irt/base/*"]
 
 [[fault]]
 name = "cell_growth_spare_on_rail"
 build = "python3 tests/cases/spare_input_on_rail.py build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def build/spare_input_on_rail.def && mv build/spare_input_on_rail.def build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json cell-growth"
+command = "make cell-growth"
 says = "CELL GROWTH FAIL: 2 spare inputs on a rail"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.def", "build/synth/valance_irt.v", "build/layout/logs/ihp-sg13g2/valance_irt/base/*"]
 
 [[fault]]
 name = "arbiter_turn_stuck"
 build = "cp tests/cases/prov_arbiter_turn_stuck.sv rtl/prov_arbiter_stuck.sv && mv rtl/prov_arbiter_stuck.sv rtl/prov_arbiter.sv"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json check-arbiter"
+command = "make check-arbiter"
 says = "ARBITER FAIL: run search"
 
 # Sign-off applies the patch to its copy of rtl/ itself, since a command that names the patch would
@@ -268,5 +266,5 @@ says = "ARBITER FAIL: run search"
 [[fault]]
 name = "clockstop_rx_without_idle_rule"
 patch = "tests/cases/rx_without_idle_rule.patch"
-command = "make ROUTED_RESULTS=build/layout/results/ihp-sg13g2/valance_irt/eco CHECK_DESIGN=design.json clockstop CLOCKSTOP_ONLY='^rx0_r0[124]'"
+command = "make clockstop CLOCKSTOP_ONLY='^rx0_r0[124]'"
 says = "CLOCKSTOP FAIL: 3 of 3 points"
