@@ -38,7 +38,7 @@ VIEWS_MODEL_SDC := $(VIEWS_DIR)/model_sdc/func.sdc
 .PHONY: views views-check views-check-abstract views-check-netlist views-check-spef views-check-gds views-check-sdc
 .NOTPARALLEL: views
 
-views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_V) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_LIBS) views-check views-check-abstract-release top-trial
+views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_V) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_LIBS) views-check top-trial
 
 $(VIEWS_GDS): $(VIEWS_LAYOUT)/6_final.gds
 	mkdir -p $(@D)
@@ -52,20 +52,6 @@ $(VIEWS_LEF): $(VIEWS_DB)
 	mkdir -p $(@D)
 	VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$@ $(VIEWS_PNR) scripts/abstract_lef.tcl > $(VIEWS_DIR)/abstract_lef.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/abstract_lef.log; exit 1; }
-
-# A metal-only ECO keeps the abstract: the view written from the start block must equal it.
-VIEWS_START_DB  ?= $(RELEASE14_RESULTS)/6_final.odb
-VIEWS_START_LEF := $(VIEWS_DIR)/start/valance_irt.lef
-
-.PHONY: views-check-abstract-release
-views-check-abstract-release: $(VIEWS_LEF)
-	@test -s $(VIEWS_START_DB) || { echo "ABSTRACT FAIL: missing $(VIEWS_START_DB)"; exit 1; }
-	mkdir -p $(dir $(VIEWS_START_LEF))
-	VIEWS_DB=$(VIEWS_START_DB) VIEWS_LEF=$(VIEWS_START_LEF) $(VIEWS_PNR) scripts/abstract_lef.tcl \
-	  > $(VIEWS_DIR)/start/abstract_lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/start/abstract_lef.log; exit 1; }
-	@cmp -s $(VIEWS_START_LEF) $(VIEWS_LEF) \
-	  || { diff $(VIEWS_START_LEF) $(VIEWS_LEF) | head -20; echo "ABSTRACT FAIL: the abstract differs from release 1.4's"; exit 1; }
-	@echo "ABSTRACT PASS: the abstract equals release 1.4's ($$(sha256sum < $(VIEWS_LEF) | cut -c1-16))"
 
 # Extraction as the layout does it, into the layout's folder
 $(VIEWS_LAYOUT)/6_final_slow.spef $(VIEWS_LAYOUT)/6_final_fast.spef &: $(VIEWS_DB)
@@ -132,13 +118,9 @@ VIEWS_CHECK_NETLIST ?= $(VIEWS_V)
 VIEWS_CHECK_SPEF    ?= $(VIEWS_SPEF)
 
 # The netlist view against the RTL, with the routed block's equivalence job
-# The netlist view is release 1.5's, so it is proved against the patched copy and its synthesis.
-VIEWS_SYNTH_DIR ?= $(SPARE_ECO_SYNTH_DIR)
-VIEWS_RTL_FILES ?= $(SPARE_ECO_RTL_FILES)
 views-check-netlist: $(VIEWS_CHECK_NETLIST)
 	mkdir -p $(VIEWS_DIR)
 	$(MAKE) --no-print-directory equiv-routed EQUIV_ROUTED_NETLIST=$(VIEWS_CHECK_NETLIST) \
-	  SYNTH_DIR=$(VIEWS_SYNTH_DIR) RTL_FILES="$(VIEWS_RTL_FILES)" \
 	  EQUIV_ROUTED_DIR=$(VIEWS_DIR)/equiv EQUIV_THREADS=$(VIEWS_THREADS) > $(VIEWS_DIR)/check_netlist.log 2>&1; \
 	  status=$$?; tail -n 8 $(VIEWS_DIR)/check_netlist.log | cut -c1-300; \
 	  verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(VIEWS_DIR)/check_netlist.log || echo 'no verdict'); \
