@@ -11,6 +11,7 @@
 #                    clock stop sweep on the RTL and the routed netlist
 #   make checks      scan shift, reset and recovery checks of the routed block
 #   make pin-slack   setup and hold at every SRAM input and scan enable pin, both modes, slow and fast
+#   make east-budget  the east ports' hold and setup against the neighbour's clock at every corner
 #   make views       hand-off views of the routed block in build/views
 #   make pin-order   the committed pin order checked against the routed DEF [PIN_ORDER_DEF=...]
 #   make pin-sequence  each edge's routed pins in the committed order, places aside
@@ -85,7 +86,7 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach
+ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack east-budget pin-sequence pin-order cell-growth spare-reach
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
@@ -186,6 +187,7 @@ signoff: routed-spef
 	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks
 	$(MAKE) pin-slack
+	$(MAKE) east-budget
 	$(MAKE) layout-clock-report CLOCK_REPORT_DB=$(abspath $(ROUTED_RESULTS))/6_final.odb \
 	  CLOCK_REPORT_SPEF=$(abspath $(ROUTED_RESULTS))/6_final.spef
 	$(MAKE) -o route gate-slew
@@ -321,6 +323,22 @@ pin-slack:
 	    timeout 1800 $(ROUTED_TIMER) scripts/pin_slack.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(group|spare|FAIL|PIN SLACK)' $$log; grep -q '^PIN SLACK' $$log || { echo "PIN SLACK FAIL: $$log stopped"; status=1; }; \
 	done; done; exit $$status
+
+# The east ports at every corner in func, against the neighbour's clock at that corner: the lag that
+# the constraints took, the worst output hold and the worst input setup
+.PHONY: east-budget
+east-budget:
+	@$(call need,$(CHECK_DB) $(CORNER_SPEF_slow) $(CORNER_SPEF_typical) $(CORNER_SPEF_fast))
+	mkdir -p $(CHECK_DIR)
+	@status=0; for corner in slow typical fast; do \
+	  log=$(CHECK_DIR)/east_budget_$$corner.log; \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; spef=$(CORNER_SPEF_slow);; \
+	    typical) libs="$(CORNER_LIBS_typical)"; spef=$(CORNER_SPEF_typical);; \
+	    fast) libs="$(CORNER_LIBS_fast)"; spef=$(CORNER_SPEF_fast);; esac; \
+	  CHECK_MODE=func CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
+	    CHECK_SPEF=$$spef timeout 1800 $(ROUTED_TIMER) scripts/east_budget.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(lag|east|FAIL|EAST BUDGET)' $$log; grep -q '^EAST BUDGET' $$log || { echo "EAST BUDGET FAIL: $$log stopped"; status=1; }; \
+	done; exit $$status
 
 pin-slack-routed:
 	$(MAKE) pin-slack PIN_SLACK_DB=build/layout/results/ihp-sg13g2/valance_irt/base/6_final.odb \

@@ -55,14 +55,20 @@ set_output_delay -clock tx_clk1 -max 20.0 $tx_ports1
 set_output_delay -clock tx_clk1 -min 0.0 $tx_ports1
 
 # Application, east, from the mean core_clk arrival
-# The east neighbour's registers see core_clk at 2.7 ns at the slow corner. Where our own mean
-# arrival there is earlier, the difference is added to the input setup budget and taken off the
-# output hold budget, so both hold against the neighbour's later clock.
+# The east neighbour's registers see core_clk at 2.7 ns at the slow corner. Its tree is taken to
+# scale with the corner as ours does. Our mean arrival at the typical and fast corners is 0.646 and
+# 0.444 of the slow corner's on the routed block, which puts the neighbour's edge at 1.75 and
+# 1.20 ns there. Where our own mean arrival is earlier, the difference is added to the input setup
+# budget and taken off the output hold budget, so both hold against the neighbour's later clock. A
+# session with several corners loaded takes the slow corner's lag, the largest.
 set core_edge [at_mean_arrival core_clk]
+set east_insertion [dict create slow 2.7 typical 1.75 fast 1.20]
 set east_lag 0.0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    if {![info exists ::env(SIGNOFF_ROLE)] || $::env(SIGNOFF_ROLE) eq "slow"} {
-        set east_lag [expr {max(0.0, 2.7 - [mean_clock_arrival core_clk slow])}]
+    if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "slow"} {
+        set east_lag [expr {max(0.0, [dict get $east_insertion $::env(SIGNOFF_ROLE)] - [mean_clock_arrival core_clk $::env(SIGNOFF_ROLE)])}]
+    } else {
+        set east_lag [expr {max(0.0, [dict get $east_insertion slow] - [mean_clock_arrival core_clk slow])}]
     }
 }
 set app_inputs [get_ports app_capture]

@@ -586,12 +586,17 @@ is 0.24 ns and hold uncertainty 0.05 ns in every domain.
      - 0.0, 2.0
 
 The east neighbour's registers see core_clk 2.7 ns after the edge reaches this
-block's pin, at the slow corner. The lag is the amount by which the block's own
-mean arrival is earlier, 2.7 - 1.884 = 0.816 ns on the routed block, so
-``app_capture`` has 4.016 ns of input delay and the ``app_*`` outputs must hold
-for 0.816 ns against the neighbour's later clock. At the typical and fast corners the lag is 0. A top that
-balances the east neighbour to another insertion must give the block its own
-figure, and the budgets must be checked again.
+block's pin at the slow corner. Its tree is taken to scale with the corner as this
+block's does, which puts its edge at 1.75 ns at the typical corner and 1.20 ns at
+the fast one (this block's mean arrival there is 0.646 and 0.444 of the slow
+corner's, as sign-off extracts it). The lag is the amount by which the block's own
+mean arrival is earlier at each corner. ``app_capture`` has 3.2 ns plus the lag
+of input delay, and the ``app_*`` outputs must hold for the lag against the
+neighbour's later clock. ``make east-budget`` reports the lag, the outputs' worst
+hold and the input's setup at each corner, and the release notes give the figures.
+A top that balances the east neighbour to another insertion, or whose neighbour
+scales otherwise, must give the block its own figures, and the budgets must be
+checked again.
 
 ``host_irq`` is a core_clk level. Its wire is bounded to 8.0 ns without clock
 latency, and it has no hold relation, since the host synchronizes it. The six reset

@@ -5,9 +5,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DB)
 
-# The east outputs' hold budget takes our early clock off at the slow corner only. With both
-# corners in one session it would reach the fast one too, and the repair padded every app_time
-# output for it, so the session reads the constraints as at the fast corner.
+# With both corners in one session the east outputs' hold budget would take the slow corner's lag
+# at the fast one too, and the repair padded every app_time output for it, so the session reads
+# the constraints as at the fast corner, with the fast corner's lag.
 set ::env(SIGNOFF_ROLE) fast
 set ::clock_tree_built 1
 read_sdc -mode func $::env(CONSTRAINTS_SDC)

@@ -186,6 +186,13 @@ says = "PIN SLACK FAIL func slow"
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_fast.spef"]
 
 [[fault]]
+name = "east_hold_short"
+build = "{ cat constraints/func.sdc; grep -v '^source' tests/cases/bad_east_hold.sdc; } > constraints/bad_east_hold.sdc && mv constraints/bad_east_hold.sdc constraints/func.sdc"
+command = "make east-budget"
+says = "EAST BUDGET FAIL fast"
+needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_slow.spef", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final_fast.spef", "build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.spef"]
+
+[[fault]]
 name = "bad_clock_tree"
 build = "make layout-bad-clock-tree BAD_CASE_INPUT=build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb BAD_CASE_OUTPUT=build/bad_clock_tree.odb && mv build/bad_clock_tree.odb build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.odb"
 command = "make -o route clock-report"
