@@ -974,8 +974,8 @@ its wiring. To hold them, the script copies each other net's shapes onto it as
 special wiring, which both routers take as fixed, and sets the net's own wire
 aside until the changed nets are routed. The fix is checked by comparing the
 GDS with the release's layer by layer: every layer below Metal1 and every layer
-above Metal5 must be unchanged, together with every placed cell. Release 1.5 is
-the first fix built this way (Send-list enables below).
+above Metal5 must be unchanged, together with every placed cell. The send-list
+enables of release 1.5 were built this way (Send-list enables below).
 
 Group mix
 ~~~~~~~~~
@@ -1288,8 +1288,10 @@ spare_06_04.
 Send-list enables
 ~~~~~~~~~~~~~~~~~
 
-Release 1.5 builds the send-list fix from the spare groups of release 1.4, on its
-routed database, as it would be built after the masks are made. Its function is
+The send-list enables are part of the RTL and of the layout built from it, so no
+spare cell is used. Release 1.5 built them from the spare groups of release 1.4, on
+its routed database, as they would be built after the masks are made, and the
+mapping below is that of ``eco/send_enable.tcl``, which runs at commit 4a22f6d. Their function is
 given in Send lists and phase schedule. The group mix above gated each pointer
 with portN_enable. That bit already starts the receive side, so a device that
 must forward and take sync before its lists exist could not keep its own sends
