@@ -15,6 +15,9 @@ SCAN_SIM_RUN = +verilator+rand+reset+2 +verilator+seed+$(CHECK_SEED)
 # Reset check on the RTL, four states from an all-X start
 RESET_X_SIM = poppy sim -f $(1) --top reset_x_tb --seed $(CHECK_SEED) --threads $(CHECK_THREADS)
 
+# Host writes cut by reg_rst_n on the RTL, with forced request fields, four states
+HOST_RESET_SIM = poppy sim -f $(1) --top host_reset_tb --seed $(CHECK_SEED) --threads $(CHECK_THREADS)
+
 # Provider arbitration on the bench's runs, four states
 ARBITER_SIM = poppy sim -f $(1) --top valance_irt_tb --seed $(CHECK_SEED) --threads $(CHECK_THREADS)
 
