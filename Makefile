@@ -6,6 +6,7 @@
 #   make route       clock tree, routing, fill and the repair stage, routed DEF and GDS
 #   make equiv-routed  the repair stage's netlist proved equal to the RTL
 #   make check-arbiter  the provider arbitration rule through the bench, in the RTL
+#   make check-host-reset  host writes cut by reg_rst_n with part of their request fields cleared, in the RTL
 #   make ci          everything CI runs
 #   make signoff     the whole sign-off run at the release bars, the project's own scripts and the
 #                    clock stop sweep on the RTL and the routed netlist
@@ -85,7 +86,7 @@ layout-signoff: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv \
 	  --out $(SIGNOFF_OUT)/layout
 
-ci: test check-arbiter test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach
+ci: test check-arbiter check-host-reset test-mutants route equiv-routed early check-floorplan check-routed-floorplan clock-report gate-slew layout-signoff routed-spef checks pin-slack pin-sequence pin-order cell-growth spare-reach
 
 # The README's picture of the routed block, 800 pixels wide
 picture: route
@@ -209,9 +210,10 @@ clean:
 #   make check-recovery-modes  the same in func and shift
 #   make recovery-report  both modes at every corner, written to doc/recovery_removal.rst
 #   make check-arbiter    the provider macros' arbitration rule through the bench's runs, in the RTL
+#   make check-host-reset  host writes whole or not at all when reg_rst_n cuts their request fields, in the RTL
 #
-# Each but check-arbiter reads the routed block in build/ unless CHECK_LAYOUT or the single paths below
-# are given.
+# Each but check-reset-x, check-arbiter and check-host-reset reads the routed block in build/ unless
+# CHECK_LAYOUT or the single paths below are given.
 
 CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/6_final.v
@@ -252,7 +254,7 @@ RESET_PORTS := core_rst_n rx_rst0_n rx_rst1_n tx_rst0_n tx_rst1_n reg_rst_n
 need = for file in $(1); do test -s $$file || { echo "CHECK FAIL: missing $$file"; exit 1; }; done
 
 .PHONY: checks check-scan check-reset-x check-recovery check-recovery-slow check-recovery-typical check-recovery-fast \
-  check-recovery-modes recovery-report check-arbiter
+  check-recovery-modes recovery-report check-arbiter check-host-reset
 
 checks: check-scan check-reset-x check-recovery-modes
 
@@ -278,6 +280,20 @@ check-reset-x:
 	timeout 900 $(call RESET_X_SIM,$(CHECK_DIR)/reset_x/files.f) > $(CHECK_DIR)/reset_x/sim.log 2>&1; \
 	  status=$$?; tail -12 $(CHECK_DIR)/reset_x/sim.log; \
 	  test $$status -eq 0 && grep -q '^RESET X PASS' $(CHECK_DIR)/reset_x/sim.log
+
+# reg_rst_n falls 1 ns before each of the first core edges after a host write is taken in reg_clk, with
+# part of the request fields already cleared and the rest not yet. CONTROL against a schedule word, CONTROL
+# data, a provider word and an entry commit must each be written whole or not at all.
+check-host-reset:
+	@$(call need,$(RESET_X_DESIGN) $(SRAM_MODELS))
+	rm -rf $(CHECK_DIR)/host_reset
+	mkdir -p $(CHECK_DIR)/host_reset
+	printf '%s\n' +define+FUNCTIONAL tests/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RESET_X_DESIGN) tests/host_reset_tb.sv \
+	  > $(CHECK_DIR)/host_reset/files.f
+	timeout 900 $(call HOST_RESET_SIM,$(CHECK_DIR)/host_reset/files.f) > $(CHECK_DIR)/host_reset/sim.log 2>&1; \
+	  status=$$?; grep '^HOST RESET' $(CHECK_DIR)/host_reset/sim.log \
+	    || { tail -12 $(CHECK_DIR)/host_reset/sim.log; echo "HOST RESET FAIL: the simulation stopped (exit $$status)"; }; \
+	  test $$status -eq 0 && grep -q '^HOST RESET PASS' $(CHECK_DIR)/host_reset/sim.log
 
 check-recovery: check-recovery-slow check-recovery-typical check-recovery-fast
 
