@@ -546,8 +546,10 @@ and each counts its event one core cycle after the event.
      - 0
      - non-RT fragments sent by port N
 
-Registers 0x0 to 0x4 and 0x6 to 0x9 belong to the receive side, 0xA, 0xB, 0xE
-and 0xF to the transmit side, and 0x5, 0xC and 0xD to the commit side.
+Registers 0x0 to 0x4 and 0x6 to 0x9 belong to the receive side, 0xA, 0xB and 0xF
+to the transmit side, and 0x5, 0xC and 0xD to the commit side. PORTn_SEND_MISSES
+(0xE) belongs to send-list pointer N and, like the commit registers, is cleared
+only by ``core_rst_n``.
 
 Logs
 ~~~~
@@ -1028,9 +1030,10 @@ Requests that meet
        inverted FCS, and the host access completes. Port N's receive registers
        read 0 during the clear
    * - ``tx_rstN_n`` during a send or a host access
-     - the frame on the wire is cut, sends due before ``tx_ready`` returns are
-       skipped, and the host access completes. Port N's transmit registers
-       restart at 0
+     - the frame on the wire is cut, and the host access completes. A provider
+       send due before ``tx_ready`` returns is dropped or skipped as the
+       Valance-IRT specification gives in section Resets. Port N's transmit
+       registers restart at 0
    * - host access to a unit in reset
      - completes at once, with 0 from the cleared registers. SRAM accesses are
        never blocked by a port reset

@@ -626,13 +626,16 @@ while the logic behind it is in reset.
        the clear. A non-RT frame already offered to the other port is still
        sent in full, and slot 1 stays owned until it is returned
    * - ``tx_rstN_n``
-     - ``mii_tx`` N, transmit FIFO N, ``port_tx`` N with its counters, send-list
-       pointer N. TX_EN falls at once, so the frame on the wire is cut. A non-RT
-       frame owned by port N is dropped and slot 1 returned
-     - the receive side of port N, the other port, the table, time base and host
-     - A provider frame due before ``tx_ready`` returns is skipped and counted.
-       The first frame is accepted 2 to 3 core cycles after the tx domain's
-       release
+     - ``mii_tx`` N, transmit FIFO N, ``port_tx`` N with its counters. TX_EN
+       falls at once, so the frame on the wire is cut. A non-RT frame owned by
+       port N is dropped and slot 1 returned
+     - the receive side of port N, the other port, the table, time base and host.
+       Send-list pointer N runs on through the clear with its place in the list
+       and its SEND_MISSES, and its list goes on after the release
+     - A provider send that falls due while the clear lasts is dropped and not
+       counted. One that falls due after the clear ends and before ``tx_ready``
+       returns is skipped and counted in TX_SKIPPED. The first frame is
+       accepted 2 to 3 core cycles after the tx domain's release
    * - ``reg_rst_n``
      - ``host_port``, the core side of the handshake and the ``host_regs``
        access sequencer. A pending host access is dropped. A host SRAM write
