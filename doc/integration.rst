@@ -647,12 +647,16 @@ synchronizer stages that are bounded by a maximum delay instead.
   request is held across it. Before a host sleep that stops reg_clk nothing is
   needed, but a restart after the sleep should go through ``reg_rst_n`` in the
   same way as a PHY clock.
-* The SRAMs keep their contents through every reset. After power-up the host must
-  write the phase schedule, the send lists and their entries before it sets the send
-  enables (CONTROL bits 6 and 7), and after each ``core_rst_n`` it sets them again.
-  While a send enable is clear its pointer reads nothing, so a list that holds the
-  SRAM's power-up words counts no send miss and sends no frame. The port enables
-  start the receive side only and can be set before the lists exist.
+* The SRAMs keep their contents through every reset, except that a ``core_rst_n``
+  that falls within a core cycle of an SRAM write can write a wrong word of that
+  macro at a mixed address. After power-up the host must write the phase schedule,
+  the send lists and their entries before it sets the send enables (CONTROL bits 6
+  and 7). After each ``core_rst_n`` it loads the entries and sets the enables again,
+  and if a host SRAM write may have been under way at the reset, it first writes
+  the phase schedule and the send lists again. While a send enable is clear its
+  pointer reads nothing, so a list that holds the SRAM's power-up words counts no
+  send miss and sends no frame. The port enables start the receive side only and
+  can be set before the lists exist.
 * From release 1.1 a port takes a frame only after it has seen RX_DV low once
   after its reset, so a PHY that comes out of reset in mid-frame, or holds RX_DV
   high while the port's reset ends, loses that frame and none after it. A frame

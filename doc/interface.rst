@@ -631,8 +631,10 @@ Memory windows
      - ``u_log1``
 
 Memory windows have no reset value, since the SRAMs keep their contents through
-every reset and are undefined after power-up. A host write to one half changes
-only the four bytes of that half.
+every reset and are undefined after power-up. The exception is a ``core_rst_n``
+that falls within a core cycle of an SRAM write, which can write a wrong word of
+that macro at a mixed address. A host write to one half changes only the four
+bytes of that half.
 
 Entry staging and bank operations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

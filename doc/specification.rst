@@ -311,7 +311,10 @@ with no logic in between. The layout places each of these flip-flops just past
 the halo, straight across from its A_DOUT pin, and hangs it on the same clock tap
 as the macro. A read therefore returns its data two cycles after the
 request. The macros have no reset, and their contents are undefined after power-up
-and kept through every reset.
+and kept through every reset. The exception is a write under way when
+``core_rst_n`` falls. The flip-flops that drive the macro are reset at once, so a
+reset that falls within a core cycle of a write can write a wrong word into that
+macro, at an address that mixes the old one with the reset value.
 
 Each frame buffer serves its own port's receive writes first, then the other
 port's forward reads, then its copy engine, then the host. At 100 Mb/s the
@@ -609,7 +612,8 @@ while the logic behind it is in reset.
      - Keeps running
      - First access after release
    * - ``core_rst_n``
-     - every flip-flop of every domain. SRAM contents are kept
+     - every flip-flop of every domain. SRAM contents are kept, except for a
+       write under way as the reset falls (section Memories)
      - nothing
      - Registers read their reset values. Ports and the host side start 2 to 3
        core cycles after the core release, and a transmit port once its tx
