@@ -879,8 +879,14 @@ LOGn_WPTR and then writes the new read pointer.
        cycle counter for a watchdog record
 
 Log 0 holds the commit and check-fail records of receive port 0, log 1 those of
-port 1. A watchdog record goes to the log of the entry's port. A copy that ends by
-an abort or a receive reset writes no record.
+port 1. A watchdog record goes to the log of the entry's port. Every consumed frame
+that ends errored (CRC error, RX_ER, length, FIFO fault or timeout) writes a
+check-fail record with the data status and cycle counter as received, and a copy
+that the receive clear ends writes none.
+
+A watchdog record is written a few core cycles after the expiry, and later when
+other alarms or records wait for the log. A record of a frame of the same entry
+that ends within that time can therefore come first.
 
 
 Staging and commit of entries

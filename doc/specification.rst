@@ -140,11 +140,14 @@ while slot 1 is still owned by a waiting or sending frame, or while the other
 port's transmit side is in reset or not ready.
 
 A frame ends at the first word with RX_DV low, and no end marker is written. It
-ends as errored (aborted) on a CRC error, on
-RX_ER, on a length under 64 or over 1,522 bytes with FCS, on a FIFO fault, or
-when no word arrives for 16 core cycles inside the frame. The last rule keeps a
-stopped rx_clk from stalling the other port. A forwarded RT frame whose receive
-ends errored leaves with an inverted FCS, so the next station drops it.
+ends as errored on a CRC error, on RX_ER, on a length under 64 or over 1,522 bytes
+with FCS, on a FIFO fault, or when no word arrives for 16 core cycles inside the
+frame. The last rule keeps a stopped rx_clk from stalling the other port. A
+forwarded RT frame whose receive ends errored leaves with an inverted FCS, so the
+next station drops it. A consumed frame that ends errored is not committed. It is
+counted in CHECK_FAILS and gets a check-fail record, with the data status and
+cycle counter read from the frame as received. Only a receive clear ends a copy
+without a record.
 
 While CONTROL.portN_enable is 0, frames that start on port N are ignored and not
 counted.
