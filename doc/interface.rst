@@ -416,7 +416,7 @@ Time base
      - CYCLE_LENGTH
      - RW
      - 31250
-     - [15:0] bus cycle in ns, applies from the next cycle start
+     - [15:0] bus cycle in ns, 16 or more, applies from the next cycle start
    * - 0x0013
      - CYCLE_COUNTER
      - RO

@@ -406,7 +406,9 @@ time wraps, up to 8 ns after the exact boundary, and the cycle time keeps the
 remainder. At each cycle start ``app_cycle_start`` pulses for one cycle and the
 cycle counter counts one. ``app_sync[k]`` pulses in the first core cycle of a bus
 cycle whose cycle time has reached sync time k. A sync time of 0 pulses with the
-cycle start, and a sync time at or beyond the cycle length never pulses. A new
+cycle start, and a sync time at or beyond the cycle length never pulses. A sync
+time above the last cycle time before the wrap, but below the cycle length, is
+passed at the wrap and pulses with the next cycle start. A new
 CYCLE_LENGTH applies from the next cycle start.
 
 An offset step (from OFFSET_STEP, or from PTCP with CONTROL.sync_auto) is added to
@@ -414,8 +416,9 @@ the time and to the cycle time modulo the cycle length. The cycle counter moves 
 the whole cycles that the step spans, and whenever it moves a new cycle starts at
 once, with its ``app_cycle_start`` pulse. The step is divided by the cycle length
 in a sequence of about 36 core cycles before it is applied to the time and the
-bus cycle together. A time set (TIME_SET_NS) loads seconds and nanoseconds
-only, and the cycle time and counter run on.
+bus cycle together. The seconds wrap modulo 2^32, so a step that takes the time
+below zero leaves it just under 2^32 s. A time set (TIME_SET_NS) loads seconds
+and nanoseconds only, and the cycle time and counter run on.
 
 ``app_capture`` is registered once. Its rising edge copies the time into
 APP_CAPTURE_SEC and APP_CAPTURE_NS.
@@ -620,8 +623,10 @@ while the logic behind it is in reset.
      - nothing
      - Registers read their reset values. Ports and the host side start 2 to 3
        core cycles after the core release, and a transmit port once its tx
-       domain release has come back through ``tx_ready``. A host request made
-       after the reg_clk domain's release is served
+       domain release has come back through ``tx_ready``. ``app_time_ns`` first
+       steps from 0 to 8 at the third core_clk edge after the core release, the
+       sixth that samples ``core_rst_n`` high. A host request made after the
+       reg_clk domain's release is served
    * - ``rx_rstN_n``
      - ``mii_rx`` N, receive FIFO N, ``port_rx`` N with its counters, sync and
        decision registers. Copy engine N ends its copy with no commit and no log
