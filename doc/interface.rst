@@ -296,7 +296,9 @@ Identification and control
 STATUS follows the resets. With every reset released and every clock running it
 reads 0x0000001C.
 
-While portN_enable is 0, frames that start on port N are ignored and not counted.
+Port N takes each frame by the value of portN_enable at its SFD. A frame whose SFD
+finds the bit clear is ignored whole and not counted, and one whose SFD finds it set
+is received whole.
 time_run stops and starts the time base. With sync_auto set, the offset measured
 from each sync frame received on port sync_port is applied as a step.
 forward_nonrt enables the forwarding of frames whose EtherType is not 0x8892.
@@ -514,12 +516,15 @@ and each counts its event one core cycle after the event.
      - PORTn_FWD_COLLISIONS
      - RO
      - 0
-     - RT forwards dropped because the other port was sending
+     - RT forwards that the other port's ``port_tx`` did not take, because it
+       was busy with a frame or its transmit side was in reset or not ready
    * - 0xA
      - PORTn_TX_FRAMES
      - RO
      - 0
-     - frames sent by port N
+     - frames sent by port N, a fragmented frame once with its last fragment.
+       It counts when ``port_tx`` takes the last CRC byte for its transmit
+       FIFO, before the byte leaves TXD
    * - 0xB
      - PORTn_TX_SKIPPED
      - RO
@@ -544,7 +549,8 @@ and each counts its event one core cycle after the event.
      - PORTn_TX_FRAGMENTS
      - RO
      - 0
-     - non-RT fragments sent by port N
+     - non-RT fragments sent by port N that end with an mCRC, so a frame sent
+       whole counts 0. It counts at the same point as PORTn_TX_FRAMES
 
 Registers 0x0 to 0x4 and 0x6 to 0x9 belong to the receive side, 0xA, 0xB and 0xF
 to the transmit side, and 0x5, 0xC and 0xD to the commit side. PORTn_SEND_MISSES
@@ -663,7 +669,9 @@ Entry staging and bank operations
      - STAGE2
      - RW
      - 0
-     - [8:0] phase, [23:16] ds_mask, [31:24] ds_value
+     - [8:0] phase, [23:16] ds_mask, [31:24] ds_value. A frame passes when its
+       data status AND ds_mask equals ds_value, so ds_value must have no bit
+       outside ds_mask, or the entry fails every frame
    * - 0x6003
      - STAGE3
      - RW
@@ -814,7 +822,8 @@ Transmitted frames
      - six bytes 0x55, SMD-C0 0x61, fragment count (0xE6, 0x4C, 0x7F, 0xB3 in
        turn), data bytes, then the mCRC or the frame's CRC-32
 
-The mCRC is the CRC-32 of all data bytes sent so far XOR 0x0000FFFF. A forwarded
+The mCRC is the CRC-32 of all data bytes sent so far XOR 0x0000FFFF, so its first
+two octets on the wire are the complement of those of the FCS. A forwarded
 non-RT frame carries bytes 0 to len - 5 as received (a sync frame with its
 corrected delay field), and its last fragment ends with the CRC-32 over them. The
 fragmentation rules are given in the Valance-IRT specification,
@@ -1024,7 +1033,9 @@ Requests that meet
    * - provider send due while ``port_tx`` is sending
      - the send is skipped and counted in TX_SKIPPED
    * - non-RT frame received while slot 1 is owned
-     - the new frame is dropped and counted in DROPS
+     - the new frame is dropped and counted in DROPS. Ownership is judged when
+       the frame is classified, at byte 15 plus the tag offset, and the drop is
+       counted then
    * - ``core_rst_n`` during any access
      - every access and transfer is abandoned. The host sees no ``host_ack`` for
        it

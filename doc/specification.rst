@@ -272,6 +272,9 @@ The host never writes an entry directly. It fills a staging register in
 through the entry's gate. The load waits while any requestor is in S1, so a
 response always comes from the entry that S1 matched. The load sets the expected
 cycle counter to ``cc_init``, clears the watchdog and increments the generation.
+A consumed frame passes the cycle-counter check when its cycle counter differs
+from the entry's expected cycle counter, and its commit sets the expected cycle
+counter to the received one.
 A copy engine that matched the old entry carries the old generation, so its later
 update is ignored by the table.
 
@@ -455,7 +458,8 @@ SEND_MISSES.
 ``port_tx`` acquires the newest provider bank of the entry and sends IO length
 bytes from it, padded with zeros to 60 bytes, then the CRC. A send that finds
 ``port_tx`` busy, its transmit side not ready, or no committed provider data is
-skipped and counted in TX_SKIPPED.
+skipped and counted in TX_SKIPPED. A skipped send acquires no bank, so the entry's
+banks stay as they were.
 
 
 Forwarding and fragmentation
@@ -491,8 +495,11 @@ PTCP delay correction
 ---------------------
 
 A PTCP sync frame is a 0x8892 frame with frame ID 0x0020, 0x0021, 0x0080 or
-0x0081. ``port_rx`` takes the local time at the SFD as the receive timestamp and
-reads the sequence ID, delay and master time from the frame. When the frame ends
+0x0081. The receive timestamp is the time that the time base takes at the core_clk
+edge at which ``port_rx`` reads the SFD nibble from its receive FIFO. That edge is
+the third or fourth after the rx_clk edge that samples the nibble, as counted under
+Bridge delay. ``port_rx`` also reads the sequence ID, delay and master time from
+the frame. When the frame ends
 with a good FCS, these values go to the time base, to the host registers of the
 port, and with the forward offer to the other ``port_tx``.
 
