@@ -140,11 +140,14 @@ while slot 1 is still owned by a waiting or sending frame, or while the other
 port's transmit side is in reset or not ready.
 
 A frame ends at the first word with RX_DV low, and no end marker is written. It
-ends as errored (aborted) on a CRC error, on
-RX_ER, on a length under 64 or over 1,522 bytes with FCS, on a FIFO fault, or
-when no word arrives for 16 core cycles inside the frame. The last rule keeps a
-stopped rx_clk from stalling the other port. A forwarded RT frame whose receive
-ends errored leaves with an inverted FCS, so the next station drops it.
+ends as errored on a CRC error, on RX_ER, on a length under 64 or over 1,522 bytes
+with FCS, on a FIFO fault, or when no word arrives for 16 core cycles inside the
+frame. The last rule keeps a stopped rx_clk from stalling the other port. A
+forwarded RT frame whose receive ends errored leaves with an inverted FCS, so the
+next station drops it. A consumed frame that ends errored is not committed. It is
+counted in CHECK_FAILS and gets a check-fail record, with the data status and
+cycle counter read from the frame as received. Only a receive clear ends a copy
+without a record.
 
 While CONTROL.portN_enable is 0, frames that start on port N are ignored and not
 counted.
@@ -269,6 +272,9 @@ The host never writes an entry directly. It fills a staging register in
 through the entry's gate. The load waits while any requestor is in S1, so a
 response always comes from the entry that S1 matched. The load sets the expected
 cycle counter to ``cc_init``, clears the watchdog and increments the generation.
+A consumed frame passes the cycle-counter check when its cycle counter differs
+from the entry's expected cycle counter, and its commit sets the expected cycle
+counter to the received one.
 A copy engine that matched the old entry carries the old generation, so its later
 update is ignored by the table.
 
@@ -311,7 +317,10 @@ with no logic in between. The layout places each of these flip-flops just past
 the halo, straight across from its A_DOUT pin, and hangs it on the same clock tap
 as the macro. A read therefore returns its data two cycles after the
 request. The macros have no reset, and their contents are undefined after power-up
-and kept through every reset.
+and kept through every reset. The exception is a write under way when
+``core_rst_n`` falls. The flip-flops that drive the macro are reset at once, so a
+reset that falls within a core cycle of a write can write a wrong word into that
+macro, at an address that mixes the old one with the reset value.
 
 Each frame buffer serves its own port's receive writes first, then the other
 port's forward reads, then its copy engine, then the host. At 100 Mb/s the
@@ -400,7 +409,9 @@ time wraps, up to 8 ns after the exact boundary, and the cycle time keeps the
 remainder. At each cycle start ``app_cycle_start`` pulses for one cycle and the
 cycle counter counts one. ``app_sync[k]`` pulses in the first core cycle of a bus
 cycle whose cycle time has reached sync time k. A sync time of 0 pulses with the
-cycle start, and a sync time at or beyond the cycle length never pulses. A new
+cycle start, and a sync time at or beyond the cycle length never pulses. A sync
+time above the last cycle time before the wrap, but below the cycle length, is
+passed at the wrap and pulses with the next cycle start. A new
 CYCLE_LENGTH applies from the next cycle start.
 
 An offset step (from OFFSET_STEP, or from PTCP with CONTROL.sync_auto) is added to
@@ -408,8 +419,9 @@ the time and to the cycle time modulo the cycle length. The cycle counter moves 
 the whole cycles that the step spans, and whenever it moves a new cycle starts at
 once, with its ``app_cycle_start`` pulse. The step is divided by the cycle length
 in a sequence of about 36 core cycles before it is applied to the time and the
-bus cycle together. A time set (TIME_SET_NS) loads seconds and nanoseconds
-only, and the cycle time and counter run on.
+bus cycle together. The seconds wrap modulo 2^32, so a step that takes the time
+below zero leaves it just under 2^32 s. A time set (TIME_SET_NS) loads seconds
+and nanoseconds only, and the cycle time and counter run on.
 
 ``app_capture`` is registered once. Its rising edge copies the time into
 APP_CAPTURE_SEC and APP_CAPTURE_NS.
@@ -446,7 +458,8 @@ SEND_MISSES.
 ``port_tx`` acquires the newest provider bank of the entry and sends IO length
 bytes from it, padded with zeros to 60 bytes, then the CRC. A send that finds
 ``port_tx`` busy, its transmit side not ready, or no committed provider data is
-skipped and counted in TX_SKIPPED.
+skipped and counted in TX_SKIPPED. A skipped send acquires no bank, so the entry's
+banks stay as they were.
 
 
 Forwarding and fragmentation
@@ -482,8 +495,11 @@ PTCP delay correction
 ---------------------
 
 A PTCP sync frame is a 0x8892 frame with frame ID 0x0020, 0x0021, 0x0080 or
-0x0081. ``port_rx`` takes the local time at the SFD as the receive timestamp and
-reads the sequence ID, delay and master time from the frame. When the frame ends
+0x0081. The receive timestamp is the time that the time base takes at the core_clk
+edge at which ``port_rx`` reads the SFD nibble from its receive FIFO. That edge is
+the third or fourth after the rx_clk edge that samples the nibble, as counted under
+Bridge delay. ``port_rx`` also reads the sequence ID, delay and master time from
+the frame. When the frame ends
 with a good FCS, these values go to the time base, to the host registers of the
 port, and with the forward offer to the other ``port_tx``.
 
@@ -609,12 +625,15 @@ while the logic behind it is in reset.
      - Keeps running
      - First access after release
    * - ``core_rst_n``
-     - every flip-flop of every domain. SRAM contents are kept
+     - every flip-flop of every domain. SRAM contents are kept, except for a
+       write under way as the reset falls (section Memories)
      - nothing
      - Registers read their reset values. Ports and the host side start 2 to 3
        core cycles after the core release, and a transmit port once its tx
-       domain release has come back through ``tx_ready``. A host request made
-       after the reg_clk domain's release is served
+       domain release has come back through ``tx_ready``. ``app_time_ns`` first
+       steps from 0 to 8 at the third core_clk edge after the core release, the
+       sixth that samples ``core_rst_n`` high. A host request made after the
+       reg_clk domain's release is served
    * - ``rx_rstN_n``
      - ``mii_rx`` N, receive FIFO N, ``port_rx`` N with its counters, sync and
        decision registers. Copy engine N ends its copy with no commit and no log
@@ -626,13 +645,16 @@ while the logic behind it is in reset.
        the clear. A non-RT frame already offered to the other port is still
        sent in full, and slot 1 stays owned until it is returned
    * - ``tx_rstN_n``
-     - ``mii_tx`` N, transmit FIFO N, ``port_tx`` N with its counters, send-list
-       pointer N. TX_EN falls at once, so the frame on the wire is cut. A non-RT
-       frame owned by port N is dropped and slot 1 returned
-     - the receive side of port N, the other port, the table, time base and host
-     - A provider frame due before ``tx_ready`` returns is skipped and counted.
-       The first frame is accepted 2 to 3 core cycles after the tx domain's
-       release
+     - ``mii_tx`` N, transmit FIFO N, ``port_tx`` N with its counters. TX_EN
+       falls at once, so the frame on the wire is cut. A non-RT frame owned by
+       port N is dropped and slot 1 returned
+     - the receive side of port N, the other port, the table, time base and host.
+       Send-list pointer N runs on through the clear with its place in the list
+       and its SEND_MISSES, and its list goes on after the release
+     - A provider send that falls due while the clear lasts is dropped and not
+       counted. One that falls due after the clear ends and before ``tx_ready``
+       returns is skipped and counted in TX_SKIPPED. The first frame is
+       accepted 2 to 3 core cycles after the tx domain's release
    * - ``reg_rst_n``
      - ``host_port``, the core side of the handshake and the ``host_regs``
        access sequencer. A pending host access is dropped. A host SRAM write
