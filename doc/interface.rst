@@ -1026,7 +1026,7 @@ Requests that meet
      - the host's write is applied and the PTCP step of that cycle is dropped.
        The host should not step or set the time while sync_auto is set
    * - RT forward offer and a provider send to one ``port_tx`` in one cycle
-     - the provider send wins and the forward is counted in FWD_COLLISIONS
+     - the forward wins, and the send is skipped and counted in TX_SKIPPED
    * - RT forward offer while ``port_tx`` is sending
      - the forward is dropped and counted in FWD_COLLISIONS. The consume of the
        same frame goes on
