@@ -739,7 +739,14 @@ counters, so what they counted for the cut frame is gone after the release.
        counts the frame with a check-fail record in the log, unless the reset has
        ended the copy first, in which case there is neither
    * - the end word
-     - received whole: forwarded with its own FCS, committed and counted as good
+     - received whole (forwarded with its own FCS, committed and counted as
+       good) if the reset pin falls 5 or more core edges after the end word's
+       sampling rx_clk edge, about 39 ns. ``port_rx`` reads the word from its
+       FIFO at the third of those edges, and the receive clear reaches it 2 to 3
+       core cycles after the pin. A pin that falls at the third to fifth edge
+       lets the forward leave with its own FCS, but the copy ends with no commit
+       and no record. A pin that falls sooner clears the port before it has
+       handled the word, and the frame takes the row above
    * - a non-RT frame before its end word
      - dropped and never forwarded, and slot 1 is free again
    * - a non-RT frame already offered to the other port
