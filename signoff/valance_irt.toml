@@ -159,6 +159,12 @@ says = "FAIL chain 4: spare flop spare_05_03_flop cannot shift, CLK, RESET_B, SC
 needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
 
 [[fault]]
+name = "host_fields_on_reg_reset"
+build = "patch -s -p1 < tests/cases/host_fields_on_reg_reset.patch"
+command = "make check-host-reset"
+says = "HOST RESET FAIL"
+
+[[fault]]
 name = "unreset_outputs"
 build = "cp tests/cases/unreset_outputs.sv rtl/unreset_outputs.sv && mv rtl/unreset_outputs.sv rtl/valance_irt.sv"
 command = "make check-reset-x"
