@@ -963,15 +963,17 @@ Requests that meet
        sees either the whole old entry or the whole new one
    * - host load and a copy engine update on one entry in one cycle
      - the load wins and the update is dropped
-   * - copy engine update after a load of its entry
-     - the generation differs, so the table ignores the update. The bank flip of
-       that copy still takes place
+   * - copy engine update after one or more loads of its entry
+     - the table ignores the update. The bank flip of that copy still takes
+       place
    * - host load and the watchdog count at a cycle start
      - the load wins, the count is 0
    * - copy engine update and the watchdog count in one cycle
      - the update wins, the count is 0 and the entry is not expired
-   * - host load of an entry with a pending alarm
-     - the alarm is still written to the log
+   * - host load or copy engine update of an entry whose alarm waits for the log
+     - the load or update waits until the alarm has left the table, a few core
+       cycles, so the record holds the cycle counter on which the entry expired.
+       ENTRY_COMMIT is acknowledged after the load
    * - two or more requestors hit one entry in one cycle
      - each gets the hit, independently
    * - several entries with one frame ID, port and direction

@@ -275,14 +275,20 @@ cycle counter to ``cc_init``, clears the watchdog and increments the generation.
 A consumed frame passes the cycle-counter check when its cycle counter differs
 from the entry's expected cycle counter, and its commit sets the expected cycle
 counter to the received one.
-A copy engine that matched the old entry carries the old generation, so its later
-update is ignored by the table.
+A copy whose entry is loaded after its search, once or any number of times, never
+updates the entry. The generation covers a load in the two cycles between the
+search response and the copy's start, and from then on the copy engine marks
+itself stale when the host loads its entry.
 
 At each cycle start the watchdog of every valid consume entry that is active in
 the new cycle's ratio and phase, has a non-zero limit and has not expired counts
 one cycle. When the count reaches the limit the entry expires and raises an
 alarm, which the event log writes as a watchdog record. A commit of a good frame
-for the entry clears the count and the expired flag.
+for the entry clears the count and the expired flag. The record holds the port and
+expected cycle counter on which the entry expired, so from the expiry until the
+alarm leaves the table an update or a load of that entry waits. Alarms leave one
+at a time, about every 4 core cycles, and an entry that holds an update back is
+taken next.
 
 
 Memories
@@ -656,9 +662,9 @@ while the logic behind it is in reset.
        returns is skipped and counted in TX_SKIPPED. The first frame is
        accepted 2 to 3 core cycles after the tx domain's release
    * - ``reg_rst_n``
-     - ``host_port``, the core side of the handshake and the ``host_regs``
-       access sequencer. A pending host access is dropped. A host SRAM write
-       either completes whole or not at all
+     - ``host_port`` but its request fields, the core side of the handshake and
+       the ``host_regs`` access sequencer. A pending host access is dropped. A
+       host SRAM write either completes whole or not at all
      - everything else, including the register file, the interrupt and all
        configuration
      - The core serves only a request that it has seen rise after the clear. A
@@ -782,7 +788,12 @@ Clock-domain crossings
      - the same, written on core_clk and read on tx_clkN
    * - host request (reg_clk to core_clk)
      - level ``req_level`` through ``bit_sync``, with write enable, address and
-       data held stable while it is high
+       data held stable while it is high. The core reads those fields up to 3
+       cycles after ``reg_rst_n`` falls, before ``reg_clear`` reaches it, so
+       they take only ``core_rst_n`` (through a ``reset_sync`` on reg_clk of
+       their own) and load only when ``host_port`` takes a request. A core edge
+       that takes a request as the host reset falls sees the host's own fields,
+       so the access is performed whole or dropped
    * - host acknowledge (core_clk to reg_clk)
      - level ``ack_level`` through ``bit_sync``, with read data held while it is
        high
