@@ -240,8 +240,10 @@ A register access takes about 6 reg_clk cycles from the edge that samples
 ``host_req`` to ``host_ack``, and the return to idle about 5 more. An SRAM access
 also waits for a cycle in which no hardware requestor uses the macro, which on a
 frame buffer or IO buffer in mid-copy can take up to about 200 core cycles. An
-ENTRY_COMMIT waits for the entry load, and a write to OFFSET_STEP is acknowledged
-only after the time base has taken the step, about 37 core cycles later. The host
+ENTRY_COMMIT waits for the entry load (longer while the entry's watchdog alarm
+waits for the log), and a write to OFFSET_STEP is acknowledged in the core cycle
+after the time shows the step, about 37 core cycles later, or about 73 when a
+PTCP step is under way. The host
 must wait for ``host_ack`` and
 must not count on a fixed latency. If reg_clk stops in mid-access, the access
 completes after the clock restarts, unless ``reg_rst_n`` is asserted meanwhile.

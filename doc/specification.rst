@@ -417,15 +417,31 @@ cycle counter counts one. ``app_sync[k]`` pulses in the first core cycle of a bu
 cycle whose cycle time has reached sync time k. A sync time of 0 pulses with the
 cycle start, and a sync time at or beyond the cycle length never pulses. A sync
 time above the last cycle time before the wrap, but below the cycle length, is
-passed at the wrap and pulses with the next cycle start. A new
-CYCLE_LENGTH applies from the next cycle start.
+passed at the wrap and pulses with the next cycle start. A cycle start's own
+strobes use the sync times that apply from that start (Send lists and phase
+schedule).
+
+A new CYCLE_LENGTH applies from the first cycle start whose ``app_cycle_start``
+pulse rises at least 3 core cycles after the register takes the write, and the
+cycle in progress ends at its own length. The time base works on the bus cycle
+two core cycles ahead of the pins, which sets the 3 cycles. While an offset step
+is being divided or applied at that wrap, the new length waits one cycle more, so
+that every step is taken modulo the length of the cycle in which it lands. The
+send lists and the transmit ports take the length with the cycle time, so each
+cycle has one length throughout the block. CYCLE_LENGTH must be 16 or more. The
+phase schedule is read in the last 1,000 ns of a cycle and its reads take about 6
+core cycles, so with a length under 48 ns the schedule is never applied.
 
 An offset step (from OFFSET_STEP, or from PTCP with CONTROL.sync_auto) is added to
 the time and to the cycle time modulo the cycle length. The cycle counter moves by
 the whole cycles that the step spans, and whenever it moves a new cycle starts at
 once, with its ``app_cycle_start`` pulse. The step is divided by the cycle length
 in a sequence of about 36 core cycles before it is applied to the time and the
-bus cycle together. The seconds wrap modulo 2^32, so a step that takes the time
+bus cycle together. In the core cycle of the step the cycle time becomes the
+remainder of the cycle time plus that cycle's increment plus the step, which can
+pass the cycle length twice, and one start pulses if the counter moved. A host
+step that finds a PTCP step under way waits for it, and OFFSET_STEP is
+acknowledged only in the core cycle after the time shows the host's step. The seconds wrap modulo 2^32, so a step that takes the time
 below zero leaves it just under 2^32 s. A time set (TIME_SET_NS) loads seconds
 and nanoseconds only, and the cycle time and counter run on.
 
@@ -439,8 +455,10 @@ Send lists and phase schedule
 ``u_sched`` holds the phase schedule in words 0 and 1, send list 0 in words 64 to
 287 and send list 1 in words 288 to 511. The phase schedule gives each port's
 red-phase end and the four sync times. It is read in the last 1,000 ns of each
-bus cycle and applies from the next cycle start. Port N's red phase runs from
-cycle time 0 to its red end, and its green phase from there to the cycle end.
+bus cycle and applies from the next cycle start, whose own ``app_sync`` strobes
+already follow the new sync times. Reads still in flight in the core cycle before
+that start are dropped. Port N's red phase runs from cycle time 0 to its red end,
+and its green phase from there to the cycle end.
 
 Each send-list word holds the frame ID, the send offset in nanoseconds within the
 cycle, the reduction ratio exponent and the phase, a last flag and a valid flag.
@@ -511,11 +529,18 @@ port, and with the forward offer to the other ``port_tx``.
 
 A forwarded sync frame carries a new delay field (bytes 32 to 35, plus the tag
 offset). It is the received delay plus the receiving port's LINE_DELAY plus the
-residence time, which runs from the receive timestamp to the time at which
-``port_tx`` writes the SFD nibble into its transmit FIFO, modulo 10^9. The CRC is
-computed over the corrected bytes. ``port_tx`` computes the correction in
-16-bit halves over the seven core cycles after it writes the SFD, well before the
-delay field, which follows the SFD by at least 32 bytes. The constant delays
+residence time, modulo 2^32. The residence time is what the time base counts from
+the receive timestamp to the core cycle in which ``port_tx`` writes the SFD nibble
+into its transmit FIFO, by its rate-corrected increments alone. An offset step
+(PTCP or OFFSET_STEP) or a time set in between does not count, since a station
+downstream would otherwise take this station's step as part of its own offset.
+The time base keeps for this a 30-bit count that adds the time's increment of
+every core cycle (0 while time_run is clear) and takes no step or set. ``port_rx``
+stamps it with the receive timestamp, and ``port_tx`` takes the difference modulo
+2^30 (about 1.07 s). The CRC is computed over the corrected bytes. ``port_tx``
+computes the correction in 16-bit halves over the five core cycles after it
+writes the SFD, well before the delay field, which follows the SFD by at least
+32 bytes. The constant delays
 through the FIFOs and pin registers of both ports are not in the residence time.
 The host can include them in LINE_DELAY.
 
