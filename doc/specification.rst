@@ -504,13 +504,24 @@ bytes of 0x55, SMD-C0 (0x61) and a fragment count byte that cycles through 0xE6,
 of the bytes sent so far XOR 0x0000FFFF. The last one ends with the frame's
 normal CRC over all data bytes.
 
-A frame or continuation starts only if at least 6,400 ns remain before the cycle
-end. From 6,400 ns before the cycle end the fragment is cut at the first byte
-boundary at which at least 60 data bytes of this fragment have been sent and at
-least 64 bytes of the frame (data and FCS) remain. The rest continues in the next
-green phase. For example, a continuation that starts exactly 6,400 ns before the
-cycle end sends its 8-byte header and 60 data bytes by 880 ns before the end, and
-its mCRC has left the pin 560 ns before the end. Every frame or fragment is
+The red phase carries RT_CLASS_3 traffic only, so no byte of a non-RT frame or
+fragment, and no part of the 12-byte interframe gap after it, is on TXD from the
+cycle end to the next red end. A byte takes 80 ns. A frame or continuation with R
+bytes still to send (FCS included) starts in the green phase only if at least
+(R + 26) x 80 ns remain before the cycle end. The 26 byte times are the 8-byte
+header, the 12-byte gap and 6 for the path to TXD: up to 440 ns from the start
+decision to the first nibble on the pin (the last gap byte in its register and
+eight nibbles in the transmit FIFO), the cycle time up to two core cycles old at
+the decision, and tx_clk up to 100 ppm slow. Such a frame is sent whole. A frame
+that does not fit starts only if R is at least 124 and at least 7,200 ns remain,
+enough for a first fragment of 60 data bytes with its header, mCRC and gap. From
+6,480 ns before the cycle end it is cut at the first byte boundary at which at
+least 60 data bytes of this fragment have been sent and at least 64 bytes of the
+frame remain, and the rest continues in the next green phase. Any other frame
+waits for the next green phase. For example, a continuation that starts exactly
+7,200 ns before the cycle end sends its header and 60 data bytes, then its mCRC,
+and its gap ends at the latest 40 ns before the cycle end. An 88-byte frame needs
+9,120 ns and so starts no later than that before the end. Every frame or fragment is
 followed by a 12-byte interframe gap. Slot 1 is returned to the receiving port when
 the last fragment has been sent, or when a transmit clear drops the frame.
 
