@@ -226,7 +226,7 @@ ROWS = [
     ("Clock tree", "trees of the five port clocks", "clkbuf_*_rx_clk*, *_tx_clk*, *_reg_clk"),
     ("Reset", "core reset trees", "reset_tree_*"),
     ("Reset", "other reset nets", "repeaters on reset pins and reset_sync outputs"),
-    ("Test control", "scan_en, repair_design", "repeaters on scan_en: load_slew*, fanout*"),
+    ("Test control", "scan_en, repair_design", "repeaters on scan_en: load_slew*, fanout*, wire*"),
     ("Test control", "scan_en, repair_timing", "repeaters on scan_en: rebuffer*"),
     ("Test control", "scan_en, tree of the copies", "scan_enable_tree*"),
     ("Test control", "test_mode", "repeaters on test_mode"),
@@ -236,7 +236,7 @@ ROWS = [
     ("Hold repair", "shift, scan data", "hold*, eco_hold* ending only at scan data pins"),
     ("Hold repair", "shift, reset pins", "shift_delay*"),
     ("Hold repair", "shift, scan_en", "scan_enable_delay*"),
-    ("Fanout and slew repair", "repair_design", "load_slew*, fanout* on other nets"),
+    ("Fanout and slew repair", "repair_design", "load_slew*, fanout*, wire* on other nets"),
     ("Setup repair", "rebuffering", "rebuffer*, split* on other nets"),
     ("Setup repair", "rebuilt logic", "remap*, clone*"),
     ("Setup repair", "synthesized logic that it replaced", "removed logic cells"),
@@ -316,7 +316,7 @@ def classify_added(netlist, name, master):
         return "rebuilt logic"
 
     step = None
-    if re.fullmatch(r"(load_slew|fanout)\d+", name):
+    if re.fullmatch(r"(load_slew|fanout|wire)\d+", name):
         step = "repair_design"
     elif re.fullmatch(r"(rebuffer|split)\d+", name):
         step = "repair_timing"
