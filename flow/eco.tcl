@@ -5,9 +5,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DB)
 
-# With both corners in one session the east outputs' hold budget would take the slow corner's lag
-# at the fast one too, and the repair padded every app_time output for it, so the session reads
-# the constraints as at the fast corner, with the fast corner's lag.
+# The session reads the functional constraints as at the fast corner: with both corners in one
+# session the east outputs' hold budget would take the slow corner's lag at the fast one too.
 set ::env(SIGNOFF_ROLE) fast
 set ::clock_tree_built 1
 read_sdc -mode func $::env(CONSTRAINTS_SDC)
@@ -37,7 +36,10 @@ proc read_corner_parasitics {stem} {
 }
 read_corner_parasitics $::env(RESULTS_DIR)/6_0_routed
 
-# The shift constraints take their reference registers from the extracted tree, so they come last.
+# The port budgets take their reference registers and the east lag from the clock arrival, which
+# the first read took from the tree without its wires. Both modes' constraints are therefore read
+# (again) once the tree is extracted.
+read_sdc -mode func $::env(CONSTRAINTS_SDC)
 read_sdc -mode shift [file join [file dirname $::env(CONSTRAINTS_SDC)] shift.sdc]
 set shift_scenes [get_scenes -modes shift]
 
