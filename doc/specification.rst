@@ -2486,10 +2486,10 @@ Verification
 
 The self-checking testbench and its reference model were written from this
 document and the Valance-IRT interface description by an author other than the
-RTL's. Release 1.0's bench has the eleven runs below, release 1.1 adds the
-twelfth, rxrelease, and release 1.5 adds a part to sendlist, since sign-off allows
-twelve runs. Together they take under 40 s in the sign-off simulator, and
-about a minute with the build.
+RTL's. Release 1.0's bench has the eleven runs below and release 1.1 adds the
+twelfth, rxrelease. Sign-off allows twelve runs, so later cases join the runs
+that are closest to them. Together they take about a minute in the sign-off
+simulator, and about two with the build.
 
 .. list-table::
    :header-rows: 1
@@ -2505,13 +2505,18 @@ about a minute with the build.
    * - forward
      - cut-through forwarding, forward-and-consume entries on both ports, errored
        receives leaving with an inverted FCS, a runt, RX_ER in the FCS, and a long
-       non-RT frame that leaves in fragments
+       non-RT frame that leaves in fragments, and groups of provider sends placed
+       at the end of a forward's and of a continuation's gap, each with seven
+       preamble bytes
    * - sync
      - PTCP sync forwarding with the corrected delay field, with and without a
        VLAN tag and across the wrap of the nanoseconds, automatic offset
        correction, rate correction, host step and time set, snapshot and capture,
-       a snapshot kept over other writes, time stopped and restarted, and two
-       sync times 2 ns apart
+       a snapshot kept over other writes, time stopped and restarted, two sync
+       times 2 ns apart, the residence of forwarded sync frames over their own
+       PTCP step (40 us and 1.5 s ahead) and over a host step with RATE set,
+       CYCLE_LENGTH written in mid-cycle, and offset steps taken in the core cycle
+       of a wrap (lengths 100 and 16)
    * - search
      - four requestors in one cycle, duplicate frame IDs, window edges, reduction
        ratio and phase, an entry reloaded around its search and rewritten during
@@ -2521,15 +2526,20 @@ about a minute with the build.
    * - host
      - register reset values and access types, unmapped addresses, out-of-range
        entry indices, every SRAM window, host against hardware on one frame
-       buffer, entry and bank, and a provider commit of every entry
+       buffer, entry and bank, a provider commit of every entry, four and eight
+       loads of an entry during its copy, the sync strobes of the first cycle
+       start and of a changed schedule, and OFFSET_STEP written while a PTCP step
+       is under way
    * - watchdog
      - data status and cycle counter checks, watchdog expiry and its clear, the
-       log records, log overflow and the interrupt
+       log records, log overflow and the interrupt, the counter of watchdog
+       records whose entry is committed or loaded around the expiry, and IRQ_STATUS
+       bits 1 and 2 against records written and read pointers
    * - sendlist
      - mixed reduction ratios and phases on one list, send misses, and on each
        port a transmit reset just before a send and one held over a cycle start
-       with TX_EN and STATUS checked. From release 1.5 a second part follows a
-       whole-block reset: stale lists with the send enables clear and the port
+       with TX_EN and STATUS checked. A second part follows a whole-block
+       reset: stale lists with the send enables clear and the port
        enables set (no send and no miss for two bus cycles while frames are
        forwarded and sync is taken), the enables loaded one core cycle before,
        at and after a cycle start, cleared in mid-list, cleared before a word due
@@ -2537,10 +2547,13 @@ about a minute with the build.
        read-modify-write of CONTROL, and a core reset with the bits set
    * - nonrt
      - slot 1 ownership, unmatched 0x8892 frames, PTCP delay frames, a peer
-       transmitter in reset, and red-phase changes at the cycle start
+       transmitter in reset, red-phase changes at the cycle start, and non-RT
+       frames of 88 to 200 bytes made ready just before the start limit, with
+       every burst and its gap checked against the next red phase
    * - resets
-     - each reset alone in mid-traffic, host transfers cut by ``reg_rst_n``, and
-       an access right after each release
+     - each reset alone in mid-traffic, host transfers cut by ``reg_rst_n``, an
+       access right after each release, and a transmit reset that clears an odd
+       TX_SKIPPED with IRQ_STATUS bit 6 checked
    * - allresets
      - all resets together at a random point of traffic and at each cycle of a
        host transfer, of a frame entering a receive FIFO and of a frame leaving
@@ -2565,8 +2578,10 @@ removal report, per domain in func and shift at the slow, typical and fast corne
 release 1.4 these checks tell a free spare cell by its connections (section Spare
 cells): the scan check also traces every chain in the netlist, the floorplan check
 measures each cell's distance to the nearest spare group, and ``make spare-reach``
-holds the table of Spare cell reach to the routed block. For release 1.5 the scan
-check takes the spare flops that the ECO's log names as joined to their chains, the
-ECO's new paths are timed at every corner (``make eco-paths``), and the GDS is
-compared with release 1.4's layer by layer (``make compare-gds``). Each existing
-run sets the send enables where it relies on sends.
+holds the table of Spare cell reach to the routed block. Each run sets the send
+enables where it relies on sends. ``make check-host-reset`` simulates host writes
+(CONTROL, a schedule word, a provider word and an entry load) cut by
+``reg_rst_n`` 1 ns before each of the eight core edges after the request, with
+the request fields that the reset clears forced to a mixture at that edge, and
+checks that each write is done whole or not at all. ``make east-budget`` reports
+the east lag, the app outputs' hold and ``app_capture``'s setup at each corner.
