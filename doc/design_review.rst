@@ -654,3 +654,99 @@ through them, which gave the rows after E3.
      - The send-list run's loads one core cycle before, at and one core cycle
        after the rise that ends the pulse
 
+
+
+Release 1.6: faults found in release 1.5
+----------------------------------------
+
+Simulation of release 1.5 against the requirements and the specification, and a review of
+its constraints, found the faults below. Release 1.6 mends each at its cause and is laid
+out once from the mended RTL. Every bench case below fails on release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A non-RT frame of 88 to 123 bytes taken just before the 6,400 ns point cannot be
+       cut and runs up to 4 us into the next red phase, where a provider send is skipped
+       and an RT forward dropped.
+     - high
+     - A frame starts only if it and its gap end on TXD before the cycle end, counting the
+       worst path to the pin, or if a first fragment of 60 data bytes does (section
+       Forwarding and fragmentation).
+     - The nonrt run's red-phase cases on both ports
+   * - F2
+     - A forwarded sync frame's delay field counts the time base's own PTCP step (40 us, or
+       1.5 s after power-up) as residence.
+     - high
+     - The residence is counted by a step-free count of the time's increments.
+     - The sync run's frames over their own step and over a host step
+   * - F3
+     - reg_rst_n falling just before the core edge that takes a host request clears part of
+       its fields, so a write that the host never made is performed.
+     - high
+     - The request fields take only core_rst_n and load only when a request is taken.
+     - ``make check-host-reset`` (fault host_fields_on_reg_reset)
+   * - F4
+     - A CYCLE_LENGTH write ends the present cycle early, or gives three cycle starts in
+       three core cycles.
+     - medium
+     - The length applies from the next cycle start in every unit.
+     - The sync run's mid-cycle length writes
+   * - F5
+     - An offset step in the core cycle of a wrap leaves the cycle time at or above the
+       length.
+     - medium
+     - The sum is reduced by the length up to twice.
+     - The sync run's steps at a wrap
+   * - F6
+     - The first cycle start with new sync times strobes the old ones.
+     - medium
+     - The strobes of a start use the times that apply from it.
+     - The host run's schedule change
+   * - F7
+     - Four loads of an entry during one copy bring its 2-bit generation back, and the
+       stale copy updates the entry.
+     - medium
+     - A copy engine marks itself stale when its entry is loaded.
+     - The host run's four and eight loads during a copy
+   * - F8
+     - A watchdog record carries the cycle counter of a commit or load that came after the
+       expiry.
+     - medium
+     - Updates and loads of an entry wait while its alarm waits for the log.
+     - The watchdog run's commit and load around the expiry
+   * - F9
+     - OFFSET_STEP is acknowledged before the time shows it when a PTCP step is under way.
+     - medium
+     - The acknowledge waits for the time base's report of the host's step.
+     - The host run's step behind a PTCP step
+   * - F10
+     - IRQ_STATUS bits 1 and 2 cannot be cleared while the log holds records.
+     - medium
+     - The bits are set by a record written.
+     - The watchdog run's log interrupt cases
+   * - F11
+     - A transmit reset that clears an odd TX_SKIPPED sets IRQ_STATUS bit 6.
+     - low
+     - The clear of the counter is not taken as an event.
+     - The resets run's transmit resets with no send skipped
+   * - F12
+     - A provider frame acquired while the last gap byte is still in the output register
+       has six preamble bytes.
+     - medium
+     - The header starts from its first byte when that byte was not loaded.
+     - The forward run's provider sends at the end of a gap
+   * - F13
+     - The east outputs' hold took the neighbour's lag at the slow corner only, so at the
+       fast corner they were held against this block's own clock.
+     - medium
+     - The neighbour's edge at each corner is derived from the 2.7 ns and this block's
+       ratio of arrivals, and the lag at each corner enters the budgets.
+     - ``make east-budget`` (fault east_hold_short) and sign-off's output hold
