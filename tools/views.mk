@@ -23,7 +23,7 @@ VIEWS_LIBS_typ_1p20V_25C := $(VIEWS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1
 VIEWS_LIBS_fast_1p32V_m40C := $(VIEWS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(VIEWS_SRAMS),$(VIEWS_KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 VIEWS_ROLE_slow_1p08V_125C := slow
-VIEWS_ROLE_typ_1p20V_25C   := typ
+VIEWS_ROLE_typ_1p20V_25C   := typical
 VIEWS_ROLE_fast_1p32V_m40C := fast
 
 VIEWS_DB   := $(VIEWS_LAYOUT)/6_final.odb
