@@ -9,6 +9,32 @@ left to the top. The pins and registers are described in the Valance-IRT interfa
 description.
 
 
+Changes for the top in release 1.6
+----------------------------------
+
+Release 1.6 is laid out anew from its RTL on release 1.3's outline. The die, the pins and their
+order, the supply pins and stripes and the abstract's form are unchanged, so the top keeps its
+placement of the block, its power connection and its routing to the pins. Every mask layer, the
+timing views, netlist, SPEF and GDS are renewed.
+
+* The send enables of release 1.5 are part of the RTL, with the same bits and rules, and no spare
+  cell is used. The host's order after power-up and after each ``core_rst_n`` stays as given for
+  release 1.5.
+* The mean reg_clk arrival at the registers falls to about 0.23 ns at the slow corner (0.192 to
+  0.261 ns in the slow view, release 1.5 0.503 to 0.636 ns), so a top that balances reg_clk to
+  this block (section Clocks) balances it to the new figure. core_clk's stays within 20 ps.
+* The app outputs now hold against the east neighbour's clock at every corner (section Port
+  budgets). The neighbour is taken at 1.75 ns at the typical corner and 1.20 ns at the fast one.
+* Scan chains 1 to 11 take 1,557 or 1,558 flip-flops, and the longest chain takes 1,558 shift
+  cycles.
+* Host software sees the repaired rules: a CYCLE_LENGTH write applies from the next cycle start,
+  OFFSET_STEP is acknowledged only after the time shows the step (about 73 core cycles when a PTCP
+  step is under way), ENTRY_COMMIT of an entry whose watchdog alarm waits for the log is
+  acknowledged after the alarm has left the table, IRQ_STATUS bits 1 and 2 are set by each record
+  written and can be cleared while records wait, and a transmit reset sets no bit 6. A non-RT frame
+  that cannot end before the next red phase waits for the next green phase, or is cut.
+
+
 Changes for the top in release 1.5
 ----------------------------------
 
@@ -499,7 +525,7 @@ view of each corner, for an ideal edge at the pin. A slower edge adds to it. At
 the pins' 1.0 ns transition limit the late figures grow by about 0.3 ns (release 1.0
 read 2.451 ns at the slow corner against 2.158 ns for an ideal edge). The rx and tx
 clocks need no balancing, but their insertion is listed for the top's own timing of
-the MII pins. The figures are release 1.4's views (R26).
+the MII pins. The figures are release 1.6's views (R30).
 
 .. list-table:: Insertion from the pin to the registers, early to late (ns)
    :header-rows: 1
@@ -510,33 +536,33 @@ the MII pins. The figures are release 1.4's views (R26).
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - ``core_clk``
-     - 1.559 to 1.957
-     - 0.966 to 1.211
-     - 0.640 to 0.788
+     - 1.578 to 1.925
+     - 0.976 to 1.198
+     - 0.640 to 0.784
    * - ``reg_clk``
-     - 0.503 to 0.636
-     - 0.321 to 0.407
-     - 0.220 to 0.277
+     - 0.192 to 0.261
+     - 0.127 to 0.173
+     - 0.091 to 0.122
    * - ``rx_clk0``
-     - 0.216 to 0.276
-     - 0.141 to 0.183
-     - 0.100 to 0.129
+     - 0.243 to 0.305
+     - 0.156 to 0.198
+     - 0.108 to 0.138
    * - ``rx_clk1``
-     - 0.202 to 0.248
-     - 0.132 to 0.164
-     - 0.094 to 0.115
+     - 0.218 to 0.276
+     - 0.143 to 0.184
+     - 0.102 to 0.131
    * - ``tx_clk0``
-     - 0.310 to 0.360
-     - 0.199 to 0.233
-     - 0.138 to 0.161
+     - 0.270 to 0.317
+     - 0.177 to 0.209
+     - 0.125 to 0.147
    * - ``tx_clk1``
-     - 0.276 to 0.326
-     - 0.181 to 0.214
-     - 0.128 to 0.150
+     - 0.273 to 0.324
+     - 0.180 to 0.214
+     - 0.129 to 0.152
 
-The mean arrival at the registers, which the core_clk and reg_clk budgets count
-from, is 1.867 ns for core_clk and 0.606 ns for reg_clk at the slow corner
-(release 1.3: 1.872 and 0.518 ns), so the top balances reg_clk to the new figure.
+The core_clk and reg_clk budgets count from the mean arrival at the registers,
+1.864 ns for core_clk at the slow corner as sign-off extracts it, and reg_clk's
+lies inside the range above, so the top balances reg_clk to it.
 ``scripts/compare_timing_models.py`` prints the table from the three views.
 
 

@@ -1,4 +1,4 @@
-.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/rel15b/build/layout/results/ihp-sg13g2/valance_irt/send_enable (6_final.odb sha256 0dee90b4d5ff), sources at commit 4a22f6d.
+.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/main/build/layout/results/ihp-sg13g2/valance_irt/eco (6_final.odb sha256 d062cc6e8e04), sources at commit 006484f with local changes.
 
 Valance-IRT recovery and removal report
 =======================================
@@ -19,7 +19,7 @@ read as sign-off reads them. A reset pin counts as checked when it has both a re
 removal check. The reset of an end is the register or input that starts its worst path, with
 the reset inputs that clear that register in parentheses.
 
-The 109 free spare flip-flops are left out of every count. A spare is free while its
+The 111 free spare flip-flops are left out of every count. A spare is free while its
 inputs stay on its group's tie nets and its outputs have no load, so its reset is held low and
 has nothing to time. A spare flip-flop that an ECO has used is functional logic and is checked
 like any other.
@@ -62,53 +62,53 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Removal typical (ns)
      - Removal fast (ns)
    * - ``core_clk``
-     - 17157
-     - +5.313
-     - +6.248
-     - +6.770
-     - +1.104
-     - +0.665
-     - +0.415
+     - 17231
+     - +5.198
+     - +6.098
+     - +6.717
+     - +1.091
+     - +0.649
+     - +0.405
    * - ``reg_clk``
      - 88
-     - +17.162
-     - +18.180
-     - +18.747
-     - +0.806
-     - +0.472
-     - +0.290
+     - +18.011
+     - +18.690
+     - +19.073
+     - +0.654
+     - +0.378
+     - +0.228
    * - ``rx_clk0``
      - 64
-     - +38.076
-     - +38.729
-     - +39.098
-     - +1.025
-     - +0.602
-     - +0.367
+     - +38.197
+     - +38.796
+     - +39.146
+     - +1.000
+     - +0.583
+     - +0.352
    * - ``rx_clk1``
      - 64
-     - +38.183
-     - +38.807
-     - +39.156
-     - +0.896
-     - +0.523
-     - +0.315
+     - +38.187
+     - +38.806
+     - +39.152
+     - +0.936
+     - +0.548
+     - +0.332
    * - ``tx_clk0``
      - 21
-     - +38.266
-     - +38.851
-     - +39.177
-     - +1.012
-     - +0.596
-     - +0.363
+     - +38.055
+     - +38.697
+     - +39.071
+     - +0.672
+     - +0.390
+     - +0.239
    * - ``tx_clk1``
      - 21
-     - +37.589
-     - +38.415
-     - +38.896
-     - +0.839
-     - +0.489
-     - +0.299
+     - +38.213
+     - +38.797
+     - +39.139
+     - +0.874
+     - +0.507
+     - +0.308
 
 .. list-table:: Worst recovery ends, func
    :header-rows: 1
@@ -121,93 +121,93 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +5.313
-     - ``u_time_base.capture_pin_q$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
+     - +5.198
+     - ``u_buffer_manager.u_cons0_arbiter.mem_wdata[40]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - typical
-     - +6.248
-     - ``u_time_base.capture_pin_q$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[8]$_DFF_PN0_`` (``core_rst_n``)
+     - +6.098
+     - ``u_buffer_manager.u_cons0_arbiter.mem_wdata[40]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - fast
-     - +6.770
-     - ``u_prov1.rdata[16]$_DFF_PP0_/RESET_B``
+     - +6.717
+     - ``u_buffer_manager.u_cons0_arbiter.mem_wdata[40]$_DFF_PP0_/RESET_B``
      - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +17.162
-     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
-     - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
+     - +18.011
+     - ``u_host_port.req_wdata[3]$_DFFE_PP0P_/RESET_B``
+     - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - typical
-     - +18.180
-     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
-     - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
+     - +18.690
+     - ``u_host_port.req_wdata[3]$_DFFE_PP0P_/RESET_B``
+     - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - fast
-     - +18.747
-     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
-     - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
+     - +19.073
+     - ``u_host_port.req_wdata[3]$_DFFE_PP0P_/RESET_B``
+     - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +38.076
-     - ``u_rx_fifo0.wr_bin_q[2]$_DFFE_PP0P_/RESET_B``
+     - +38.197
+     - ``u_rx_fifo0.wr_gray_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +38.729
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
+     - +38.796
+     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +39.098
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
+     - +39.146
+     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +38.183
-     - ``u_rx_fifo1.storage_q[2][2]$_DFFE_PP0P_/RESET_B``
+     - +38.187
+     - ``u_rx_fifo1.storage_q[6][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +38.807
-     - ``u_rx_fifo1.storage_q[2][2]$_DFFE_PP0P_/RESET_B``
+     - +38.806
+     - ``u_rx_fifo1.storage_q[6][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +39.156
-     - ``u_rx_fifo1.storage_q[2][2]$_DFFE_PP0P_/RESET_B``
+     - +39.152
+     - ``u_rx_fifo1.storage_q[6][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +38.266
-     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
+     - +38.055
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +38.851
-     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
+     - +38.697
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
-     - +39.177
-     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
+     - +39.071
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +37.589
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +38.213
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +38.415
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +38.797
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +38.896
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +39.139
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
 .. list-table:: Worst removal ends, func
@@ -221,93 +221,93 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +1.104
-     - ``u_context_table.g_quadrant[3].key[9]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[6]$_DFF_PN0_`` (``core_rst_n``)
+     - +1.091
+     - ``u_context_table.g_quadrant[1].g_entry[4].u_entry.phase[6]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[2]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - typical
-     - +0.665
-     - ``u_context_table.g_quadrant[0].g_entry[3].u_entry.cc[12]$_DFFE_PP0P_/RESET_B``
-     - ``u_core_reset.release_q[0]$_DFF_PN0_`` (``core_rst_n``)
+     - +0.649
+     - ``u_context_table.g_quadrant[1].g_entry[4].u_entry.phase[6]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[2]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - fast
-     - +0.415
-     - ``u_context_table.g_quadrant[0].g_entry[3].u_entry.cc[12]$_DFFE_PP0P_/RESET_B``
-     - ``u_core_reset.release_q[0]$_DFF_PN0_`` (``core_rst_n``)
+     - +0.405
+     - ``u_context_table.g_quadrant[1].g_entry[4].u_entry.phase[6]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[2]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +0.806
-     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
-     - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
+     - +0.654
+     - ``u_host_port.req_wdata[9]$_DFFE_PP0P_/RESET_B``
+     - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - typical
-     - +0.472
-     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
-     - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
+     - +0.378
+     - ``u_host_port.req_wdata[9]$_DFFE_PP0P_/RESET_B``
+     - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - fast
-     - +0.290
-     - ``u_host_port.req_addr[0]$_DFFE_PP0P_/RESET_B``
-     - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
+     - +0.228
+     - ``u_host_port.req_wdata[9]$_DFFE_PP0P_/RESET_B``
+     - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +1.025
-     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +1.000
+     - ``u_rx_fifo0.storage_q[6][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +0.602
-     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +0.583
+     - ``u_rx_fifo0.storage_q[6][5]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +0.367
-     - ``u_rx_fifo0.storage_q[3][1]$_DFFE_PP0P_/RESET_B``
+     - +0.352
+     - ``u_rx_fifo0.storage_q[6][5]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +0.896
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
+     - +0.936
+     - ``u_rx_fifo1.u_rd_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +0.523
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
+     - +0.548
+     - ``u_rx_fifo1.u_rd_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +0.315
-     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[1]$_DFF_PP0_/RESET_B``
+     - +0.332
+     - ``u_rx_fifo1.u_rd_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +1.012
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +0.672
+     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +0.596
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +0.390
+     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
-     - +0.363
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +0.239
+     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +0.839
-     - ``u_mii_tx1.txd[0]$_DFF_PP0_/RESET_B``
+     - +0.874
+     - ``u_tx_fifo1.rd_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +0.489
-     - ``u_mii_tx1.txd[0]$_DFF_PP0_/RESET_B``
+     - +0.507
+     - ``u_tx_fifo1.rd_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +0.299
-     - ``u_mii_tx1.txd[0]$_DFF_PP0_/RESET_B``
+     - +0.308
+     - ``u_tx_fifo1.rd_gray_q[2]$_DFFE_PP0P_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
 Shift mode
@@ -328,53 +328,53 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Removal typical (ns)
      - Removal fast (ns)
    * - ``core_clk``
-     - 17169
-     - +23.893
-     - +26.142
-     - +27.386
-     - +0.995
-     - +0.580
-     - +0.358
+     - 17243
+     - +23.848
+     - +26.065
+     - +27.350
+     - +0.842
+     - +0.543
+     - +0.341
    * - ``reg_clk``
-     - 91
-     - +22.801
-     - +25.493
-     - +26.986
-     - +2.295
-     - +1.391
-     - +0.903
+     - 94
+     - +22.461
+     - +25.418
+     - +26.839
+     - +2.594
+     - +1.629
+     - +1.070
    * - ``rx_clk0``
      - 67
-     - +23.928
-     - +26.144
-     - +27.365
-     - +1.491
-     - +0.903
-     - +0.589
+     - +24.580
+     - +26.510
+     - +27.628
+     - +1.906
+     - +1.222
+     - +0.786
    * - ``rx_clk1``
      - 67
-     - +24.427
-     - +26.467
-     - +27.592
-     - +1.514
-     - +0.922
-     - +0.604
+     - +24.552
+     - +26.498
+     - +27.632
+     - +1.954
+     - +1.230
+     - +0.804
    * - ``tx_clk0``
      - 24
-     - +24.736
-     - +26.656
-     - +27.713
-     - +1.583
-     - +0.960
-     - +0.624
+     - +24.476
+     - +26.442
+     - +27.582
+     - +1.960
+     - +1.253
+     - +0.796
    * - ``tx_clk1``
      - 24
-     - +24.058
-     - +26.219
-     - +27.436
-     - +1.687
-     - +1.015
-     - +0.651
+     - +24.629
+     - +26.537
+     - +27.650
+     - +1.932
+     - +1.224
+     - +0.782
 
 .. list-table:: Worst recovery ends, shift
    :header-rows: 1
@@ -387,94 +387,94 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +23.893
-     - ``u_context_table.rb_word1_q[20]$_DFF_PP0_/RESET_B``
+     - +23.848
+     - ``u_context_table.g_quadrant[3].g_entry[7].u_entry.action[0]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +26.142
-     - ``u_context_table.g_quadrant[0].g_entry[8].u_entry.action[0]$_DFF_PP0_/RESET_B``
+     - +26.065
+     - ``u_context_table.g_quadrant[3].g_entry[7].u_entry.action[0]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +27.386
-     - ``u_context_table.g_quadrant[0].g_entry[8].u_entry.action[0]$_DFF_PP0_/RESET_B``
+     - +27.350
+     - ``u_context_table.g_quadrant[3].g_entry[3].u_entry.send$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +22.801
-     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
+     - +22.461
+     - ``u_host_port.req_addr[6]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - typical
-     - +25.493
-     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
+     - +25.418
+     - ``u_host_port.req_addr[6]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - fast
-     - +26.986
-     - ``u_host_port.req_addr[9]$_DFFE_PP0P_/RESET_B``
+     - +26.839
+     - ``u_host_port.req_wdata[3]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
      - slow
-     - +23.928
-     - ``u_rx_fifo0.wr_bin_q[2]$_DFFE_PP0P_/RESET_B``
-     - ``rx_rst0_n``
+     - +24.580
+     - ``u_rx_fifo0.wr_gray_q[3]$_DFFE_PP0P_/RESET_B``
+     - ``core_rst_n``
    * - ``rx_clk0``
      - typical
-     - +26.144
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
-     - ``rx_rst0_n``
+     - +26.510
+     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - ``core_rst_n``
    * - ``rx_clk0``
      - fast
-     - +27.365
-     - ``u_rx_fifo0.u_rd_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
-     - ``rx_rst0_n``
+     - +27.628
+     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - ``core_rst_n``
    * - ``rx_clk1``
      - slow
-     - +24.427
+     - +24.552
      - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``rx_clk1``
      - typical
-     - +26.467
+     - +26.498
      - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``rx_clk1``
      - fast
-     - +27.592
+     - +27.632
      - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
      - ``rx_rst1_n``
    * - ``tx_clk0``
      - slow
-     - +24.736
-     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
-     - ``tx_rst0_n``
+     - +24.476
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk0``
      - typical
-     - +26.656
-     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
-     - ``tx_rst0_n``
+     - +26.442
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk0``
      - fast
-     - +27.713
-     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
-     - ``tx_rst0_n``
+     - +27.582
+     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk1``
      - slow
-     - +24.058
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
-     - ``tx_rst1_n``
+     - +24.629
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk1``
      - typical
-     - +26.219
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
-     - ``tx_rst1_n``
+     - +26.537
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk1``
      - fast
-     - +27.436
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
-     - ``tx_rst1_n``
+     - +27.650
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - ``core_rst_n``
 
 .. list-table:: Worst removal ends, shift
    :header-rows: 1
@@ -487,101 +487,101 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +0.995
+     - +0.842
      - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +0.580
+     - +0.543
      - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +0.358
+     - +0.341
      - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +2.295
-     - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +2.594
+     - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``reg_rst_n``
    * - ``reg_clk``
      - typical
-     - +1.391
-     - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +1.629
+     - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``reg_rst_n``
    * - ``reg_clk``
      - fast
-     - +0.903
-     - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +1.070
+     - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``reg_rst_n``
    * - ``rx_clk0``
      - slow
-     - +1.491
-     - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - +1.906
+     - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``rx_rst0_n``
    * - ``rx_clk0``
      - typical
-     - +0.903
-     - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - +1.222
+     - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``rx_rst0_n``
    * - ``rx_clk0``
      - fast
-     - +0.589
-     - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - +0.786
+     - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``rx_rst0_n``
    * - ``rx_clk1``
      - slow
-     - +1.514
+     - +1.954
      - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - typical
-     - +0.922
+     - +1.230
      - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - fast
-     - +0.604
+     - +0.804
      - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk0``
      - slow
-     - +1.583
+     - +1.960
      - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - ``tx_rst0_n``
    * - ``tx_clk0``
      - typical
-     - +0.960
+     - +1.253
      - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - ``tx_rst0_n``
    * - ``tx_clk0``
      - fast
-     - +0.624
+     - +0.796
      - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - ``tx_rst0_n``
    * - ``tx_clk1``
      - slow
-     - +1.687
+     - +1.932
      - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - ``tx_rst1_n``
    * - ``tx_clk1``
      - typical
-     - +1.015
+     - +1.224
      - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - ``tx_rst1_n``
    * - ``tx_clk1``
      - fast
-     - +0.651
+     - +0.782
      - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``core_rst_n``
+     - ``tx_rst1_n``
 
 First stages of the synchronizers
 ---------------------------------
 
 In the functional mode the reset inputs clear the two stages and the release flip-flops of
 every ``reset_sync`` at once, and the port and host reset inputs also feed the first stage of
-their ``bit_sync`` as data. The constraints bound each of these 32 pins by a maximum
+their ``bit_sync`` as data. The constraints bound each of these 35 pins by a maximum
 delay of 8.0 ns from the reset inputs and cut their hold relation. They give this reason
 for the bound:
 
@@ -610,224 +610,245 @@ In the shift mode these pins have ordinary recovery and removal checks and are c
    * - ``u_core_reset.release_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.950
-     - +5.514
-     - +6.373
+     - +4.583
+     - +5.856
+     - +6.587
      - none
    * - ``u_core_reset.release_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.800
-     - +5.419
-     - +6.311
+     - +4.424
+     - +5.755
+     - +6.523
      - none
    * - ``u_core_reset.release_q[2]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.991
-     - +5.540
-     - +6.391
+     - +4.278
+     - +5.663
+     - +6.463
      - none
    * - ``u_core_reset.release_q[3]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.955
-     - +5.517
-     - +6.375
+     - +3.899
+     - +5.426
+     - +6.312
      - none
    * - ``u_core_reset.release_q[4]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.148
-     - +5.628
-     - +6.446
+     - +4.282
+     - +5.665
+     - +6.464
      - none
    * - ``u_core_reset.release_q[5]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.148
-     - +5.629
-     - +6.447
+     - +4.068
+     - +5.532
+     - +6.380
      - none
    * - ``u_core_reset.release_q[6]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.385
-     - +5.779
-     - +6.544
+     - +3.907
+     - +5.431
+     - +6.315
      - none
    * - ``u_core_reset.release_q[7]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.385
-     - +5.778
-     - +6.542
+     - +3.903
+     - +5.428
+     - +6.312
      - none
    * - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.928
-     - +6.105
-     - +6.749
+     - +4.975
+     - +6.090
+     - +6.738
      - none
    * - ``u_core_reset.release_q[9]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.591
-     - +5.897
-     - +6.615
+     - +4.869
+     - +6.026
+     - +6.691
      - none
    * - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +5.000
-     - +6.159
-     - +6.795
+     - +5.111
+     - +6.181
+     - +6.801
      - none
    * - ``u_core_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +5.000
-     - +6.159
-     - +6.795
+     - +5.045
+     - +6.180
+     - +6.783
      - none
    * - ``u_reg_clear_sync.meta_q$_DFF_PP0_/D``
      - ``reg_rst_n``
      - 8.0
-     - +5.331
-     - +6.345
-     - +6.901
+     - +5.197
+     - +6.220
+     - +6.833
+     - none
+   * - ``u_reg_field_reset.release_q$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+     - 8.0
+     - +3.618
+     - +5.443
+     - +6.230
+     - none
+   * - ``u_reg_field_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+     - 8.0
+     - +3.835
+     - +5.580
+     - +6.317
+     - none
+   * - ``u_reg_field_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+     - 8.0
+     - +3.618
+     - +5.443
+     - +6.230
      - none
    * - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.535
-     - +5.864
-     - +6.591
+     - +3.590
+     - +5.425
+     - +6.214
      - none
    * - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.535
-     - +5.864
-     - +6.591
+     - +3.589
+     - +5.425
+     - +6.214
      - none
    * - ``u_reg_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +4.535
-     - +5.864
-     - +6.591
+     - +3.590
+     - +5.425
+     - +6.214
      - none
    * - ``u_rx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst0_n``
      - 8.0
-     - +5.148
-     - +6.223
-     - +6.817
+     - +5.654
+     - +6.497
+     - +7.034
      - none
    * - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +4.988
-     - +6.118
-     - +6.723
+     - +5.621
+     - +6.478
+     - +6.982
      - none
    * - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +4.989
-     - +6.119
-     - +6.723
+     - +5.621
+     - +6.478
+     - +6.982
      - none
    * - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +4.988
-     - +6.118
-     - +6.723
+     - +5.621
+     - +6.478
+     - +6.982
      - none
    * - ``u_rx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst1_n``
      - 8.0
-     - +4.838
-     - +6.031
-     - +6.692
+     - +5.335
+     - +6.284
+     - +6.889
      - none
    * - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.516
-     - +6.450
-     - +6.951
+     - +5.605
+     - +6.456
+     - +6.980
      - none
    * - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.516
-     - +6.450
-     - +6.951
+     - +5.606
+     - +6.456
+     - +6.980
      - none
    * - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.516
-     - +6.450
-     - +6.951
+     - +5.606
+     - +6.456
+     - +6.980
      - none
    * - ``u_tx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst0_n``
      - 8.0
-     - +5.014
-     - +6.143
-     - +6.768
+     - +5.154
+     - +6.164
+     - +6.814
      - none
    * - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +5.462
-     - +6.418
-     - +6.933
+     - +5.463
+     - +6.382
+     - +6.919
      - none
    * - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +5.462
-     - +6.418
-     - +6.933
+     - +5.463
+     - +6.382
+     - +6.919
      - none
    * - ``u_tx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +5.462
-     - +6.418
-     - +6.933
+     - +5.463
+     - +6.382
+     - +6.919
      - none
    * - ``u_tx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst1_n``
      - 8.0
-     - +5.043
-     - +6.158
-     - +6.775
+     - +5.205
+     - +6.214
+     - +6.836
      - none
    * - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +5.507
-     - +6.447
-     - +6.952
+     - +5.433
+     - +6.364
+     - +6.911
      - none
    * - ``u_tx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +5.507
-     - +6.446
-     - +6.952
+     - +5.433
+     - +6.364
+     - +6.911
      - none
    * - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +5.507
-     - +6.447
-     - +6.952
+     - +5.433
+     - +6.364
+     - +6.911
      - none

@@ -5,11 +5,11 @@ One line per run that decided something; the record of each is beside this table
 
 ``signoff.csv`` beside them is written by the sign-off command (a run with ``--record``) and
 holds the main figures against which every later run is compared. A release run cannot
-record, so a run with ``--record`` on the release's layout comes first. It holds release 1.4's
-figures under ``valance_irt``, renewed from trial B of R25, and release 1.5's under
-``valance_irt-eco``, renewed from the third route of R27 by the groups that give them (bench,
-size, placement, routing, slack, power, constrained, exceptions, sdc). Earlier releases' figures
-are in their commits; release 1.1's ECO rows had the same name and stay in that release's commit.
+record, so a run with ``--record`` on the release's layout comes first. It holds release 1.6's
+figures under ``valance_irt``, renewed from the last layout of R29 by the groups that give them
+(bench, size, placement, routing, parasitics, corners, power, slack, constrained, exceptions),
+and release 1.5's under ``valance_irt-eco``. Earlier releases' figures are in their commits;
+release 1.1's ECO rows had the same name and stay in that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +238,11 @@ are in their commits; release 1.1's ECO rows had the same name and stay in that 
      - n/a (44 nets rerouted)
      - 0 (main and extra decks)
      - 2.053 cells (62.5%), 56.6 mW, 95,226 cells, die 5.232 mm2
+   * - R29 release 1.6 repairs, layouts A to H
+     - routed, sign-off of the send-enable RTL, own checks and the record on the last layout
+     - +0.280 (func slow, sign-off)
+     - 0
+     - +0.107 fast
+     - 0
+     - 0 (router)
+     - 2.078 cells (63.02%, open), 57.1 mW, 97,008 cells
