@@ -162,7 +162,7 @@ needs = ["build/layout/results/ihp-sg13g2/valance_irt/eco/6_final.v"]
 name = "host_fields_on_reg_reset"
 build = "patch -s -p1 < tests/cases/host_fields_on_reg_reset.patch"
 command = "make check-host-reset"
-says = "HOST RESET FAIL"
+says = "HOST RESET FAIL: 4 problems in 32 points"
 
 [[fault]]
 name = "unreset_outputs"
