@@ -25,7 +25,7 @@ timing views, netlist, SPEF and GDS are renewed.
   this block (section Clocks) balances it to the new figure. core_clk's stays within 20 ps.
 * The app outputs now hold against the east neighbour's clock at every corner (section Port
   budgets). The neighbour is taken at 1.75 ns at the typical corner and 1.20 ns at the fast one.
-* Scan chains 1 to 11 take 1,557 or 1,558 flip-flops, and the longest chain takes 1,558 shift
+* Scan chains 1 to 11 take 1,555 or 1,556 flip-flops, and the longest chain takes 1,556 shift
   cycles.
 * Host software sees the repaired rules: a CYCLE_LENGTH write applies from the next cycle start,
   OFFSET_STEP is acknowledged only after the time shows the step (about 73 core cycles when a PTCP

@@ -1,3 +1,109 @@
+Valance-IRT release 1.6
+=======================
+
+Release 1.6 mends twelve faults that simulation of release 1.5 found in its RTL and one hold
+constraint that was weaker than the requirements, takes release 1.5's send enables into the RTL,
+and is laid out once from the result on release 1.3's outline, pins and supply stripes. Three
+faults lose or corrupt data in a system built as the documents say: non-RT frames that ran into
+the next red phase, a sync delay field that counted the time base's own step, and a host reset
+that could perform a write the host never made.
+
+What changed
+------------
+
+- Forwarding and fragmentation: a non-RT frame or continuation starts only if it, its header and
+  its gap end on TXD before the cycle end, counting the worst path to the pin (6 byte times), and
+  is then sent whole; one that does not fit starts only if a first fragment of 60 data bytes with
+  its mCRC and gap does (124 bytes or more, 7,200 ns left), and is cut from 6,480 ns before the
+  end.
+- PTCP: the residence added to a forwarded sync frame's delay field is counted by a 30-bit count
+  of the time's rate-corrected increments, which no step or time set moves.
+- Host port: the request fields take only the core reset and load only when a request is taken.
+- Time base: CYCLE_LENGTH applies from the next cycle start in every unit; a step in the core
+  cycle of a wrap is reduced by the length up to twice; a start's strobes use the sync times that
+  apply from it; OFFSET_STEP is acknowledged once the time shows the step.
+- Context table: a copy engine marks itself stale when its entry is loaded; updates and loads of
+  an entry wait while its watchdog alarm waits for the log.
+- Interrupts: IRQ_STATUS bits 1 and 2 are set by a record written, bit 6 by a counted skip only.
+- port_tx: a provider frame acquired behind a gap byte still in the output register sends its
+  whole header.
+- Constraints: the east outputs hold against the neighbour's clock at every corner (1.75 ns at
+  typical, 1.20 ns at fast), and the repair stage reads the constraints again once the tree is
+  extracted.
+- The documents state the points where release 1.5's left the block's behaviour open or stated
+  it wrongly (reset clears, SRAM contents through a core reset, errored consumed frames, counter
+  and interrupt rules, timing of the time base after reset, the least cycle length).
+- The bench has a case for each fault in its existing runs, `make check-host-reset` simulates
+  host writes cut by the host reset, and `make east-budget` reports the east budget at every
+  corner. The review table lists the faults as F1 to F13.
+
+What the top must change
+------------------------
+
+The die, the pins and their order and the supply stripes are release 1.3's, so the top keeps its
+placement and power connection. Every mask layer and every view is renewed. reg_clk reaches the
+registers about 0.35 ns earlier at the slow corner (views 0.192 to 0.261 ns), so a top that
+balances reg_clk to this block balances it anew. Host software sees the repaired rules listed in
+the integration notes, and needs no change for them.
+
+What it cost
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Setup (func, slow), hold (fast)
+     - +0.403 / +0.108 ns
+     - +0.280 / +0.107 ns
+   * - core_clk insertion worst (own), skew (own)
+     - 2.020 ns, 0.355 ns
+     - 1.990 ns, 0.306 ns
+   * - Recovery (slow), removal func / shift (fast)
+     - +5.313, +0.290 / +0.358 ns
+     - +5.198, +0.228 / +0.313 ns
+   * - Power, typical (mW), clock network
+     - 56.591, 31.906
+     - 57.061, 32.586
+   * - Synthesized cells, registers
+     - 69,894 (release 1.4's and the ECO)
+     - 71,359, 17,519
+   * - Routed cell area, utilization
+     - 2.053 mm2, 62.5%
+     - 2.078 mm2, 63.02% (open)
+   * - Routed wire, vias
+     - 7.523 m, 802,293
+     - 7.560 m, 828,107
+
+Sign-off
+--------
+
+Release 1.6 was run from clean checkouts with empty build folders (R30). The first run, on commit
+0074627, rebuilt every stage (routed DEF equal byte for byte to R29's last layout and to a CI
+clone's) and passed every sign-off group but the faults, where the new host reset fault's message
+also matched the recipe that make prints for the clean run; 20 of 21 faults were caught. With
+that fault's message mended (commit ec9af79), the second run gave SIGNOFF PASS at the release bars (30 groups, faults 21 of 21, goals 6 of 6,
+record 17 of 17, about an hour at six jobs). The project's
+own checks and both clock stop sweeps of 253 points passed on the same layout, with the
+utilization listed open. ``make views`` read back every view and passed the top trial. The kit's
+extra DRC decks found no violation in decks 1, 2, 3 and 5 and in the front, back and well
+decks; decks 0 and 4 had not finished after 2 h 25 min when the release landed. Local CI (``.ci/run``, empty HOME, clean clone of 0074627) passed
+in 41 min 53 s on a loaded machine.
+
+Unchecked and open
+------------------
+
+The routed utilization of 63.02% stands open in ``signoff/pending`` (R29). CONFIG still reads
+version 0x0100. The FIFO crossings keep the pattern of the host request's fault for the frame
+that a one-sided reset cuts, which the specification allows. A host step between a sync frame's
+timestamp and its offset measurement counts twice in that offset, and the host must not step the
+time while sync_auto is set. Mutant 13 survives within the bar, and the density of TopMetal1 is
+left to the top's fill, as in every release.
+
+
 Valance-IRT release 1.5
 =======================
 

@@ -246,3 +246,11 @@ release 1.1's ECO rows had the same name and stay in that release's commit.
      - 0
      - 0 (router)
      - 2.078 cells (63.02%, open), 57.1 mW, 97,008 cells
+   * - R30 release 1.6, commits 0074627 and ec9af79
+     - sign-off at the release bars (first run: faults 20 of 21, one fault's message; second: SIGNOFF PASS), own checks, sweeps, views, extra decks (5 of 7 finished)
+     - +0.280 (func slow)
+     - 0
+     - +0.107 fast
+     - 0
+     - 0 (router, main deck, decks finished)
+     - 2.078 cells (63.02%, open), 57.1 mW, 97,009 cells, die 5.232 mm2
