@@ -98,8 +98,10 @@ to the same routed DEF (3628e3848d7487fa) and gave:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS valance_irt: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
-Its own-check phase was still running when the release landed; the same checks had passed on the
-same layout above.
+After it the run's own checks passed in the Makefile's order, from the scan shift to the spare
+reach table (floorplan check: all passed, utilization listed open). Its two clock stop sweeps were
+stopped unfinished when the release landed; both had passed on the same RTL and routed netlist
+above.
 
 Extra DRC decks
 ---------------
