@@ -12,6 +12,16 @@ proc output_iterm {inst} {
   return "NULL"
 }
 
+# Worst transition at the pins that a buffer drives
+proc worst_load_slew {inst} {
+  set worst 0.0
+  set net [get_nets [[[$inst findITerm X] getNet] getName]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 proc is_buffer {inst} {
   return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
 }

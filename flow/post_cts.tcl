@@ -127,15 +127,6 @@ proc scan_enable_buffers {net} {
   return $buffers
 }
 
-proc worst_load_slew {inst} {
-  set worst 0.0
-  set net [get_nets [[[$inst findITerm X] getNet] getName]]
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set scan_enable_slew 0.75
 set scan_enable_resized 0

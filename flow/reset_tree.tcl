@@ -54,6 +54,29 @@ foreach release $release_flops {
   incr group
 }
 
+# Leaf sizes
+# A leaf drives at most eight reset pins a few tens of um apart, and the reset releases with
+# over 5 ns of recovery slack, so the leaves need no more drive than the scan_en tree's buffers.
+# Each takes the smallest size that keeps its pins 0.25 ns inside the 1.0 ns transition limit.
+estimate_parasitics -placement
+set leaf_slew 0.75
+set leaves_resized 0
+foreach inst [$block getInsts] {
+  if {![string match {reset_tree_*} [$inst getName]] || [$inst getMaster] ne $::leaf_master} {
+    continue
+  }
+  foreach size {1 2 4} {
+    replace_cell [$inst getName] sg13g2_buf_$size
+    if {[worst_load_slew $inst] <= $leaf_slew} {
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne [$::leaf_master getName]} {
+    incr leaves_resized
+  }
+}
+utl::info FLW 955 "Reset trees: $leaves_resized leaves resized below [$::leaf_master getName]"
+
 # The trees are built by hand, so the repairs must leave them as they are.
 foreach inst [$block getInsts] {
   if {[string match {reset_tree_*} [$inst getName]]} {
