@@ -243,7 +243,8 @@ frame buffer or IO buffer in mid-copy can take up to about 200 core cycles. An
 ENTRY_COMMIT waits for the entry load (longer while the entry's watchdog alarm
 waits for the log), and a write to OFFSET_STEP is acknowledged in the core cycle
 after the time shows the step, about 37 core cycles later, or about 73 when a
-PTCP step is under way. The host
+PTCP step is under way. After a CYCLE_LENGTH write that the bus cycle has not yet
+taken, the step waits for the next cycle start first. The host
 must wait for ``host_ack`` and
 must not count on a fixed latency. If reg_clk stops in mid-access, the access
 completes after the clock restarts, unless ``reg_rst_n`` is asserted meanwhile.

@@ -421,29 +421,36 @@ passed at the wrap and pulses with the next cycle start. A cycle start's own
 strobes use the sync times that apply from that start (Send lists and phase
 schedule).
 
-A new CYCLE_LENGTH applies from the first cycle start whose ``app_cycle_start``
-pulse rises at least 3 core cycles after the register takes the write, and the
-cycle in progress ends at its own length. The time base works on the bus cycle
-two core cycles ahead of the pins, which sets the 3 cycles. While an offset step
-is being divided or applied at that wrap, the new length waits one cycle more, so
-that every step is taken modulo the length of the cycle in which it lands. The
-send lists and the transmit ports take the length with the cycle time, so each
-cycle has one length throughout the block. CYCLE_LENGTH must be 16 or more. The
-phase schedule is read in the last 1,000 ns of a cycle and its reads take about 6
-core cycles, so with a length under 48 ns the schedule is never applied.
+A new CYCLE_LENGTH applies from the first cycle start, while time runs, whose
+``app_cycle_start`` pulse rises at least 3 core cycles after the register takes
+the write, also when an offset step is under way, and the cycle in progress ends
+at its own length. The time base works on the bus cycle two core cycles ahead of
+the pins, which sets the 3 cycles. The send lists and the transmit ports take the
+length with the cycle time, so each cycle has one length throughout the block.
+CYCLE_LENGTH must be 16 or more. The phase schedule is read in the last 1,000 ns
+of a cycle and its reads take about 6 core cycles, so with a length under 48 ns
+the schedule is never applied.
 
 An offset step (from OFFSET_STEP, or from PTCP with CONTROL.sync_auto) is added to
-the time and to the cycle time modulo the cycle length. The cycle counter moves by
-the whole cycles that the step spans, and whenever it moves a new cycle starts at
-once, with its ``app_cycle_start`` pulse. The step is divided by the cycle length
-in a sequence of about 36 core cycles before it is applied to the time and the
-bus cycle together. In the core cycle of the step the cycle time becomes the
-remainder of the cycle time plus that cycle's increment plus the step, which can
-pass the cycle length twice, and one start pulses if the counter moved. A host
-step that finds a PTCP step under way waits for it, and OFFSET_STEP is
-acknowledged only in the core cycle after the time shows the host's step. The seconds wrap modulo 2^32, so a step that takes the time
-below zero leaves it just under 2^32 s. A time set (TIME_SET_NS) loads seconds
-and nanoseconds only, and the cycle time and counter run on.
+the time, and to the cycle time modulo the length of the cycle in which it lands.
+The cycle counter moves by the whole cycles that the step spans, and whenever it
+moves a new cycle starts at once, with its ``app_cycle_start`` pulse. The step is
+divided by the cycle length in a sequence of about 36 core cycles before it is
+applied to the time and the bus cycle together. In the core cycle of the step the
+cycle time becomes the remainder of the cycle time plus that cycle's increment
+plus the step, which can pass the cycle length twice, and one start pulses if the
+counter moved. A host step that finds a PTCP step under way waits for it, and
+OFFSET_STEP is acknowledged only in the core cycle after the time shows the host's
+step. The seconds wrap modulo 2^32, so a step that takes the time below zero
+leaves it just under 2^32 s. A time set (TIME_SET_NS) loads seconds and
+nanoseconds only, and the cycle time and counter run on.
+
+A step that finds a new length written but not yet taken waits for the cycle
+start that takes it, and is then divided by the new length. A PTCP step that is
+being divided when CYCLE_LENGTH is written is dropped, because the next sync frame
+measures again. A host step never meets that case, since the host waits for the
+OFFSET_STEP acknowledge. While time is stopped no cycle start comes to take a
+written length, so a step goes ahead on the old length.
 
 ``app_capture`` is registered once. Its rising edge copies the time into
 APP_CAPTURE_SEC and APP_CAPTURE_NS.
