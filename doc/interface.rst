@@ -120,7 +120,8 @@ shift clock.
      - 4
      - core_clk
      - output 3.6 ns
-     - bit k pulses for one cycle when the cycle time reaches sync time k
+     - bit k pulses for one cycle when the cycle time reaches sync time k, at most
+       once in a bus cycle
    * - ``app_time_sec``
      - out
      - 32

@@ -452,6 +452,16 @@ measures again. A host step never meets that case, since the host waits for the
 OFFSET_STEP acknowledge. While time is stopped no cycle start comes to take a
 written length, so a step goes ahead on the old length.
 
+Each ``app_sync`` strobe pulses at most once in a bus cycle. A step forward past
+a sync time pulses it in the core cycle in which the cycle time shows the step,
+and a step back
+over a sync time that has pulsed does not pulse it again in the same bus cycle.
+For example, with sync time 12,000 a step of -5,000 ns at cycle time 15,000 takes
+the cycle time back to 10,008, and ``app_sync`` stays low when it passes 12,000
+again. A step back that moves the counter starts a new cycle, whose start pulses
+the sync times up to its cycle time. The times that the cycle it leaves had not
+reached do not pulse late, because the step did not pass them.
+
 ``app_capture`` is registered once. Its rising edge copies the time into
 APP_CAPTURE_SEC and APP_CAPTURE_NS.
 
