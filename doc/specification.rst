@@ -514,16 +514,63 @@ decision to the first nibble on the pin (the last gap byte in its register and
 eight nibbles in the transmit FIFO), the cycle time up to two core cycles old at
 the decision, and tx_clk up to 100 ppm slow. Such a frame is sent whole. A frame
 that does not fit starts only if R is at least 124 and at least 7,200 ns remain,
-enough for a first fragment of 60 data bytes with its header, mCRC and gap. From
-6,480 ns before the cycle end it is cut at the first byte boundary at which at
-least 60 data bytes of this fragment have been sent and at least 64 bytes of the
-frame remain, and the rest continues in the next green phase. Any other frame
-waits for the next green phase. For example, a continuation that starts exactly
-7,200 ns before the cycle end sends its header and 60 data bytes, then its mCRC,
-and its gap ends at the latest 40 ns before the cycle end. An 88-byte frame needs
-9,120 ns and so starts no later than that before the end. Every frame or fragment is
-followed by a 12-byte interframe gap. Slot 1 is returned to the receiving port when
-the last fragment has been sent, or when a transmit clear drops the frame.
+enough for a first fragment of 60 data bytes with its header, mCRC and gap. Any
+other frame waits for the next green phase. For example, a continuation that
+starts exactly 7,200 ns before the cycle end sends its header and 60 data bytes,
+then its mCRC, and its gap ends at the latest 40 ns before the cycle end. An
+88-byte frame needs 9,120 ns and so starts no later than that before the end.
+Every frame or fragment is followed by a 12-byte interframe gap.
+
+A fragment that does not end whole is cut as late as the red phase allows. Every
+fragment carries at least 60 data bytes and leaves at least 64 bytes, the shortest
+last fragment. At a byte boundary ``port_tx`` has up to 360 ns of nibbles queued
+for TXD, so the mCRC and the gap need 16 x 80 + 360 + 40 = 1,680 ns there, with
+the same 40 ns margin as a start. The fragment takes one more byte while at least
+1,760 ns remain and is cut at the first boundary below that. The rest continues
+in the next green phase.
+
+A remainder of 65 to 123 bytes cannot be cut again and must start whole, and the
+late cut alone can leave one that no green phase of the schedule gives enough
+time. Two boundaries are therefore cut earlier.
+
+- With 64 bytes left, the fragment is cut when 6,480 ns or less remain. The 64
+  bytes and the gap behind the queued nibbles need 6,440 ns, so with more time
+  the frame is sent to its end.
+- With 124 bytes left, the fragment is cut when the time left at that boundary
+  (T) and the time left at the fragment's start (G) add up to less than
+  13,840 ns. Going on, the late cut would send more than (T - 1,760) / 80 bytes
+  and leave fewer than 124 - (T - 1,760) / 80, which start whole with less than
+  13,760 - T ns. We cut when that time is not sure to be found in a green phase
+  as long as this fragment's, with 80 ns more for the sampling of both times.
+  124 bytes then go on as 60 and 64 in any green phase of 7,200 ns.
+
+With a red end of 20,000 ns and a cycle of 31,250 ns the green phase is
+11,250 ns, and a 300-byte frame that waits for it leaves as two fragments of 114
+data bytes and a last fragment of 72 bytes with the FCS. A 503-byte frame behind
+provider frames that hold the port until about 20,100 ns leaves in five
+fragments: three of 114 data bytes, one of 97 that is cut with 64 bytes left,
+and those 64.
+
+A frame or remainder of 64 to 123 bytes needs (R + 26) x 80 ns of free green
+time, 7,200 ns at 64 bytes and 11,920 ns at 123. Until a green phase gives it
+that time, it waits in slot 1, and every non-RT frame that its receiving port
+takes in meanwhile is dropped and counted in that port's DROPS. A later green
+phase with more free time, after a change of the phase schedule or the cycle
+length or in a cycle in which the port sends fewer provider frames, starts it.
+Only a transmit clear of the sending port (``tx_rstN_n``) or the core reset drops
+it. The port enables and CONTROL.forward_nonrt leave it waiting. Slot 1 is
+returned to the receiving port when the last fragment has been sent, or when a
+transmit clear drops the frame.
+
+When every green phase gives the port about 9,400 ns or more, the two cut points
+send in full every frame that can be carried in fragments of at least 60 data
+bytes and a last one of at least 64 bytes, each with its header, mCRC or FCS, gap
+and path. In a shorter green phase the late cuts can reach a remainder of 125 to
+183 bytes from which every cut leaves 65 to 123 bytes that do not start whole,
+and the frame then waits as above. With a red end of 22,000 ns (9,250 ns of
+green), a 357-byte frame leaves as three fragments of 89 data bytes and its last
+90 bytes wait, although fragments of 89, 84, 60 and 60 data bytes and a last one
+of 64 bytes would have carried it.
 
 
 PTCP delay correction
