@@ -546,20 +546,34 @@ the same 40 ns margin as a start. The fragment takes one more byte while at leas
 1,760 ns remain and is cut at the first boundary below that. The rest continues
 in the next green phase.
 
-A remainder of 65 to 123 bytes cannot be cut again and must start whole, and the
-late cut alone can leave one that no green phase of the schedule gives enough
-time. Two boundaries are therefore cut earlier.
+A remainder of 65 to 123 bytes cannot be cut again and must start whole, and
+every later fragment carries at least 60 data bytes, so the late cut alone can
+leave a remainder that no green phase of the schedule can carry. The fragment is
+therefore also cut at the cut points, the boundaries at which 64 + 60m bytes are
+left (64, 124, 184 and so on), when the late cut would leave more than m green
+phases as long as this one can carry. A cut point leaves a remainder that m such
+phases always carry, m - 1 fragments of at least 60 data bytes and a last one of
+64 bytes or more.
 
-- With 64 bytes left, the fragment is cut when 6,480 ns or less remain. The 64
-  bytes and the gap behind the queued nibbles need 6,440 ns, so with more time
-  the frame is sent to its end.
-- With 124 bytes left, the fragment is cut when the time left at that boundary
-  (T) and the time left at the fragment's start (G) add up to less than
-  13,840 ns. Going on, the late cut would send more than (T - 1,760) / 80 bytes
-  and leave fewer than 124 - (T - 1,760) / 80, which start whole with less than
-  13,760 - T ns. We cut when that time is not sure to be found in a green phase
-  as long as this fragment's, with 80 ns more for the sampling of both times.
-  124 bytes then go on as 60 and 64 in any green phase of 7,200 ns.
+- With 64 bytes left (m = 0), the fragment is cut when 6,480 ns or less remain.
+  The 64 bytes and the gap behind the queued nibbles need 6,440 ns, so with more
+  time the frame is sent to its end.
+- With 64 + 60m bytes left and m of 1 or more, the fragment is cut when the time
+  left at that boundary (T) and m x (G - 7,200) add up to less than 6,640 ns, G
+  being the time left at the fragment's start. Going on, the late cut would send
+  more than (T - 1,760) / 80 bytes. A green phase of G carries a cut fragment of
+  at least (G - 2,400) / 80 data bytes and a last one of up to G / 80 - 26 bytes,
+  so the rest fits in m phases unless T + m x (G - 7,200) is below 6,560 ns. The
+  other 80 ns cover the sampling of both times. With m = 1 the test reads
+  T + G < 13,840 ns.
+
+``port_tx`` finds the cut points of a fragment while it sends the header, one a
+core cycle upwards from 64 bytes, and adds G - 7,200 to the product at each. The
+term is held at 6,640 ns, beyond which no point with m of 1 or more is cut. The
+rule assumes that the later green phases are at least as long as the time left
+at the fragment's start, which holds for a continuation that starts at the red
+end of a schedule that does not change. A first fragment that starts late in a
+green phase takes its shorter G, so it may be cut earlier than it needs to be.
 
 With a red end of 20,000 ns and a cycle of 31,250 ns the green phase is
 11,250 ns, and a 300-byte frame that waits for it leaves as two fragments of 114
@@ -579,15 +593,12 @@ it. The port enables and CONTROL.forward_nonrt leave it waiting. Slot 1 is
 returned to the receiving port when the last fragment has been sent, or when a
 transmit clear drops the frame.
 
-When every green phase gives the port about 9,400 ns or more, the two cut points
-send in full every frame that can be carried in fragments of at least 60 data
-bytes and a last one of at least 64 bytes, each with its header, mCRC or FCS, gap
-and path. In a shorter green phase the late cuts can reach a remainder of 125 to
-183 bytes from which every cut leaves 65 to 123 bytes that do not start whole,
-and the frame then waits as above. With a red end of 22,000 ns (9,250 ns of
-green), a 357-byte frame leaves as three fragments of 89 data bytes and its last
-90 bytes wait, although fragments of 89, 84, 60 and 60 data bytes and a last one
-of 64 bytes would have carried it.
+So every frame of 124 bytes or more that the free green time of each cycle can
+carry in fragments of at least 60 data bytes and a last one of at least 64
+bytes, each with its header, mCRC or FCS, gap and path, is sent in full. With a
+red end of 22,000 ns (9,250 ns of green), a 357-byte frame leaves as fragments of
+about 91 and 82 data bytes, cut at the 184-byte point, then 60, 60 and a last
+fragment of 64 bytes.
 
 
 PTCP delay correction
