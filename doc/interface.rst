@@ -417,7 +417,7 @@ Time base
      - WO
      -
      - [31:0] signed step in ns, magnitude below 10^9, applied once to the time
-       and to the cycle time
+       and to the cycle time, modulo the length of the bus cycle in which it lands
    * - 0x0012
      - CYCLE_LENGTH
      - RW
