@@ -750,3 +750,54 @@ out once from the mended RTL. Every bench case below fails on release 1.5.
      - The neighbour's edge at each corner is derived from the 2.7 ns and this block's
        ratio of arrivals, and the lag at each corner enters the budgets.
      - ``make east-budget`` (fault east_hold_short) and sign-off's output hold
+
+
+Release 1.7: faults found in release 1.6
+----------------------------------------
+
+Simulation of release 1.6 against the specification and the interface description found
+the three faults below, and its routed utilization was out of the band. Release 1.7 mends
+each at its cause and is laid out once. Every bench case below fails on release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F14
+     - In a green phase of 11,250 ns a 300-byte non-RT frame leaves as three fragments of
+       60 data bytes, cut from the fixed point 6,480 ns before the cycle end, and its last
+       120 bytes, too long to start whole and too short to cut, never start. Slot 1 stays
+       owned and every later non-RT frame of that port is dropped.
+     - high
+     - A fragment is cut at its last boundary, and earlier at the point of 64 + 60m bytes
+       left where the late cut would leave more than m such green phases can carry
+       (section Forwarding and fragmentation).
+     - The nonrt run's frames of 300 and 503 bytes in green phases of about 11,200 ns and
+       its frames in shorter green phases
+   * - F15
+     - A CYCLE_LENGTH write applies one cycle late when an offset step from the host or
+       from PTCP is being divided or applied at the wrap, and the specification named
+       that as an exception.
+     - medium
+     - The length is taken at every wrap. A step waits for a written length to be taken
+       and is divided by it, and a PTCP step that meets a new length is dropped.
+     - The sync run's host step and PTCP step at a length change
+   * - F16
+     - An offset step back over a sync time within one bus cycle pulses its
+       ``app_sync`` bit a second time.
+     - medium
+     - The strobes still due in a bus cycle are armed at its start only, and each is
+       cleared when it pulses. A step back that moves the counter strobes none late.
+     - The host run's steps back of 3,000, 11,000 and 25,000 ns
+   * - F17
+     - The routed utilization is 63.02%, over the 62% within a point, after release
+       1.6's repairs added about 16,000 um2 of synthesized cells.
+     - medium
+     - The core reset trees' leaves take the smallest size that keeps their pins inside
+       the transition limit, as the scan_en tree does.
+     - The floorplan check on the routed block

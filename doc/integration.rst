@@ -9,6 +9,31 @@ left to the top. The pins and registers are described in the Valance-IRT interfa
 description.
 
 
+Changes for the top in release 1.7
+----------------------------------
+
+Release 1.7 is laid out anew from its RTL on release 1.3's outline, like release 1.6. The die,
+the pins and their order, the supply pins and stripes and the abstract's form are unchanged, so
+the top keeps its placement of the block, its power connection and its routing to the pins.
+Every mask layer, the timing views, netlist, SPEF and GDS are renewed.
+
+* The mean reg_clk arrival at the registers rises by about 0.08 ns at the slow corner (0.275 to
+  0.342 ns in the slow view, release 1.6 0.192 to 0.261 ns), so a top that balances reg_clk to
+  this block balances it to the new figure. core_clk's stays within 20 ps.
+* Scan chains 1 to 11 take 1,563 or 1,564 flip-flops, and the longest chain takes 1,564 shift
+  cycles.
+* A CYCLE_LENGTH write applies from the next cycle start also while an offset step is under way.
+  An OFFSET_STEP written after a CYCLE_LENGTH that the bus cycle has not yet taken waits for that
+  cycle start, so its acknowledge can come up to one bus cycle later, and a PTCP step that meets
+  a CYCLE_LENGTH write is dropped and measured again by the next sync frame.
+* Each ``app_sync`` bit pulses at most once in a bus cycle, also after an offset step back over
+  its sync time.
+* Non-RT fragments are cut as late as the red phase allows, and earlier only where the rest
+  would otherwise not fit the later green phases, so the link partner sees longer and fewer
+  fragments than from release 1.6. Every frame that the free green time can carry is sent in
+  full.
+
+
 Changes for the top in release 1.6
 ----------------------------------
 

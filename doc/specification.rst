@@ -1669,8 +1669,11 @@ the first gated layout 159.0 ps against 151.8 ps on the same net), so the 140 ps
 bar keeps the copies clear of the 150 ps limit.
 
 Each of the ten release flip-flops of ``u_core_reset`` is placed at the centre of
-its group of sinks and drives a balanced fanout-8 tree of sg13g2_buf_16 branches
-and sg13g2_buf_4 leaves. The release nets are kept out of the timing repairs. The
+its group of sinks and drives a balanced fanout-8 tree of sg13g2_buf_16 branches.
+Each leaf drives at most eight reset pins a few tens of um apart and takes the
+smallest size that keeps them 0.25 ns inside the 1.0 ns transition limit, the
+rule of the ``scan_en`` tree, which is sg13g2_buf_1 for nearly all of them. The
+release nets are kept out of the timing repairs. The
 insertion, skew and reset-tree figures are under Sizes and margins.
 
 
@@ -1937,6 +1940,14 @@ routed block of the frozen RTL and outline.
      - 95,226 cells, 62.5%
      - 62% within a point
      - R25, R26
+   * - Placed cells and utilization, release 1.6
+     - 97,009 cells, 63.02%
+     - 62% within a point (open in release 1.6)
+     - R29, R30
+   * - Placed cells and utilization, release 1.7
+     - 97,695 cells, 62.9%
+     - 62% within a point
+     - R31, R32
    * - Static drop in the block, both stripe ends fed, worst stripe
      - 13.1 mV
      - 16 mV share of 32 mV
@@ -2282,8 +2293,9 @@ Release 1.3 changes two classes and leaves the others as release 1.2 has them.
   pin's buffer, 366 buffers in R22. Every buffer of ``scan_en`` then takes the
   smallest size that keeps the pins it drives 0.25 ns inside the 1.0 ns transition
   limit, and the tree is kept out of the timing repair. The class takes 26,400 um2
-  against 30,065 um2. A tree built like the reset trees, with sg13g2_buf_4 leaves
-  and sg13g2_buf_16 branches for all 21,013 pins, would take about 55,000 um2.
+  against 30,065 um2. A tree of sg13g2_buf_4 leaves and sg13g2_buf_16 branches,
+  as the reset trees had up to release 1.6, would take about 55,000 um2 for all
+  21,013 pins.
 * Hold at the SRAM inputs. The macros' hold time is largest at the slow corner,
   up to 1.38 ns on A_ADDR and 1.22 ns on A_DIN and A_BM, against 0.64 and 0.48 ns
   at the fast corner. Release 1.2's repair before routing added 0.2 ns of hold
@@ -2321,6 +2333,14 @@ in all. The fanout and slew repair took 2,086 um2 less and the logic that the
 setup repair rebuilt 425 um2 less, while its rebuffering took 1,912 um2 more, and
 no other class moved by more than 440 um2. The routed block takes 2,053,369 um2
 (R25).
+
+Release 1.6's repairs added about 15,000 um2 of synthesized cells, and its
+routed block took 2,077,971 um2, 63.02% of the core (R29). In release 1.7 the
+leaves of the core reset trees take the smallest size that meets the transition
+rule of the ``scan_en`` tree, nearly all sg13g2_buf_1. The reset trees fall from
+47,664 to 31,487 um2 with the same 2,574 buffers, and the growth of all classes
+from 676,535 to 659,429 um2, while the synthesized netlist grows by 10,765 um2 to
+1,412,200 um2. The routed block takes 2,071,629 um2, 62.9% of the core (R31).
 
 Outline
 ~~~~~~~
