@@ -1,19 +1,19 @@
 name,figure,value
 valance_irt,bench_bridge_cycles,5
 valance_irt,bench_commit_cycles,11
-valance_irt,cell_area_um2,2.07798e+06
+valance_irt,cell_area_um2,2.07164e+06
 valance_irt,core_area_um2,5.122e+06
 valance_irt,die_area_um2,5.23197e+06
 valance_irt,excepted_endpoints,768
 valance_irt,exceptions,20
-valance_irt,hold_slack_ns,0.107343
+valance_irt,hold_slack_ns,0.107893
 valance_irt,max_delays_ns,8
 valance_irt,period_ns,8
-valance_irt,power_mw,57.0612
-valance_irt,setup_slack_ns,0.280472
-valance_irt,synth_cells,71359
-valance_irt,timed_endpoints,114862
-valance_irt,wire_length_um,7.56035e+06
+valance_irt,power_mw,56.7228
+valance_irt,setup_slack_ns,0.543945
+valance_irt,synth_cells,72128
+valance_irt,timed_endpoints,115164
+valance_irt,wire_length_um,7.61971e+06
 valance_irt-eco,bench_bridge_cycles,5
 valance_irt-eco,bench_commit_cycles,11
 valance_irt-eco,cell_area_um2,2.05338e+06
