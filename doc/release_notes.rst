@@ -1,3 +1,41 @@
+Valance-IRT release 1.7
+=======================
+
+Release 1.7 mends three faults that simulation of release 1.6 found in its RTL and brings the
+routed utilization back into its band, laid out once on release 1.3's outline, pins and supply
+stripes. One fault loses data in a system built as the documents say: a non-RT frame cut in a
+short green phase could keep a remainder that never started, and its port then dropped every
+later non-RT frame.
+
+What changed
+------------
+
+- Forwarding and fragmentation: a fragment is cut at its last byte boundary before the red
+  phase, and earlier only at a cut point, a boundary with 64 + 60m bytes left, when the late cut
+  would leave more than m green phases as long as the present one can carry. Every frame of 124
+  bytes or more that the free green time can carry in fragments is sent in full. A frame of 64
+  to 123 bytes needs (R + 26) x 80 ns of free green time and waits in slot 1 until a green phase
+  gives it.
+- Time base: a new CYCLE_LENGTH is taken at every wrap, also while an offset step is under way.
+  A step waits for a written length to be taken and is divided by it, so it lands modulo the
+  length of its cycle, and a PTCP step that meets a length write is dropped. Each ``app_sync``
+  bit pulses at most once in a bus cycle, and a step back that moves the counter strobes no
+  time late.
+- Layout: the leaves of the core reset trees take the smallest size that keeps their pins inside
+  the transition limit, which takes about 16,000 um2 off the routed block.
+- The bench has cases for each fault in its existing runs (nonrt, sync, host), and the reference
+  model states the cut points, the step's modulo rule and one strobe a bus cycle. The review table
+  lists the faults as F14 to F17.
+
+What the top must change
+------------------------
+
+The die, the pins and their order and the supply stripes are release 1.3's, so the top keeps its
+placement and power connection. Every mask layer and every view is renewed. reg_clk reaches the
+registers about 0.08 ns later at the slow corner (views 0.275 to 0.342 ns), so a top that
+balances reg_clk to this block balances it anew. Host software sees the rules listed in the
+integration notes and needs no change for them.
+
 Valance-IRT release 1.6
 =======================
 

@@ -2511,7 +2511,9 @@ Core reset release
 ~~~~~~~~~~~~~~~~~~
 
 The ten reset trees take 1.17 to 1.83 ns from their release flip-flops on the
-routed block of R07, and recovery is met with at least 5.14 ns to spare.
+routed block of R07, and recovery is met with at least 5.14 ns to spare. With
+the leaves sized by the transition rule in release 1.7 they take 1.43 to 1.82 ns,
+and core_clk's recovery is met with 4.92 ns to spare at the slow corner (R31).
 Removal is met because the release nets are kept out of the hold repair, which had
 put 3.4 ns of delay cells on one of them on the first tree.
 

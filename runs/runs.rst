@@ -5,10 +5,10 @@ One line per run that decided something; the record of each is beside this table
 
 ``signoff.csv`` beside them is written by the sign-off command (a run with ``--record``) and
 holds the main figures against which every later run is compared. A release run cannot
-record, so a run with ``--record`` on the release's layout comes first. It holds release 1.6's
-figures under ``valance_irt``, renewed from the last layout of R29 by the groups that give them
-(bench, size, placement, routing, parasitics, corners, power, slack, constrained, exceptions),
-and release 1.5's under ``valance_irt-eco``. Earlier releases' figures are in their commits;
+record, so a run with ``--record`` on the release's layout comes first. It holds release 1.7's
+figures under ``valance_irt``, renewed from layout D of R31 by the groups that give them (bench,
+size, placement, routing, power, slack, constrained, exceptions), and release 1.5's under
+``valance_irt-eco``. Earlier releases' figures are in their commits;
 release 1.1's ECO rows had the same name and stay in that release's commit.
 
 .. list-table::
@@ -254,3 +254,11 @@ release 1.1's ECO rows had the same name and stay in that release's commit.
      - 0
      - 0 (router, main deck, decks finished)
      - 2.078 cells (63.02%, open), 57.1 mW, 97,009 cells, die 5.232 mm2
+   * - R31 release 1.7 repairs, layouts A to D
+     - routed, own checks and the record on the last layout
+     - +0.544 (func slow, sign-off)
+     - 0
+     - +0.108 fast
+     - 0
+     - 0 (router)
+     - 2.072 cells (62.9%), 56.7 mW, 97,695 cells
