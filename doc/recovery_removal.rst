@@ -1,4 +1,4 @@
-.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/main/build/layout/results/ihp-sg13g2/valance_irt/eco (6_final.odb sha256 d062cc6e8e04), sources at commit 006484f with local changes.
+.. Written by scripts/recovery_report.py (make recovery-report) from the routed block in /work/main/build/layout/results/ihp-sg13g2/valance_irt/eco (6_final.odb sha256 73749eccc406), sources at commit eafabaa.
 
 Valance-IRT recovery and removal report
 =======================================
@@ -62,53 +62,53 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Removal typical (ns)
      - Removal fast (ns)
    * - ``core_clk``
-     - 17231
-     - +5.198
-     - +6.098
-     - +6.717
-     - +1.091
-     - +0.649
-     - +0.405
+     - 17311
+     - +4.922
+     - +5.974
+     - +6.545
+     - +1.293
+     - +0.763
+     - +0.469
    * - ``reg_clk``
      - 88
-     - +18.011
-     - +18.690
-     - +19.073
-     - +0.654
-     - +0.378
-     - +0.228
+     - +17.734
+     - +18.524
+     - +18.967
+     - +1.134
+     - +0.665
+     - +0.407
    * - ``rx_clk0``
      - 64
-     - +38.197
-     - +38.796
-     - +39.146
-     - +1.000
-     - +0.583
-     - +0.352
+     - +38.210
+     - +38.795
+     - +39.135
+     - +1.056
+     - +0.618
+     - +0.377
    * - ``rx_clk1``
      - 64
-     - +38.187
-     - +38.806
-     - +39.152
-     - +0.936
-     - +0.548
-     - +0.332
+     - +38.286
+     - +38.866
+     - +39.187
+     - +0.916
+     - +0.538
+     - +0.327
    * - ``tx_clk0``
      - 21
-     - +38.055
-     - +38.697
-     - +39.071
-     - +0.672
-     - +0.390
+     - +38.375
+     - +38.893
+     - +39.196
+     - +0.691
+     - +0.402
      - +0.239
    * - ``tx_clk1``
      - 21
-     - +38.213
-     - +38.797
-     - +39.139
-     - +0.874
-     - +0.507
-     - +0.308
+     - +37.844
+     - +38.575
+     - +38.997
+     - +0.811
+     - +0.471
+     - +0.286
 
 .. list-table:: Worst recovery ends, func
    :header-rows: 1
@@ -121,93 +121,93 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +5.198
-     - ``u_buffer_manager.u_cons0_arbiter.mem_wdata[40]$_DFF_PP0_/RESET_B``
+     - +4.922
+     - ``u_host_regs.stage_q[4]$_DFFE_PP0P_/RESET_B``
      - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - typical
-     - +6.098
-     - ``u_buffer_manager.u_cons0_arbiter.mem_wdata[40]$_DFF_PP0_/RESET_B``
+     - +5.974
+     - ``u_cons0.rdata[30]$_DFF_PP0_/RESET_B``
      - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - fast
-     - +6.717
-     - ``u_buffer_manager.u_cons0_arbiter.mem_wdata[40]$_DFF_PP0_/RESET_B``
+     - +6.545
+     - ``u_cons0.rdata[30]$_DFF_PP0_/RESET_B``
      - ``u_core_reset.release_q[9]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +18.011
-     - ``u_host_port.req_wdata[3]$_DFFE_PP0P_/RESET_B``
-     - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
+     - +17.734
+     - ``u_host_port.released_q$_DFFE_PP0P_/RESET_B``
+     - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - typical
-     - +18.690
-     - ``u_host_port.req_wdata[3]$_DFFE_PP0P_/RESET_B``
-     - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
+     - +18.524
+     - ``u_host_port.released_q$_DFFE_PP0P_/RESET_B``
+     - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``reg_clk``
      - fast
-     - +19.073
-     - ``u_host_port.req_wdata[3]$_DFFE_PP0P_/RESET_B``
-     - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
+     - +18.967
+     - ``u_host_port.released_q$_DFFE_PP0P_/RESET_B``
+     - ``u_reg_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``reg_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +38.197
-     - ``u_rx_fifo0.wr_gray_q[3]$_DFFE_PP0P_/RESET_B``
+     - +38.210
+     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +38.796
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +38.795
+     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +39.146
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +39.135
+     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +38.187
-     - ``u_rx_fifo1.storage_q[6][2]$_DFFE_PP0P_/RESET_B``
+     - +38.286
+     - ``u_rx_fifo1.storage_q[4][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +38.806
-     - ``u_rx_fifo1.storage_q[6][2]$_DFFE_PP0P_/RESET_B``
+     - +38.866
+     - ``u_rx_fifo1.storage_q[4][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +39.152
-     - ``u_rx_fifo1.storage_q[6][2]$_DFFE_PP0P_/RESET_B``
+     - +39.187
+     - ``u_rx_fifo1.storage_q[4][2]$_DFFE_PP0P_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +38.055
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +38.375
+     - ``u_mii_tx0.txd[2]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +38.697
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +38.893
+     - ``u_mii_tx0.txd[0]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
-     - +39.071
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - +39.196
+     - ``u_mii_tx0.txd[0]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +38.213
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +37.844
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +38.797
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +38.575
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +39.139
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - +38.997
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
 .. list-table:: Worst removal ends, func
@@ -221,93 +221,93 @@ Every figure is met. The reset pins of the synchronizer stages are not counted h
      - Reset
    * - ``core_clk``
      - slow
-     - +1.091
-     - ``u_context_table.g_quadrant[1].g_entry[4].u_entry.phase[6]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[2]$_DFF_PN0_`` (``core_rst_n``)
+     - +1.293
+     - ``u_context_table.g_quadrant[2].g_entry[9].u_entry.window_start[5]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[5]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - typical
-     - +0.649
-     - ``u_context_table.g_quadrant[1].g_entry[4].u_entry.phase[6]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[2]$_DFF_PN0_`` (``core_rst_n``)
+     - +0.763
+     - ``u_context_table.g_quadrant[2].g_entry[9].u_entry.window_start[5]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[5]$_DFF_PN0_`` (``core_rst_n``)
    * - ``core_clk``
      - fast
-     - +0.405
-     - ``u_context_table.g_quadrant[1].g_entry[4].u_entry.phase[6]$_DFF_PP0_/RESET_B``
-     - ``u_core_reset.release_q[2]$_DFF_PN0_`` (``core_rst_n``)
+     - +0.469
+     - ``u_context_table.g_quadrant[1].g_entry[6].u_entry.phase[4]$_DFF_PP0_/RESET_B``
+     - ``u_core_reset.release_q[3]$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - slow
-     - +0.654
-     - ``u_host_port.req_wdata[9]$_DFFE_PP0P_/RESET_B``
+     - +1.134
+     - ``u_host_port.req_wdata[14]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - typical
-     - +0.378
-     - ``u_host_port.req_wdata[9]$_DFFE_PP0P_/RESET_B``
+     - +0.665
+     - ``u_host_port.req_wdata[14]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
    * - ``reg_clk``
      - fast
-     - +0.228
-     - ``u_host_port.req_wdata[9]$_DFFE_PP0P_/RESET_B``
+     - +0.407
+     - ``u_host_port.req_wdata[14]$_DFFE_PP0P_/RESET_B``
      - ``u_reg_field_reset.release_q$_DFF_PN0_`` (``core_rst_n``)
    * - ``rx_clk0``
      - slow
-     - +1.000
-     - ``u_rx_fifo0.storage_q[6][2]$_DFFE_PP0P_/RESET_B``
+     - +1.056
+     - ``u_rx_fifo0.storage_q[4][4]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - typical
-     - +0.583
-     - ``u_rx_fifo0.storage_q[6][5]$_DFFE_PP0P_/RESET_B``
+     - +0.618
+     - ``u_rx_fifo0.storage_q[4][4]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk0``
      - fast
-     - +0.352
-     - ``u_rx_fifo0.storage_q[6][5]$_DFFE_PP0P_/RESET_B``
+     - +0.377
+     - ``u_rx_fifo0.storage_q[4][4]$_DFFE_PP0P_/RESET_B``
      - ``u_rx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst0_n``)
    * - ``rx_clk1``
      - slow
-     - +0.936
-     - ``u_rx_fifo1.u_rd_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +0.916
+     - ``u_rx_fifo1.u_rd_ptr_sync.sync_q[1]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - typical
-     - +0.548
-     - ``u_rx_fifo1.u_rd_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +0.538
+     - ``u_rx_fifo1.u_rd_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``rx_clk1``
      - fast
-     - +0.332
-     - ``u_rx_fifo1.u_rd_ptr_sync.sync_q[2]$_DFF_PP0_/RESET_B``
+     - +0.327
+     - ``u_rx_fifo1.u_rd_ptr_sync.sync_q[1]$_DFF_PP0_/RESET_B``
      - ``u_rx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``rx_rst1_n``)
    * - ``tx_clk0``
      - slow
-     - +0.672
-     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
+     - +0.691
+     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - typical
-     - +0.390
-     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
+     - +0.402
+     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk0``
      - fast
      - +0.239
-     - ``u_tx_fifo0.rd_bin_q[0]$_DFFE_PP0P_/RESET_B``
+     - ``u_tx_fifo0.u_wr_ptr_sync.sync_q[3]$_DFF_PP0_/RESET_B``
      - ``u_tx0_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst0_n``)
    * - ``tx_clk1``
      - slow
-     - +0.874
-     - ``u_tx_fifo1.rd_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +0.811
+     - ``u_tx_fifo1.rd_gray_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - typical
-     - +0.507
-     - ``u_tx_fifo1.rd_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +0.471
+     - ``u_tx_fifo1.rd_gray_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
    * - ``tx_clk1``
      - fast
-     - +0.308
-     - ``u_tx_fifo1.rd_gray_q[2]$_DFFE_PP0P_/RESET_B``
+     - +0.286
+     - ``u_tx_fifo1.rd_gray_q[3]$_DFFE_PP0P_/RESET_B``
      - ``u_tx1_reset.release_q$_DFF_PN0_`` (``core_rst_n``, ``tx_rst1_n``)
 
 Shift mode
@@ -328,53 +328,53 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Removal typical (ns)
      - Removal fast (ns)
    * - ``core_clk``
-     - 17243
-     - +23.848
-     - +26.065
-     - +27.350
-     - +0.842
-     - +0.543
-     - +0.341
+     - 17323
+     - +22.167
+     - +25.116
+     - +26.752
+     - +0.838
+     - +0.496
+     - +0.330
    * - ``reg_clk``
      - 94
-     - +22.461
-     - +25.418
-     - +26.839
-     - +2.594
-     - +1.629
-     - +1.070
+     - +23.212
+     - +25.730
+     - +27.118
+     - +2.213
+     - +1.337
+     - +0.867
    * - ``rx_clk0``
      - 67
-     - +24.580
-     - +26.510
-     - +27.628
-     - +1.906
-     - +1.222
-     - +0.786
+     - +24.629
+     - +26.564
+     - +27.642
+     - +1.941
+     - +1.185
+     - +0.781
    * - ``rx_clk1``
      - 67
-     - +24.552
-     - +26.498
-     - +27.632
-     - +1.954
-     - +1.230
-     - +0.804
+     - +24.541
+     - +26.549
+     - +27.652
+     - +1.945
+     - +1.191
+     - +0.788
    * - ``tx_clk0``
      - 24
-     - +24.476
-     - +26.442
-     - +27.582
-     - +1.960
-     - +1.253
-     - +0.796
+     - +24.021
+     - +26.181
+     - +27.378
+     - +2.143
+     - +1.315
+     - +0.873
    * - ``tx_clk1``
      - 24
-     - +24.629
-     - +26.537
-     - +27.650
-     - +1.932
-     - +1.224
-     - +0.782
+     - +23.685
+     - +25.986
+     - +27.271
+     - +2.042
+     - +1.247
+     - +0.820
 
 .. list-table:: Worst recovery ends, shift
    :header-rows: 1
@@ -387,94 +387,94 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +23.848
-     - ``u_context_table.g_quadrant[3].g_entry[7].u_entry.action[0]$_DFF_PP0_/RESET_B``
+     - +22.167
+     - ``u_context_table.g_quadrant[0].g_entry[11].u_entry.send$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +26.065
-     - ``u_context_table.g_quadrant[3].g_entry[7].u_entry.action[0]$_DFF_PP0_/RESET_B``
+     - +25.116
+     - ``u_context_table.g_quadrant[0].g_entry[11].u_entry.send$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +27.350
-     - ``u_context_table.g_quadrant[3].g_entry[3].u_entry.send$_DFF_PP0_/RESET_B``
+     - +26.752
+     - ``u_context_table.g_quadrant[0].g_entry[11].u_entry.send$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +22.461
-     - ``u_host_port.req_addr[6]$_DFFE_PP0P_/RESET_B``
+     - +23.212
+     - ``u_host_port.req_wdata[11]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - typical
-     - +25.418
-     - ``u_host_port.req_addr[6]$_DFFE_PP0P_/RESET_B``
+     - +25.730
+     - ``u_host_port.req_wdata[6]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - fast
-     - +26.839
-     - ``u_host_port.req_wdata[3]$_DFFE_PP0P_/RESET_B``
+     - +27.118
+     - ``u_host_port.req_wdata[6]$_DFFE_PP0P_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk0``
-     - slow
-     - +24.580
-     - ``u_rx_fifo0.wr_gray_q[3]$_DFFE_PP0P_/RESET_B``
-     - ``core_rst_n``
-   * - ``rx_clk0``
-     - typical
-     - +26.510
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
-     - ``core_rst_n``
-   * - ``rx_clk0``
-     - fast
-     - +27.628
-     - ``u_rx_fifo0.wr_gray_q[2]$_DFFE_PP0P_/RESET_B``
-     - ``core_rst_n``
-   * - ``rx_clk1``
-     - slow
-     - +24.552
-     - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
-     - ``rx_rst1_n``
-   * - ``rx_clk1``
-     - typical
-     - +26.498
-     - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
-     - ``rx_rst1_n``
-   * - ``rx_clk1``
-     - fast
-     - +27.632
-     - ``u_rx_fifo1.storage_q[3][3]$_DFFE_PP0P_/RESET_B``
-     - ``rx_rst1_n``
-   * - ``tx_clk0``
-     - slow
-     - +24.476
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
-     - ``core_rst_n``
-   * - ``tx_clk0``
-     - typical
-     - +26.442
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
-     - ``core_rst_n``
-   * - ``tx_clk0``
-     - fast
-     - +27.582
-     - ``u_tx_fifo0.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
-     - ``core_rst_n``
-   * - ``tx_clk1``
      - slow
      - +24.629
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
      - ``core_rst_n``
+   * - ``rx_clk0``
+     - typical
+     - +26.564
+     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - ``core_rst_n``
+   * - ``rx_clk0``
+     - fast
+     - +27.642
+     - ``u_rx_fifo0.u_rd_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
+     - ``core_rst_n``
+   * - ``rx_clk1``
+     - slow
+     - +24.541
+     - ``u_rx_fifo1.storage_q[4][2]$_DFFE_PP0P_/RESET_B``
+     - ``rx_rst1_n``
+   * - ``rx_clk1``
+     - typical
+     - +26.549
+     - ``u_rx_fifo1.storage_q[4][2]$_DFFE_PP0P_/RESET_B``
+     - ``rx_rst1_n``
+   * - ``rx_clk1``
+     - fast
+     - +27.652
+     - ``u_rx_fifo1.storage_q[4][2]$_DFFE_PP0P_/RESET_B``
+     - ``rx_rst1_n``
+   * - ``tx_clk0``
+     - slow
+     - +24.021
+     - ``u_mii_tx0.txd[2]$_DFF_PP0_/RESET_B``
+     - ``tx_rst0_n``
+   * - ``tx_clk0``
+     - typical
+     - +26.181
+     - ``u_mii_tx0.txd[0]$_DFF_PP0_/RESET_B``
+     - ``tx_rst0_n``
+   * - ``tx_clk0``
+     - fast
+     - +27.378
+     - ``u_mii_tx0.txd[0]$_DFF_PP0_/RESET_B``
+     - ``tx_rst0_n``
+   * - ``tx_clk1``
+     - slow
+     - +23.685
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - ``tx_rst1_n``
    * - ``tx_clk1``
      - typical
-     - +26.537
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
-     - ``core_rst_n``
+     - +25.986
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - ``tx_rst1_n``
    * - ``tx_clk1``
      - fast
-     - +27.650
-     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[3]$_DFF_PP0_/RESET_B``
-     - ``core_rst_n``
+     - +27.271
+     - ``u_tx_fifo1.u_wr_ptr_sync.meta_q[0]$_DFF_PP0_/RESET_B``
+     - ``tx_rst1_n``
 
 .. list-table:: Worst removal ends, shift
    :header-rows: 1
@@ -487,94 +487,94 @@ Every figure is met. Each domain's count includes its synchronizer stages.
      - Reset
    * - ``core_clk``
      - slow
-     - +0.842
-     - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.838
+     - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - typical
-     - +0.543
-     - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.496
+     - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``core_clk``
      - fast
-     - +0.341
-     - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
+     - +0.330
+     - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``reg_clk``
      - slow
-     - +2.594
+     - +2.213
      - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``reg_rst_n``
    * - ``reg_clk``
      - typical
-     - +1.629
+     - +1.337
      - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``reg_rst_n``
    * - ``reg_clk``
      - fast
-     - +1.070
+     - +0.867
      - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``reg_rst_n``
    * - ``rx_clk0``
      - slow
-     - +1.906
+     - +1.941
+     - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
+   * - ``rx_clk0``
+     - typical
+     - +1.185
      - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk0``
-     - typical
-     - +1.222
-     - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
-     - ``rx_rst0_n``
-   * - ``rx_clk0``
      - fast
-     - +0.786
+     - +0.781
      - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``rx_rst0_n``
    * - ``rx_clk1``
      - slow
-     - +1.954
-     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - +1.945
+     - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - typical
-     - +1.230
-     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - +1.191
+     - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``rx_clk1``
      - fast
-     - +0.804
-     - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
+     - +0.788
+     - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
    * - ``tx_clk0``
      - slow
-     - +1.960
-     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``tx_rst0_n``
+     - +2.143
+     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk0``
      - typical
-     - +1.253
-     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``tx_rst0_n``
+     - +1.315
+     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk0``
      - fast
-     - +0.796
-     - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
-     - ``tx_rst0_n``
+     - +0.873
+     - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk1``
      - slow
-     - +1.932
-     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``tx_rst1_n``
+     - +2.042
+     - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk1``
      - typical
-     - +1.224
-     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``tx_rst1_n``
+     - +1.247
+     - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
    * - ``tx_clk1``
      - fast
-     - +0.782
-     - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
-     - ``tx_rst1_n``
+     - +0.820
+     - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
+     - ``core_rst_n``
 
 First stages of the synchronizers
 ---------------------------------
@@ -610,245 +610,245 @@ In the shift mode these pins have ordinary recovery and removal checks and are c
    * - ``u_core_reset.release_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.583
-     - +5.856
-     - +6.587
+     - +2.599
+     - +4.693
+     - +5.840
      - none
    * - ``u_core_reset.release_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.424
-     - +5.755
-     - +6.523
+     - +2.599
+     - +4.692
+     - +5.840
      - none
    * - ``u_core_reset.release_q[2]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.278
-     - +5.663
-     - +6.463
+     - +3.042
+     - +4.962
+     - +6.006
      - none
    * - ``u_core_reset.release_q[3]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.899
-     - +5.426
-     - +6.312
+     - +3.042
+     - +4.963
+     - +6.006
      - none
    * - ``u_core_reset.release_q[4]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.282
-     - +5.665
-     - +6.464
+     - +3.273
+     - +5.104
+     - +6.096
      - none
    * - ``u_core_reset.release_q[5]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.068
-     - +5.532
-     - +6.380
+     - +3.273
+     - +5.104
+     - +6.096
      - none
    * - ``u_core_reset.release_q[6]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.907
-     - +5.431
-     - +6.315
+     - +3.739
+     - +5.382
+     - +6.274
      - none
    * - ``u_core_reset.release_q[7]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.903
-     - +5.428
-     - +6.312
+     - +3.738
+     - +5.382
+     - +6.274
      - none
    * - ``u_core_reset.release_q[8]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.975
-     - +6.090
-     - +6.738
+     - +4.982
+     - +6.129
+     - +6.744
      - none
    * - ``u_core_reset.release_q[9]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +4.869
-     - +6.026
-     - +6.691
+     - +4.811
+     - +6.024
+     - +6.677
      - none
    * - ``u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +5.111
-     - +6.181
-     - +6.801
+     - +5.030
+     - +6.153
+     - +6.760
      - none
    * - ``u_core_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +5.045
-     - +6.180
-     - +6.783
+     - +5.026
+     - +6.152
+     - +6.759
      - none
    * - ``u_reg_clear_sync.meta_q$_DFF_PP0_/D``
      - ``reg_rst_n``
      - 8.0
-     - +5.197
-     - +6.220
-     - +6.833
+     - +4.897
+     - +6.110
+     - +6.764
      - none
    * - ``u_reg_field_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.618
-     - +5.443
-     - +6.230
+     - +4.448
+     - +5.799
+     - +6.532
      - none
    * - ``u_reg_field_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.835
-     - +5.580
-     - +6.317
+     - +4.667
+     - +5.937
+     - +6.619
      - none
    * - ``u_reg_field_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``
      - 8.0
-     - +3.618
-     - +5.443
-     - +6.230
+     - +4.448
+     - +5.799
+     - +6.532
      - none
    * - ``u_reg_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +3.590
-     - +5.425
-     - +6.214
+     - +4.436
+     - +5.790
+     - +6.521
      - none
    * - ``u_reg_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +3.589
-     - +5.425
-     - +6.214
+     - +4.436
+     - +5.791
+     - +6.521
      - none
    * - ``u_reg_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``reg_rst_n``
      - 8.0
-     - +3.590
-     - +5.425
-     - +6.214
+     - +4.436
+     - +5.791
+     - +6.521
      - none
    * - ``u_rx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst0_n``
      - 8.0
-     - +5.654
-     - +6.497
-     - +7.034
+     - +4.977
+     - +6.118
+     - +6.749
      - none
    * - ``u_rx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.621
-     - +6.478
-     - +6.982
+     - +5.564
+     - +6.477
+     - +6.967
      - none
    * - ``u_rx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.621
-     - +6.478
-     - +6.982
+     - +5.564
+     - +6.477
+     - +6.967
      - none
    * - ``u_rx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst0_n``
      - 8.0
-     - +5.621
-     - +6.478
-     - +6.982
+     - +5.564
+     - +6.477
+     - +6.967
      - none
    * - ``u_rx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``rx_rst1_n``
      - 8.0
-     - +5.335
-     - +6.284
-     - +6.889
+     - +4.740
+     - +5.981
+     - +6.668
      - none
    * - ``u_rx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.605
-     - +6.456
-     - +6.980
+     - +5.393
+     - +6.386
+     - +6.923
      - none
    * - ``u_rx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.606
-     - +6.456
-     - +6.980
+     - +5.393
+     - +6.386
+     - +6.924
      - none
    * - ``u_rx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``rx_rst1_n``
      - 8.0
-     - +5.606
-     - +6.456
-     - +6.980
+     - +5.393
+     - +6.386
+     - +6.923
      - none
    * - ``u_tx0_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst0_n``
      - 8.0
-     - +5.154
-     - +6.164
-     - +6.814
+     - +5.069
+     - +6.181
+     - +6.794
      - none
    * - ``u_tx0_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +5.463
-     - +6.382
-     - +6.919
+     - +4.908
+     - +6.074
+     - +6.697
      - none
    * - ``u_tx0_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +5.463
-     - +6.382
-     - +6.919
+     - +4.908
+     - +6.073
+     - +6.697
      - none
    * - ``u_tx0_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst0_n``
      - 8.0
-     - +5.463
-     - +6.382
-     - +6.919
+     - +4.908
+     - +6.074
+     - +6.697
      - none
    * - ``u_tx1_clear_sync.meta_q$_DFF_PP0_/D``
      - ``tx_rst1_n``
      - 8.0
-     - +5.205
-     - +6.214
-     - +6.836
+     - +5.062
+     - +6.176
+     - +6.792
      - none
    * - ``u_tx1_reset.release_q$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +5.433
-     - +6.364
-     - +6.911
+     - +4.851
+     - +6.036
+     - +6.676
      - none
    * - ``u_tx1_reset.sync_q[0]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +5.433
-     - +6.364
-     - +6.911
+     - +4.851
+     - +6.036
+     - +6.676
      - none
    * - ``u_tx1_reset.sync_q[1]$_DFF_PN0_/RESET_B``
      - ``core_rst_n``, ``tx_rst1_n``
      - 8.0
-     - +5.433
-     - +6.364
-     - +6.911
+     - +4.851
+     - +6.036
+     - +6.676
      - none
