@@ -666,7 +666,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 10 10 10 10 10 11 11
+   :widths: 14 11 9 9 9 9 9 10 10
 
    * - Target (from the specification)
      - Limit
@@ -676,6 +676,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - Release 1.3 (4933374, R24)
      - Release 1.4 (ffe7a24, R26)
      - Release 1.5 (4a22f6d, R28)
+     - Release 1.6 (ec9af79, R30)
    * - Power, typical corner, workload activity
      - goal 60 mW (release 1.2)
      - 125.9 mW
@@ -684,6 +685,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 56.5 mW (clock network 31.8, flip-flops 23.5)
      - 56.6 mW (clock network 31.9, flip-flops 23.4)
      - 56.6 mW (clock network 31.9, flip-flops 23.5)
+     - 57.1 mW (clock network 32.6, flip-flops 23.2)
    * - core_clk frequency, func, slow corner with 5% OCV
      - 125 MHz (8.0 ns), setup uncertainty 0.24 ns
      - setup WNS +0.472 ns
@@ -692,6 +694,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - setup WNS +0.165 ns
      - setup WNS +0.413 ns
      - setup WNS +0.403 ns
+     - setup WNS +0.280 ns
    * - Hold, every corner, hold uncertainty 50 ps
      - 0 ns
      - +0.108 ns (fast), shift +0.108 ns
@@ -700,6 +703,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - +0.107 ns (fast), shift +0.107 ns
      - +0.108 ns (fast), shift +0.108 ns
      - +0.108 ns (fast), shift +0.108 ns
+     - +0.107 ns (fast), shift +0.107 ns
    * - core_clk insertion
      - 2.7 ns
      - 2.221 ns worst, 1.944 ns mean (slow)
@@ -708,6 +712,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 2.026 ns worst, 1.872 ns mean
      - 2.020 ns worst, 1.867 ns mean
      - 2.020 ns worst, 1.867 ns mean
+     - 1.990 ns worst (own), 1.864 ns mean
    * - Skew in every domain
      - 0.6 ns
      - core_clk 0.453 ns (own), 0.450 ns (sign-off)
@@ -716,6 +721,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - core_clk 0.399 ns (own), 0.415 ns (sign-off)
      - core_clk 0.355 ns (own), 0.360 ns (sign-off)
      - core_clk 0.355 ns (own), 0.360 ns (sign-off)
+     - core_clk 0.306 ns (own), 0.340 ns (sign-off)
    * - Recovery and removal on every asynchronous reset, all corners
      - 0 ns
      - func removal +0.266 ns, shift +0.274 ns
@@ -724,6 +730,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - recovery +5.227 ns (core_clk, slow); func removal +0.216 ns, shift removal +0.259 ns (own report, both at fast)
      - recovery +5.313 ns (core_clk, slow); func removal +0.290 ns, shift removal +0.358 ns (own report, both at fast)
      - as release 1.4, the two new reset pins included
+     - recovery +5.198 ns (slow); removal func +0.228 ns, shift +0.313 ns (fast)
    * - Clock-pin slew at typical, gate outputs included
      - 150 ps
      - 143.5 ps
@@ -732,6 +739,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 122.5 ps (sign-off); gate nets at most 132.6 ps (own)
      - 126.3 ps (sign-off); gate nets at most 135.7 ps (own)
      - 126.3 ps (sign-off); gate nets at most 135.7 ps (own)
+     - met by sign-off; gate nets at most 131.1 ps (own)
    * - Static IR drop per rail
      - 3%
      - 0.07%
@@ -740,6 +748,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 0.28% (3.37 mV), fed at both ends of every stripe; goal 16 mV
      - 0.28% (3.41 mV), fed at both ends of every stripe
      - 0.28% (3.41 mV), fed at both ends of every stripe
+     - 0.29% (3.53 mV)
    * - Utilization on a 1.4:1 rectangle
      - 62% (within a point)
      - 61.9%
@@ -748,6 +757,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 62.10% on the new core
      - 62.54% on release 1.3's core, spare cells included
      - 62.54%, release 1.4's cells
+     - 63.02% (open)
    * - Outline (locked goal)
      - die at most 5,481,000 um2
      - 5,480,097.6 um2
@@ -756,6 +766,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 5,231,975 um2 (goal 5,232,100), pins in the committed order
      - 5,231,975 um2, as release 1.3
      - 5,231,975 um2, as release 1.3
+     - 5,231,975 um2, release 1.3's
    * - Signals on Metal1 to Metal5, TopMetal2 empty
      - 
      - met
@@ -764,8 +775,10 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - router and floorplan check
      - router and floorplan check
      - router and floorplan check; the ECO changes Metal1 to Metal5 and Via1 to Via4 only
+     - met
    * - Bridge delay (last frame-ID nibble to decision)
      - 12 cycles
+     - 5 cycles
      - 5 cycles
      - 5 cycles
      - 5 cycles
@@ -780,6 +793,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 11 cycles
      - 11 cycles
      - 11 cycles
+     - 11 cycles
    * - Bench time, all runs together
      - 40 s
      - 35.0 s (11 runs)
@@ -788,6 +802,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 29.9 s in the R24 run (12 runs)
      - 26.5 s in the R26 run (12 runs)
      - 27.2 s in the R28 run (12 runs)
+     - 41 to 60 s with the machine's load (12 runs)
    * - Clock stop at any point of the bus cycle
      - no RT_CLASS_3 loss, no slip, next frame accepted
      - 241 points, 6 listed misses
@@ -796,6 +811,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 253 points pass on the RTL and on the routed netlist
      - 253 points pass on the RTL and on the routed netlist
      - 253 points pass on the patched RTL and on the routed netlist
+     - 253 points pass on the RTL and on the routed netlist
    * - Placed cells
      - about 108,000 (planned)
      - 108,139
@@ -804,6 +820,7 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 93,496 (synthesis 69,819, 12,699 gated flip-flops, 3,735 gate copies)
      - 95,226 (synthesis 69,819, 1,887 spare cells)
      - 95,226, as release 1.4 (16 spare cells used by the ECO)
+     - 97,009 (synthesis 71,359, 1,887 spare cells)
    * - Router DRC, antennas, LVS
      - 0
      - 0, 0, clean
@@ -812,7 +829,9 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 0, 0, clean
      - 0, 0, clean
      - 0, 0, clean
+     - 0, 0, clean
    * - Kit DRC, main deck
+     - 0
      - 0
      - 0
      - 0
@@ -828,3 +847,4 @@ is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
      - 0 in every deck (862 rules) on a GDS equal to the release's but for its dates, run beside the release (R24)
      - 0 in every deck on the release's own GDS (862 rules, run beside the release, R26)
      - 0 in every deck (862 rules) on the ECO's GDS, equal to the release's in every shape (R28)
+     - 0 in decks 1, 2, 3 and 5 and the front, back and well decks; decks 0 and 4 not finished at landing (R30)
