@@ -2612,8 +2612,9 @@ simulator, and about two with the build.
        a snapshot kept over other writes, time stopped and restarted, two sync
        times 2 ns apart, the residence of forwarded sync frames over their own
        PTCP step (40 us and 1.5 s ahead) and over a host step with RATE set,
-       CYCLE_LENGTH written in mid-cycle, and offset steps taken in the core cycle
-       of a wrap (lengths 100 and 16)
+       CYCLE_LENGTH written in mid-cycle, offset steps taken in the core cycle
+       of a wrap (lengths 100 and 16), and a host step and a PTCP step under way
+       at the wrap that takes a new length
    * - search
      - four requestors in one cycle, duplicate frame IDs, window edges, reduction
        ratio and phase, an entry reloaded around its search and rewritten during
@@ -2625,8 +2626,9 @@ simulator, and about two with the build.
        entry indices, every SRAM window, host against hardware on one frame
        buffer, entry and bank, a provider commit of every entry, four and eight
        loads of an entry during its copy, the sync strobes of the first cycle
-       start and of a changed schedule, and OFFSET_STEP written while a PTCP step
-       is under way
+       start and of a changed schedule, OFFSET_STEP written while a PTCP step
+       is under way, and steps back of 3,000, 11,000 and 25,000 ns over sync
+       times in one bus cycle
    * - watchdog
      - data status and cycle counter checks, watchdog expiry and its clear, the
        log records, log overflow and the interrupt, the counter of watchdog
@@ -2646,7 +2648,9 @@ simulator, and about two with the build.
      - slot 1 ownership, unmatched 0x8892 frames, PTCP delay frames, a peer
        transmitter in reset, red-phase changes at the cycle start, and non-RT
        frames of 88 to 200 bytes made ready just before the start limit, with
-       every burst and its gap checked against the next red phase
+       every burst and its gap checked against the next red phase, and frames of
+       244 to 503 bytes cut in green phases of 7,700 to 11,250 ns, each sent in
+       full with slot 1 returned
    * - resets
      - each reset alone in mid-traffic, host transfers cut by ``reg_rst_n``, an
        access right after each release, and a transmit reset that clears an odd
