@@ -36,6 +36,56 @@ registers about 0.08 ns later at the slow corner (views 0.275 to 0.342 ns), so a
 balances reg_clk to this block balances it anew. Host software sees the rules listed in the
 integration notes and needs no change for them.
 
+What it cost
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - Setup (func, slow), hold (fast)
+     - +0.280 / +0.107 ns
+     - +0.544 / +0.108 ns
+   * - core_clk insertion worst (own), skew (own)
+     - 1.990 ns, 0.306 ns
+     - 1.993 ns, 0.366 ns
+   * - Recovery (slow), removal func / shift (fast)
+     - +5.198, +0.228 / +0.313 ns
+     - +4.922, +0.239 / +0.330 ns
+   * - Power, typical (mW), clock network
+     - 57.061, 32.586
+     - 56.723, 32.118
+   * - Synthesized cells, registers
+     - 71,359, 17,519
+     - 72,128, 17,599
+   * - Routed cell area, utilization
+     - 2.078 mm2, 63.02% (open)
+     - 2.072 mm2, 62.9%
+   * - Routed wire, vias
+     - 7.560 m, 828,107
+     - 7.620 m, 834,465
+
+Sign-off
+--------
+
+Release 1.7 was run from a clean checkout of commit 679475f with an empty build folder (R32). Its
+first attempt lost the sign-off command to the machine's memory 38 minutes in, beside the extra
+decks and a local CI run; the second, in the same clone and on the same layout, gave SIGNOFF
+PASS at the release bars with all 21 own checks caught as faults. The own checks and both clock
+stop sweeps passed on the same routed DEF, and ``make views`` passed every read-back and the top
+trial.
+
+Open at release
+---------------
+
+The kit's extra DRC decks 0 and 4 had not finished when the release landed, mutants 3, 4 and 28
+survive as changes that the pins cannot show and mutant 14 is caught by the arbitration check,
+and the bench's runs take 69 to 83 s against sign-off's 40 s. CONFIG still reads 0x0100.
+
+
 Valance-IRT release 1.6
 =======================
 

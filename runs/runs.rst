@@ -262,3 +262,11 @@ release 1.1's ECO rows had the same name and stay in that release's commit.
      - 0
      - 0 (router)
      - 2.072 cells (62.9%), 56.7 mW, 97,695 cells
+   * - R32 release 1.7, commit 679475f
+     - sign-off at the release bars (first attempt killed by memory, second: SIGNOFF PASS), own checks, sweeps, views, extra decks (7 of 9 finished)
+     - +0.544 (func slow)
+     - 0
+     - +0.108 fast
+     - 0
+     - 0 (router, main deck, decks finished)
+     - 2.072 cells (62.9%), 56.7 mW, 97,697 cells, die 5.232 mm2

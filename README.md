@@ -5,73 +5,69 @@ receives and forwards frames on two MII ports, matches every RT_CLASS_3 frame ag
 table in one 8 ns cycle, sends the station's own provider frames from a schedule, keeps
 nanosecond time corrected by PTCP, and hands consumer and provider IO data to the host through
 triple buffers. It is one flat hardened block, `valance_irt`, with nine SRAMs and its core logic
-on a 125 MHz clock. Release 1.6 mends twelve faults of release 1.5's RTL and one eased hold
-constraint, takes release 1.5's send enables into the RTL, and is laid out anew on release 1.3's
-outline and pins. The specification, interface description, review table, integration notes and
-release notes are in `doc/`.
+on a 125 MHz clock. Release 1.7 mends three faults of release 1.6's RTL and is laid out anew on
+release 1.3's outline and pins, with the utilization back in its band. The specification,
+interface description, review table, integration notes and release notes are in `doc/`.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed block of release 1.6 (`make picture`, run R30). The context table fills the centre
+The routed block of release 1.7 (`make picture`, run R32). The context table fills the centre
 and east, and the nine SRAMs stand along the west, north-east and south edges. The spare groups,
 all free, are mapped in `doc/images/spare_groups.png` (`make spare-map`).
 
 ## Targets and results
 
-Figures are release 1.6's, from run R30: from a clean checkout of commit 0074627 with an empty
-build folder, `make signoff` rebuilt every stage and every sign-off group passed but the faults,
-where the new host reset fault matched the clean run's printed recipe; with that fault's message
-mended (commit ec9af79) the second run gave SIGNOFF PASS at the release bars (30 groups, faults
-21 of 21, goals 6 of 6, record 17 of 17). The own checks and both clock stop sweeps passed on the
-same layout (routed DEF equal byte for byte), but for the utilization, which stands open in
-`signoff/pending`, so release 1.6 is not signed off in full. Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C;
-typical 1.20 V, 25 C. Earlier releases' figures are in the release notes.
+Figures are release 1.7's, from run R32: from a clean checkout of commit 679475f with an empty
+build folder, `make signoff` rebuilt every stage and gave SIGNOFF PASS at the release bars (30
+groups, faults 21 of 21, goals 6 of 6, record 17 of 17). Its first attempt was killed when the
+machine ran out of memory 38 minutes in, and ran again on the same layout. The own checks and
+both clock stop sweeps passed on that layout (routed DEF equal byte for byte in the working
+build, the release clone and a CI clone), and nothing stands in `signoff/pending`, so release 1.7
+is signed off. Slow corner is 1.08 V, 125 C; fast is 1.32 V, -40 C; typical 1.20 V, 25 C.
+Earlier releases' figures are in the release notes.
 
-| Target (from the specification) | Limit | Release 1.6 (R30) | Status |
+| Target (from the specification) | Limit | Release 1.7 (R32) | Status |
 | --- | --- | --- | --- |
-| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.280 ns | met |
-| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.107 ns (fast), shift +0.107 ns | met |
-| East outputs' hold against the neighbour's clock at each corner | 0 ns | +1.608 / +0.977 / +0.548 ns slow / typical / fast, lag 0.872 / 0.621 / 0.458 ns (own) | met |
-| core_clk insertion | 2.7 ns | 1.990 ns worst (own), 1.864 ns mean (sign-off, slow) | met |
-| Skew in every domain | 0.6 ns | core_clk 0.306 ns (own) | met |
-| Recovery and removal on every asynchronous reset, all corners | 0 ns | recovery +5.198 ns (core_clk, slow); removal func +0.228 ns, shift +0.313 ns (fast) | met |
-| Clock-pin slew at typical, gate outputs included | 150 ps | met by sign-off; gate nets at most 131.1 ps (own, 140 ps bar) | met |
-| Static IR drop per rail, both stripe ends fed | 3%, goal 16 mV | 0.29% (3.53 mV) | met |
-| Power, typical corner, workload activity | goal 60 mW | 57.1 mW (clock network 32.6, flip-flops 23.2) | met |
-| Utilization on a 1.4:1 rectangle | 62% (within a point) | 63.02% on release 1.3's core | **open** (signoff/pending, R29) |
+| core_clk frequency, func, slow corner with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup WNS +0.544 ns | met |
+| Hold, every corner, hold uncertainty 50 ps | 0 ns | +0.108 ns (fast), shift +0.108 ns | met |
+| East outputs' hold against the neighbour's clock at each corner | 0 ns | +1.748 / +0.962 / +0.581 ns slow / typical / fast, lag 0.876 / 0.620 / 0.458 ns (own) | met |
+| core_clk insertion | 2.7 ns | 1.993 ns worst (own), 1.872 ns mean (sign-off, slow) | met |
+| Skew in every domain | 0.6 ns | core_clk 0.366 ns (own), 0.394 ns (sign-off) | met |
+| Core reset trees' insertion | 2.7 ns | 1.43 to 1.82 ns (own) | met |
+| Recovery and removal on every asynchronous reset, all corners | 0 ns | recovery +4.922 ns (core_clk, slow); removal func +0.239 ns, shift +0.330 ns (fast) | met |
+| Clock-pin slew at typical, gate outputs included | 150 ps | met by sign-off; gate nets at most 132.0 ps (own, 140 ps bar) | met |
+| Static IR drop per rail, both stripe ends fed | 3%, goal 16 mV | 0.28% (3.31 mV) | met |
+| Power, typical corner, workload activity | goal 60 mW | 56.7 mW (clock network 32.1, flip-flops 23.3) | met |
+| Utilization on a 1.4:1 rectangle | 62% (within a point) | 62.9% on release 1.3's core (cells 2.072 mm2) | met |
 | Outline (locked goal) | die at most 5,481,000 um2, goal 5,232,100 um2 | 5,231,975 um2, 2,703.36 by 1,935.36 um, pins in the committed order | met |
 | Signals on Metal1 to Metal5, TopMetal2 empty |  | router and floorplan check | met |
 | Bridge delay (last frame-ID nibble to decision) | 12 cycles | 5 cycles | met |
 | Commit of a 1,440-byte frame | 200 cycles | 11 cycles | met |
 | Clock stop at any point of the bus cycle | no RT_CLASS_3 loss, no slip, next frame accepted | 253 points on the RTL and on the routed netlist | met |
-| Placed cells | about 108,000 (planned) | 97,009 (1,887 free spare cells), 71,359 synthesized | reported |
+| Placed cells | about 108,000 (planned) | 97,697 (1,887 free spare cells), 72,128 synthesized, `CONTEXT_ENTRIES` 48 | reported |
 | Router DRC, antennas, LVS | 0 | 0, 0, clean | met |
 | Kit DRC, main deck | 0 | 0 | met |
-| Kit DRC, extra decks 0 to 5 | 0 | 0 in decks 1, 2, 3 and 5 and the front, back and well decks; decks 0 and 4 not finished at landing (R30) | open |
+| Kit DRC, extra decks 0 to 5 | 0 | 0 in decks 1, 2, 3 and 5 and the front, back and well decks; decks 0 and 4 not finished at landing (R32) | open |
 
 ## Status
 
-Closed in release 1.6, each with a bench case or own check that fails on release 1.5 (review
-table, section Release 1.6):
+Closed in release 1.7, each with a bench case that fails on release 1.6 (review table, section
+Release 1.7):
 
-- Non-RT frames start only if they and their gap end on TXD before the next red phase, or if a
-  first fragment of 60 data bytes does, so no frame of 88 to 123 bytes runs into the red phase.
-- A forwarded sync frame's residence is counted without the time base's own steps and sets.
-- The host request fields take only the core reset, so a host reset cannot make a write that the
-  host never made (`make check-host-reset`).
-- CYCLE_LENGTH applies from the next cycle start in every unit; an offset step at a wrap leaves
-  the cycle time modulo the length with one start; the first start with new sync times strobes
-  the new ones; OFFSET_STEP is acknowledged after the time shows it.
-- A stale copy never updates its entry, whatever the number of loads; a watchdog record holds the
-  counter on which its entry expired; IRQ_STATUS bits 1, 2 and 6 follow their events alone; a
-  provider frame always has seven preamble bytes.
-- The east outputs hold against the neighbour's clock at every corner (`make east-budget`).
-- The documents state the block's behaviour where release 1.5's left it open or said it wrongly.
+- A fragment of a non-RT frame is cut at its last byte boundary before the red phase, and earlier
+  only at a cut point (64 + 60m bytes left) where the late cut would leave more than m green
+  phases of the same length can carry. Every frame that the free green time can carry in
+  fragments of at least 60 data bytes and a last one of at least 64 bytes is sent in full, and
+  slot 1 is returned. The nonrt run sends 300- and 503-byte frames through green phases of about
+  11,200 ns and 244- to 357-byte frames through 9,250 and 7,700 ns.
+- A new CYCLE_LENGTH applies from the next cycle start also while an offset step is under way,
+  and the step lands modulo the length of the cycle in which it lands. The specification's
+  exception is gone.
+- An offset step back over a sync time pulses no `app_sync` bit twice in one bus cycle.
+- The routed utilization is 62.9%, within the band, since the core reset trees' leaves take the
+  smallest size that keeps their pins inside the transition limit (R31).
 
-Open: the routed utilization is 63.02%, 0.02 point over the band of 62% within a point, listed
-in `signoff/pending`. The repairs add about 16,000 um2 of synthesized cells on release 1.3's
-outline, and three attempts (R29) left it between 63.00% and 63.02%. A new outline would move
-every pin and stripe that the top has placed.
+Nothing stands in `signoff/pending`.
 
 The scripts and patches of release 1.5's metal-only change (`eco/`, `tools/eco.mk`,
 `signoff/valance_irt_eco.toml`, `scripts/compare_gds.py`, `scripts/eco_paths.tcl`) stay in the
@@ -87,24 +83,41 @@ reads each back and ends with the top trial.
 
 What is left out, not met or found weak, and why:
 
-- Utilization, as above.
-- CONFIG still reads version 0x0100, as in releases 1.0 to 1.5, so software cannot tell the
+- The cut points rest on two estimates: a fragment carries at least (G - 2,400) / 80 data bytes
+  in a green phase of G, about four bytes fewer than the layout's path gives, and the later green
+  phases are taken to be at least as long as the time left at the fragment's start. A model of
+  the rule, run while it was designed and not kept in the repository, found no stranded frame of
+  124 to 1,522 bytes for green phases of 7,200 to 20,000 ns; the bench sends five frames through
+  four green phases, not a sweep. Where provider frames take
+  more of a later green phase than of the present one, a remainder can still wait for a longer
+  green phase.
+- A PTCP step that meets a CYCLE_LENGTH write is dropped and measured again by the next sync
+  frame, and an OFFSET_STEP written behind a CYCLE_LENGTH that is not yet taken is acknowledged up
+  to one bus cycle later (specification, section Time base). The bench checks the step's modulo
+  rule with one PTCP step of about 27 us at a length change, and requires the step on app_time
+  within 1,000 ns of the cycle start.
+- CONFIG still reads version 0x0100, as in releases 1.0 to 1.6, so software cannot tell the
   releases apart by it.
 - The crossings of the receive and transmit FIFOs clear storage or a pointer that the other side
   reads when one side is reset alone; the specification lets the frame that such a reset cuts end
   errored, and no other write follows.
 - A host step between a sync frame's receive timestamp and its offset measurement counts twice in
   that offset; the host must not step or set the time while sync_auto is set.
-- The bench's runs take 41 to 60 s in all with the machine's load, over the 40 s that sign-off
+- The bench's runs take 69 to 83 s in all with the machine's load, over the 40 s that sign-off
   names for fast gate-level and mutant runs. The red-phase cases check a few ready points per
   frame length, not every one, and the bench accepts check-fail records of errored consumed
-  frames without requiring them.
-- Sign-off's mutant check passes with 27 of 30 caught (bar 85%). Mutant 14 (the provider
-  arbiter's turn flag stuck at 1) is caught by `make check-arbiter`. Mutants 3 (no reset on the
-  host request fields) and 28 (the transmit clear's value in the delay correction's adder) change
-  nothing that the pins can show, since both registers are written again before they are read,
-  so no bench case was added for them.
-- The kit's extra DRC decks 0 and 4 had not finished when the release landed (R30).
+  frames without requiring them. The bench's provider prediction drops a cycle's send when a send
+  list is written before that send's point, so the new nonrt cases write their lists late in the
+  cycle.
+- Sign-off's mutant check passes with 26 of 30 caught (bar 85%) and 20 of 20 in control logic.
+  Mutant 14 (the provider arbiter's turn flag stuck at 1) is caught by `make check-arbiter`.
+  Mutants 4 (no reset on the host request's write data) and 28 (the transmit clear's value in the
+  delay correction's adder) change nothing that the pins can show, since both registers are
+  written again before they are read. Mutant 3 takes the transmit clear off port_tx's cut-point
+  registers, which every fragment start loads again before they are used, so it cannot show
+  either. No bench case was added for them.
+- The kit's extra DRC decks 0 and 4 had not finished after more than three hours when the release
+  landed (R32), as for release 1.6; the other extra decks found nothing.
 - The kit's density rules are not part of a block's DRC: the stripes cover about 8% of
   TopMetal1, so the top's fill must cover the block. The abstract LEF blocks Metal1 to TopMetal1
   over the whole die, pins included. The model writer drops path exceptions with `-to`, and the
